@@ -1,0 +1,141 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix taken
+into the specification (or the reason for none) and the test or run that
+covers it. Rows R1 to R10 come from the first review, rows S1 to S6 from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 256 level-2 triangles need 1,024 level reads and 256 level writes on the
+       single-port level table, 5 cycles per triangle, so the 4-cycle rate
+       fails once level loading is counted.
+     - high
+     - Batches: level records first, then descriptors and blocks, then end of
+       batch. The small-triangle rate is stated over a loaded batch and the
+       level load separately. A triangle's own level in its descriptor was not
+       taken, because a neighbor later in the stream would read a level not yet
+       written.
+     - run small, run workload (FIGURE small_triangle_cycles); goal
+       bench_max_small_triangle_cycles
+   * - R2
+     - Level-3 and level-1 triangles alternating with one cluster per
+       ping-pong bank: the packer waits for the bank the streamer still reads,
+       24 cycles for 16 cycles of work.
+     - high
+     - Each bank holds several clusters; the banks swap when the streamer has
+       emptied its bank.
+     - run alternating (FIGURE level3_block_cycles)
+   * - R3
+     - With the whole block read in cycles 0 and 1, lane group 11 of a level-3
+       block is written in cycle 20, so the 12-cycle bound holds only for the
+       first group.
+     - high
+     - Latency counted per lane group from the read of the last row it needs;
+       rows read just in time and read again; allocation 10 stages plus 2
+       cycles of waiting.
+     - latency check on every bench run
+   * - R4
+     - Trial synthesis picks 3 lanes, nearest 50,000 cells, and misses both
+       rates; 5 lanes add a lane that the 4-vertex rows hold to 12 cycles.
+     - high
+     - Count cells at 3, 4 and 5 lanes; only 4 meets both rates.
+     - first synthesis run record
+   * - R5
+     - ``m_axis_tready`` low for one cycle right after a block read: the
+       freely clocked SRAM loses ``rd_out`` before the gated register loads.
+     - high
+     - SRAM clocks never gated, reads never stalled, read data caught in
+       ungated buffers.
+     - run stall_block (one-cycle back-pressure at each of the 12 phases)
+   * - R6
+     - ``m_axis_tready`` held low, then ``rst_n``: the closed stage gates keep
+       their data and a stale beat leaves after reset.
+     - high
+     - Enable register resets to 1 and is forced on during reset; valid bits
+       on flip-flops the reset reaches; reset held two cycles beyond the
+       synchronizer.
+     - run reset_hold; four-state reset simulation
+   * - R7
+     - A level record changes a level while a queued descriptor still has to
+       read it, so the result depends on back-pressure.
+     - high
+     - A level record holds the input until every descriptor accepted before it
+       has finished its level reads.
+     - run stall_level
+   * - R8
+     - The input ends with an open cluster, which is never sent.
+     - high
+     - End-of-batch record closes the open cluster.
+     - run partial
+   * - R9
+     - Both cluster RAM columns facing west: no channel for pins and hold
+       buffers, and about 528 nets across each RAM on M6.
+     - high
+     - Columns face each other in pairs across shared channels; only
+       registered buses cross the back of a column.
+     - placement and global-route records in runs/
+   * - R10
+     - The locked ceiling of 100,000 cells lets a netlist three times the
+       estimate pass.
+     - medium
+     - Not changed: the key is a ceiling at twice the estimate. The planned
+       size is held by the count at the first synthesis.
+     - first synthesis run record
+   * - S1
+     - The streamer's bank holds 63 rows; the packer fills rows 0 to 59 of the
+       other bank, then opens a cluster at row 60 that needs row 64. The enable
+       falls, the rest of the cluster is stuck in the stopped pipeline and the
+       swap never comes.
+     - high
+     - A cluster starts only with 16 vertex rows and a whole cluster's index
+       rows free; otherwise the packer stops before the first row write and
+       swaps.
+     - run bankfill
+   * - S2
+     - An edge shared by two batches: the neighbor in the other batch has no
+       level entry, and its index selects an unrelated entry, so a crack
+       appears.
+     - high
+     - The 256 level entries cover the batch's triangles and all their outside
+       neighbors.
+     - run workload (an edge shared by two batches)
+   * - S3
+     - A core reset alone in the middle of a level-5 triangle: the fabric
+       sends the orphan blocks, and the next triangle takes them.
+     - high
+     - After a core reset the decoder discards input until a level record
+       with batch start; ``m_axis_tuser[0]`` marks each cluster's first beat.
+     - run reset_core
+   * - S4
+     - Level 3: row 3 serves groups 8 to 11, so group 11 has a latency of 13.
+       Level 0: a row with three slots waits for the next triangle.
+     - high
+     - Block rows read again; part-filled rows written when no full row is
+       ready.
+     - latency check on every bench run
+   * - S5
+     - One hold register: consecutive reads with the enable falling in
+       between lose the first read's data.
+     - high
+     - Two-entry buffers on every RAM read in consecutive cycles, reads issued
+       only with an entry reserved.
+     - runs stall_block, stall_level, bankfill
+   * - S6
+     - The last row of a cluster and the first row of the next are ready in
+       the same cycle, and the single write port loses one.
+     - high
+     - A row queue in front of each cluster RAM write port; its cycle counted
+       in the latency; swap only after the last row is written.
+     - runs alternating, bankfill

@@ -1,0 +1,118 @@
+==========================
+mtp interface description
+==========================
+
+This is what you see at the ports and registers of ``mtp``, and what you must
+do to drive it. The record formats, the arithmetic and the cluster format are
+in the specification. Everything here is enough to build a testbench or a
+driver without reading the RTL.
+
+Ports
+=====
+
+==================  ===  =====  ========  =====  ================================================
+Port                Dir  Width  Clock     Edge   Description
+==================  ===  =====  ========  =====  ================================================
+clk                 in   1      -         north  core clock, 909 ps
+cfg_clk             in   1      -         north  register port clock, 4 ns, asynchronous
+rst_n               in   1      -         north  core reset, active low, asynchronous
+cfg_rst_n           in   1      -         north  register port reset, active low, asynchronous
+scan_en             in   1      -         north  scan shift enable, low in functional mode
+scan_in             in   16     -         north  scan chain inputs
+scan_out            out  16     -         north  scan chain outputs
+s_axis_tdata        in   256    clk       west   input record beat
+s_axis_tuser        in   2      clk       west   record kind on a record's first beat
+s_axis_tlast        in   1      clk       west   last beat of a record
+s_axis_tvalid       in   1      clk       west   input beat valid
+s_axis_tready       out  1      clk       west   input beat accepted when high with tvalid
+m_axis_tdata        out  512    clk       east   output cluster beat
+m_axis_tuser        out  2      clk       east   bit 0 first beat of a cluster, bit 1 batch end
+m_axis_tlast        out  1      clk       east   last beat of a cluster
+m_axis_tvalid       out  1      clk       east   output beat valid
+m_axis_tready       in   1      clk       east   output beat accepted when high with tvalid
+cfg_req             in   1      cfg_clk   north  register request
+cfg_ack             out  1      cfg_clk   north  register acknowledge
+cfg_write           in   1      cfg_clk   north  high for a write
+cfg_addr            in   12     cfg_clk   north  byte address
+cfg_wdata           in   32     cfg_clk   north  write data
+cfg_rdata           out  32     cfg_clk   north  read data, valid while cfg_ack is high after a read
+==================  ===  =====  ========  =====  ================================================
+
+Every output comes straight from a flip-flop. The timing budgets of the
+streams are 410 ps (west) and 365 ps (east) of the 909 ps period on inputs and
+outputs alike, counted from the mean clock arrival at the registers, and 2 ns
+of the 4 ns ``cfg_clk`` period on the register port.
+
+Streams
+=======
+
+Both streams follow AXI4-Stream. A beat moves in a cycle in which ``tvalid``
+and ``tready`` are both high. Once ``m_axis_tvalid`` is high, the block keeps
+the beat unchanged until it is taken. The block never waits for
+``s_axis_tvalid`` before it raises ``s_axis_tready``, and ``s_axis_tready``
+does not depend on the input in the same cycle.
+
+``s_axis_tready`` is low while the core is in reset, until the first
+configuration has reached the core (STATUS bit 3), while the descriptor or
+block memory has no room, and while a level record waits for the descriptors
+before it to finish their level reads. With an always-ready sink and a
+saturated source, ``s_axis_tready`` stays high through a batch of small
+triangles whose levels are loaded.
+
+Record order
+------------
+
+Records must come in batches, as the specification's section Batches
+describes: level records (the first with batch start), then each descriptor
+with its blocks, then an end-of-batch record. The block relies on this order
+and does not check it. It does check record lengths against
+``s_axis_tlast`` (STATUS bit 1).
+
+Output order
+------------
+
+Clusters leave in the order in which they are closed, and a cluster's beats
+are consecutive. A cluster closes when a unit does not fit or at the end of a
+batch, so the last cluster of a batch leaves only after its end-of-batch
+record has been accepted.
+
+Registers
+=========
+
+The register port is four-phase on ``cfg_clk``. You drive ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` and raise ``cfg_req``. The block performs the
+access and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. You then
+drop ``cfg_req``, and the block drops ``cfg_ack``. A new access may start once
+``cfg_ack`` is low. Keep the request fields stable while ``cfg_req`` is high.
+
+=======  ===============  ======  ==========  =========================================================
+Address  Name             Access  Reset       Fields
+=======  ===============  ======  ==========  =========================================================
+0x000    ID               RO      0x4D545001  constant
+0x004    CLUSTER_LIMITS   RW      0x00004040  6:0 vertex limit, 14:8 triangle limit (each taken as at
+                                              most 64); other bits read 0
+0x008    STATUS           RO      0           0 idle, 1 framing error, 2 discarding, 3 config valid
+0x00C    CLUSTER_COUNT    RO      0           clusters sent since rst_n, wrapping
+0x010    TRIANGLE_COUNT   RO      0           base triangles set up since rst_n, wrapping
+=======  ===============  ======  ==========  =========================================================
+
+Other addresses read 0 and ignore writes. The status registers are snapshots
+of the core, refreshed continuously through the status crossing, so a read
+returns a value a few ``cfg_clk`` cycles old.
+
+STATUS bit 0 (idle) is high when no accepted record is still being worked on
+and no cluster beat is waiting to leave. Bit 1 (framing error) is set when a
+beat's ``s_axis_tlast`` disagrees with its record's length and stays set until
+``rst_n``. Bit 2 (discarding) is high after a core reset until a level record
+with batch start arrives. Bit 3 (config valid) is high once the core holds a
+copy of the configuration.
+
+A new CLUSTER_LIMITS value reaches the core a few ``cfg_clk`` cycles after the
+write. The core uses it for every unit that it places after that, so change it
+only while STATUS shows idle if you need a defined result.
+
+Resets
+======
+
+Each reset acts on its own clock domain. Both clocks must run while a reset is
+asserted.
