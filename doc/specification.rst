@@ -108,13 +108,14 @@ that a descriptor of the batch names, including neighbors outside the batch,
 which get a level entry but no descriptor. An edge shared by two batches is
 therefore decimated alike on both sides.
 
-A level record is written into the table in stream order with respect to the
-descriptors: the decoder holds the input until every descriptor accepted
+A level record may also come between the descriptors of a batch, and is then
+written into the table in stream order with respect to the descriptors: the decoder holds the input until every descriptor accepted
 before the level record has finished its level reads, and only then writes
 the entries. The result never depends on output back-pressure.
 
-After ``rst_n``, the decoder discards every beat until a level record with
-batch start set. That record is the first one taken. A core reset in the
+After ``rst_n``, the decoder discards input. While it discards, it looks at
+every beat on its own, and the first beat with ``s_axis_tuser`` = 2 and bit 30
+set ends the discard and is taken as a level record. A core reset in the
 middle of a batch therefore drops the rest of that batch, and the fabric must
 restart with a new batch.
 
@@ -296,7 +297,8 @@ over a batch whose levels are loaded. The level load is not part of that rate:
 each level-table entry costs one cycle, because the single-port level table is
 fully booked by the four level reads of each small triangle.
 
-The testbench measures both rates at the output, from the cycles at which the
+A level-3 unit here is the block of a level-3 base triangle. The testbench
+measures the rates at the output, from the cycles at which the
 header beats (``m_axis_tuser[0]`` high, accepted) of clusters a and b appear:
 
 ``level3_block_cycles``
@@ -310,9 +312,17 @@ header beats (``m_axis_tuser[0]`` high, accepted) of clusters a and b appear:
     clusters a to b - 1, with a the second cluster of the batch and b the
     last.
 
+``alternating_pair_cycles``
+    Over a stretch of clusters that alternate between one level-3 unit and one
+    level-1 unit, (cycle of header b - cycle of header a) divided by the number
+    of level-3 units in clusters a to b - 1, with a the first level-3 cluster
+    after the first pair and b the last cluster of the stretch. The work of a
+    pair is 12 cycles of lanes and 4 cycles of setup, so the bound is 16.
+
 Each run with an always-ready sink that contains such a stretch prints the
-figure as ``FIGURE level3_block_cycles X`` or ``FIGURE small_triangle_cycles
-X``. The limits bound the largest value over all runs: 12 and 4.
+figure as ``FIGURE NAME X``. The limits bound the largest value over all runs:
+12 for ``level3_block_cycles`` and 4 for ``small_triangle_cycles``. The bound
+of 16 on ``alternating_pair_cycles`` is the project's own.
 
 Architecture
 ============
