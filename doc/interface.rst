@@ -116,3 +116,115 @@ Resets
 
 Each reset acts on its own clock domain. Both clocks must run while a reset is
 asserted.
+
+Register timing
+---------------
+
+The block samples ``cfg_req`` at every rising edge of ``cfg_clk``. It performs
+the access and raises ``cfg_ack`` at the first edge that finds ``cfg_req``
+high, so ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be valid together
+with ``cfg_req``. ``cfg_rdata`` is loaded at that edge and stays valid while
+``cfg_ack`` is high. ``cfg_ack`` falls at the first edge that finds
+``cfg_req`` low. An access therefore takes four ``cfg_clk`` cycles if you
+answer each edge at the next one.
+
+======================================================================  ================================
+Event                                                                   Bound
+======================================================================  ================================
+``cfg_ack`` after ``cfg_req`` is first sampled high                     1 ``cfg_clk`` cycle
+a CLUSTER_LIMITS write in use on ``clk``, after its acknowledge         10 ``cfg_clk`` cycles (40 ns)
+age of a status value at the edge that acknowledges its read            13 ``cfg_clk`` cycles (52 ns)
+internal reset applied, after its pin falls                             4th edge of the domain's clock
+                                                                        (5th if the synchronizer
+                                                                        resolves late)
+internal reset released, after its pin rises                            6th edge (7th)
+config valid, after the later of ``rst_n`` and ``cfg_rst_n`` rises      17 ``cfg_clk`` cycles (68 ns)
+first status snapshot after ``cfg_rst_n`` rises                         17 ``cfg_clk`` cycles (68 ns)
+first status snapshot after ``rst_n`` rises                             10 ``cfg_clk`` cycles (40 ns)
+======================================================================  ================================
+
+The bounds include one late synchronizer resolution per crossing.
+
+Reset widths
+------------
+
+Each reset pin passes through two synchronizer flip-flops of its own domain
+and is then held for two more cycles. The internal reset lasts two cycles
+longer than the pin was sampled low, and never less than three cycles. The
+least width of a reset pulse is two cycles of its domain's clock: 1.82 ns on
+``rst_n`` and 8 ns on ``cfg_rst_n``. At power-up, assert both resets together
+and hold them for at least five ``cfg_clk`` cycles (20 ns), so that the
+``cfg_clk`` side is in reset before the ``clk`` side leaves it.
+
+``rst_n`` alone
+---------------
+
+- Every stage of the core is cleared. The pipeline enable is forced on during
+  the reset, so stages behind a closed clock gate are cleared too.
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge that applies
+  the internal reset. A cluster that was partly sent is not finished. The
+  next cluster starts with a beat whose ``m_axis_tuser[0]`` is high, so a
+  receiver drops the part it has.
+- The decoder discards input until a level record with batch start, so the
+  rest of the interrupted batch (descriptors, blocks and orphan level
+  records) is dropped.
+- The cluster sequence number, CLUSTER_COUNT and TRIANGLE_COUNT restart at 0,
+  and the framing error is cleared.
+- The register port keeps working. The ``clk`` side sets its copy of the
+  limits to 64 and 64 and clears config valid, then discards the first
+  configuration transfer after the reset, because it can date from before the
+  reset, and sets config valid with the next one. ``s_axis_tready`` stays low
+  until then.
+- The status side sends nothing until 15 ``clk`` cycles after its internal
+  reset ends. Until the first new snapshot arrives, reads return the last
+  snapshot taken before the reset.
+
+``cfg_rst_n`` alone
+-------------------
+
+- ``cfg_ack`` falls at the edge that applies the internal reset, and no access
+  is performed while it is applied. A request that you hold high through the
+  reset is performed at the first edge after the internal reset is released.
+  A request that you withdraw during the reset is not performed.
+- CLUSTER_LIMITS returns to 0x00004040, so a write acknowledged just before
+  the reset may be lost. The configuration handshake restarts and carries the
+  reset value to the ``clk`` side, which keeps its old copy and config valid
+  until then.
+- The ``cfg_clk`` side discards the first status transfer after the reset.
+  STATUS, CLUSTER_COUNT and TRIANGLE_COUNT read 0 until a fresh snapshot
+  arrives.
+- The core and both streams are not affected.
+
+Handshakes in flight
+--------------------
+
+Request and acknowledge are levels, and a side in reset holds its own signal
+low. The sender raises its request only when it sees the acknowledge low, and
+loads the data that it holds only at that moment. The receiver acknowledges
+for as long as it sees the request. If the receiver is reset, the sender sees
+the acknowledge fall, and the receiver acknowledges whatever request it finds
+once it is released. If the sender is reset, the receiver sees the request
+fall and drops its acknowledge, and the sender starts again once it sees that
+low. The status sender waits 15 ``clk`` cycles after its reset before its
+first request, so that a request cut by the reset has left the receiving
+synchronizer before new data is loaded.
+
+Shared resources
+================
+
+Where requests can meet on one address or resource, the outcome is fixed as
+follows.
+
+- Level table: a level record's entries are written only after every
+  descriptor accepted before it has made its four level reads, so a read
+  never meets a write of a later record. Two valid entries of one record with
+  the same address are written in entry order, so the higher entry wins.
+- Descriptor and block memories: slots are reused in order, and a slot is
+  written again only after its last read. The decoder never writes a RAM in a
+  cycle in which that RAM is read, because reads take the port first.
+- Vertex and index memories: the packer writes one bank while the streamer
+  reads the other, and they never meet on a bank.
+- Registers: an access is performed whole at one ``cfg_clk`` edge, so a read
+  of CLUSTER_LIMITS after its write acknowledge returns the new value.
+  Status values are snapshots, and the order in which status bits change
+  within one snapshot is free.

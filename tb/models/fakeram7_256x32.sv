@@ -1,0 +1,30 @@
+// fakeram7_256x32 model
+
+module fakeram7_256x32 (
+  output logic [31:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [31:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // Read the old word. rd_out keeps its value while ce_in is low. The kit's
+  // model drives unknowns there, which a two-state simulator cannot show, so
+  // the design must never depend on the held value.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+  // Replace the addressed word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
