@@ -1,0 +1,777 @@
+// Cluster packer
+
+module cluster_packer #(
+  parameter int LANES = 4,
+  parameter int LANE_LATENCY = 5
+) (
+  input  logic                   clk,
+  input  logic                   core_reset,
+  input  logic                   advance,
+  input  logic                   scan_en,
+
+  input  logic [6:0]             vertex_limit,
+  input  logic [6:0]             triangle_limit,
+
+  input  logic                   issue_valid,
+  input  logic                   issue_end,
+  input  logic                   issue_first,
+  input  logic [1:0]             issue_nb_log,
+  input  logic [2:0]             issue_decimate,
+  input  logic [7:0]             issue_base_index,
+  input  logic [3:0]             issue_block,
+  input  logic [2:0]             issue_base_level,
+
+  output logic [5:0]             unit_vertex_base,
+
+  input  logic [LANES-1:0]       survivor_valid,
+  input  logic [LANES-1:0][5:0]  survivor_rank,
+  input  logic [7:0]             triangle_valid,
+  input  logic [7:0][17:0]       triangle_slots,
+  input  logic [LANES-1:0][63:0] lane_vertex,
+
+  output logic                   stall_request,
+  output logic                   back_busy,
+
+  input  logic                   stream_read_enable,
+  input  logic                   stream_read_bank,
+  input  logic [5:0]             stream_read_row,
+  input  logic [6:0]             stream_rows_left,
+  input  logic                   stream_busy,
+  output logic                   stream_handoff,
+  output logic                   stream_handoff_bank,
+  output logic [6:0]             stream_handoff_rows,
+
+  output logic                   vertex_ram0_ce,
+  output logic                   vertex_ram0_we,
+  output logic [5:0]             vertex_ram0_addr,
+  output logic [255:0]           vertex_ram0_wdata,
+  output logic                   vertex_ram1_ce,
+  output logic                   vertex_ram1_we,
+  output logic [5:0]             vertex_ram1_addr,
+  output logic [255:0]           vertex_ram1_wdata,
+  output logic                   index_ram0_ce,
+  output logic                   index_ram0_we,
+  output logic [5:0]             index_ram0_addr,
+  output logic [255:0]           index_ram0_wdata,
+  output logic                   index_ram1_ce,
+  output logic                   index_ram1_we,
+  output logic [5:0]             index_ram1_addr,
+  output logic [255:0]           index_ram1_wdata
+);
+
+  localparam int LAST = LANE_LATENCY;
+  localparam int RING_ROWS = 4;
+  localparam int GROUP_ROWS = (LANES > 4) ? 2 : 1;
+  localparam int BANK_ROWS = 64;
+  localparam int CLUSTER_ROWS = 16;
+
+  // A lane group or end-of-batch marker on its way to the compaction stage.
+  // The header fields describe the cluster that closes at this item.
+  typedef struct packed {
+    logic       valid;
+    logic       finish;
+    logic       opens;
+    logic       close;
+    logic [2:0] vertex_base;
+    logic [2:0] triangle_base;
+    logic [6:0] vertices;
+    logic [6:0] triangles;
+    logic [4:0] units;
+    logic [7:0] base_index;
+    logic [3:0] block;
+    logic [2:0] base_level;
+    logic [15:0] number;
+    logic [4:0] rows;
+    logic [4:0] vertex_rows;
+    logic [3:0] index_rows;
+  } item_t;
+
+  if (LANE_LATENCY < 4) begin : g_check
+    $error("cluster_packer needs LANE_LATENCY of at least 4");
+  end
+
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  // Register the limits
+  logic [6:0] vertex_max;
+  logic [6:0] triangle_max;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      vertex_max <= 7'd64;
+      triangle_max <= 7'd64;
+    end else begin
+      vertex_max <= (vertex_limit > 7'd64) ? 7'd64 : vertex_limit;
+      triangle_max <= (triangle_limit > 7'd64) ? 7'd64 : triangle_limit;
+    end
+  end
+
+  // Count the unit's surviving vertices and triangles
+  logic [1:0] decimated;
+  logic [6:0] unit_vertices;
+  logic [6:0] unit_triangles;
+
+  always_comb begin
+    decimated = 2'd0;
+    if (issue_nb_log != 2'd0) begin
+      decimated = {1'b0, issue_decimate[0]} + {1'b0, issue_decimate[1]} + {1'b0, issue_decimate[2]};
+    end
+    case (issue_nb_log)
+      2'd0: begin
+        unit_vertices = 7'd3;
+        unit_triangles = 7'd1;
+      end
+      2'd1: begin
+        unit_vertices = 7'd6 - 7'(decimated);
+        unit_triangles = 7'd4 - 7'(decimated);
+      end
+      2'd2: begin
+        unit_vertices = 7'd15 - 7'(decimated) * 7'd2;
+        unit_triangles = 7'd16 - 7'(decimated) * 7'd2;
+      end
+      default: begin
+        unit_vertices = 7'd45 - 7'(decimated) * 7'd4;
+        unit_triangles = 7'd64 - 7'(decimated) * 7'd4;
+      end
+    endcase
+  end
+
+  logic       count_valid;
+  logic       count_end;
+  logic       count_first;
+  logic [6:0] count_vertices;
+  logic [6:0] count_triangles;
+  logic [7:0] count_base_index;
+  logic [3:0] count_block;
+  logic [2:0] count_base_level;
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= issue_valid;
+    end
+    count_end <= issue_end;
+    count_first <= issue_first;
+    count_vertices <= unit_vertices;
+    count_triangles <= unit_triangles;
+    count_base_index <= issue_base_index;
+    count_block <= issue_block;
+    count_base_level <= issue_base_level;
+  end
+
+  // Slot-offset loop, once per unit and once per end-of-batch marker
+  logic        open;
+  logic [6:0]  open_vertices;
+  logic [6:0]  open_triangles;
+  logic [4:0]  open_units;
+  logic [7:0]  open_base_index;
+  logic [3:0]  open_block;
+  logic [2:0]  open_base_level;
+  logic [15:0] cluster_number;
+
+  logic       new_unit;
+  logic       new_end;
+  logic [7:0] vertex_sum;
+  logic [7:0] triangle_sum;
+  logic       joins;
+  logic       opens;
+  logic       close;
+
+  assign new_unit = count_valid && !count_end && count_first;
+  assign new_end = count_valid && count_end;
+  assign vertex_sum = {1'b0, open_vertices} + {1'b0, count_vertices};
+  assign triangle_sum = {1'b0, open_triangles} + {1'b0, count_triangles};
+  assign joins = open && (vertex_sum <= {1'b0, vertex_max}) && (triangle_sum <= {1'b0, triangle_max});
+  assign opens = new_unit && !joins;
+  assign close = open && (opens || new_end);
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset) begin
+      open <= 1'b0;
+      open_vertices <= 7'd0;
+      open_triangles <= 7'd0;
+      open_units <= 5'd0;
+      cluster_number <= 16'd0;
+    end else begin
+      if (new_unit) begin
+        open <= 1'b1;
+        open_vertices <= joins ? vertex_sum[6:0] : count_vertices;
+        open_triangles <= joins ? triangle_sum[6:0] : count_triangles;
+        open_units <= joins ? open_units + 5'd1 : 5'd1;
+      end
+      if (new_end) begin
+        open <= 1'b0;
+        open_vertices <= 7'd0;
+        open_triangles <= 7'd0;
+        open_units <= 5'd0;
+      end
+      if (close) begin
+        cluster_number <= cluster_number + 16'd1;
+      end
+    end
+    if (opens) begin
+      open_base_index <= count_base_index;
+      open_block <= count_block;
+      open_base_level <= count_base_level;
+    end
+  end
+
+  // Hand the unit's bases on with every group of the unit
+  item_t      stage [2:LAST];
+  logic [5:0] vertex_base;
+  logic [2:0] triangle_base;
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset) begin
+      vertex_base <= 6'd0;
+      triangle_base <= 3'd0;
+    end else if (new_unit) begin
+      vertex_base <= joins ? open_vertices[5:0] : 6'd0;
+      triangle_base <= joins ? open_triangles[2:0] : 3'd0;
+    end
+  end
+
+  assign unit_vertex_base = vertex_base;
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset) begin
+      stage[2].valid <= 1'b0;
+    end else begin
+      stage[2].valid <= count_valid;
+    end
+    stage[2].finish <= count_end;
+    stage[2].opens <= opens;
+    stage[2].close <= close;
+    stage[2].vertex_base <= (new_unit && !joins) ? 3'd0 : (new_unit ? open_vertices[2:0] : vertex_base[2:0]);
+    stage[2].triangle_base <= (new_unit && !joins) ? 3'd0 : (new_unit ? open_triangles[2:0] : triangle_base);
+    stage[2].vertices <= open_vertices;
+    stage[2].triangles <= open_triangles;
+    stage[2].units <= open_units;
+    stage[2].base_index <= open_base_index;
+    stage[2].block <= open_block;
+    stage[2].base_level <= open_base_level;
+    stage[2].number <= cluster_number;
+    stage[2].rows <= 5'd0;
+    stage[2].vertex_rows <= 5'd0;
+    stage[2].index_rows <= 4'd0;
+  end
+
+  // Size the closing cluster in rows
+  logic [4:0] closing_vertex_rows;
+  logic [3:0] closing_index_rows;
+  logic [4:0] closing_rows;
+
+  assign closing_vertex_rows = 5'((stage[2].vertices + 7'd3) >> 2);
+  assign closing_index_rows = 4'((stage[2].triangles + 7'd7) >> 3);
+  assign closing_rows = (closing_vertex_rows > {1'b0, closing_index_rows} + 5'd1) ? closing_vertex_rows
+                                                                        : {1'b0, closing_index_rows} + 5'd1;
+
+  always_ff @(posedge stage_clk) begin
+    if (core_reset) begin
+      for (int s = 3; s <= LAST; s++) begin
+        stage[s].valid <= 1'b0;
+      end
+    end else begin
+      stage[3].valid <= stage[2].valid;
+      for (int s = 4; s <= LAST; s++) begin
+        stage[s].valid <= stage[s-1].valid;
+      end
+    end
+    stage[3][$bits(item_t)-2:0] <= stage[2][$bits(item_t)-2:0];
+    stage[3].rows <= closing_rows;
+    stage[3].vertex_rows <= closing_vertex_rows;
+    stage[3].index_rows <= closing_index_rows;
+    for (int s = 4; s <= LAST; s++) begin
+      stage[s][$bits(item_t)-2:0] <= stage[s-1][$bits(item_t)-2:0];
+    end
+  end
+
+  // Compaction stage state
+  logic pack_bank;
+  logic alloc_bank;
+  logic [5:0] cluster_base;
+  logic [6:0] handoff_rows;
+
+  item_t current;
+  item_t upcoming;
+
+  assign current = stage[LAST];
+  assign upcoming = advance ? stage[LAST-1] : stage[LAST];
+
+  // Vertex rows: a ring of four, the tail being the part-filled row
+  logic [3:0][3:0][62:0] vertex_rows;
+  logic [3:0][5:0]       vertex_address;
+  logic [3:0]            vertex_bank;
+  logic [1:0]            vertex_head;
+  logic [1:0]            vertex_tail;
+  logic                  part_dirty;
+  logic                  part_parity;
+
+  // Index rows: the same ring, of eight triangles a row
+  logic [3:0][7:0][18:0] index_rows;
+  logic [3:0][5:0]       index_address;
+  logic [3:0]            index_bank;
+  logic [1:0]            index_head;
+  logic [1:0]            index_tail;
+  logic                  index_dirty;
+
+  logic                  header_valid;
+  logic                  header_early;
+  logic                  header_bank;
+  logic [5:0]            header_row;
+  logic [255:0]          header_data;
+
+  // Swap banks once every row of the packer's bank is written and the
+  // streamer has read all of its own
+  logic flip_pending;
+  logic pack_pending;
+  logic swap;
+  logic write_bank;
+
+  assign flip_pending = alloc_bank != pack_bank;
+  assign pack_pending = (vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank)
+                        || (part_dirty && vertex_bank[vertex_tail] == pack_bank)
+                        || (index_head != index_tail && index_bank[index_head] == pack_bank)
+                        || (index_dirty && index_bank[index_tail] == pack_bank)
+                        || (header_valid && header_bank == pack_bank);
+  assign swap = flip_pending && !pack_pending && stream_rows_left == 7'd0;
+  assign write_bank = swap ? alloc_bank : pack_bank;
+
+  assign stream_handoff = swap;
+  assign stream_handoff_bank = pack_bank;
+  assign stream_handoff_rows = handoff_rows;
+
+  // Choose this cycle's writes: the oldest complete row, else the part-filled
+  // row if it holds vertices not yet written; the header goes first. Rows
+  // waiting for the swap belong to the other bank, so the swap only adds to
+  // the nominal choice, which the compaction and the stall estimate use to
+  // stay off the swap's path.
+  logic vertex_head_ready;
+  logic part_ready;
+  logic header_ready;
+  logic index_head_ready;
+  logic index_part_ready;
+  logic vertex_pop;
+  logic part_write;
+  logic header_write;
+  logic index_pop;
+  logic index_part_write;
+
+  assign vertex_head_ready = vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank;
+  assign part_ready = vertex_head == vertex_tail && part_dirty && vertex_bank[vertex_tail] == pack_bank;
+  assign header_ready = header_valid && header_bank == pack_bank;
+  assign index_head_ready = !header_ready && index_head != index_tail && index_bank[index_head] == pack_bank;
+  assign index_part_ready = !header_ready && index_head == index_tail && index_dirty
+                            && index_bank[index_tail] == pack_bank;
+
+  assign vertex_pop = vertex_head != vertex_tail && (vertex_head_ready || swap);
+  assign part_write = vertex_head == vertex_tail && part_dirty && (part_ready || swap);
+  assign header_write = header_valid && (header_ready || swap);
+  assign index_pop = !header_write && index_head != index_tail && (index_head_ready || swap);
+  assign index_part_write = !header_write && index_head == index_tail && index_dirty && (index_part_ready || swap);
+
+  // Allocate rows for the cluster that opens, and flip to the other bank when
+  // the streamer is about to finish or this bank has too few rows left. The
+  // item's effect is worked out whether or not it advances, and advance only
+  // enables the update, because it arrives late from the top level.
+  logic       group_here;
+  logic       close_here;
+  logic       opens_here;
+  logic       flip_here;
+  logic [6:0] cluster_end;
+  logic [5:0] base_here;
+  logic       bank_here;
+  logic       accept;
+  logic       group;
+  logic       close_now;
+  logic       opens_now;
+  logic       flip_now;
+  logic [5:0] next_base;
+  logic       next_alloc_bank;
+
+  assign group_here = current.valid && !current.finish;
+  assign close_here = current.valid && current.close;
+  assign opens_here = current.valid && current.opens;
+  assign cluster_end = {1'b0, cluster_base} + {2'b00, current.rows};
+  assign flip_here = close_here && (current.finish || cluster_end > 7'(BANK_ROWS - CLUSTER_ROWS)
+                                    || (stream_rows_left <= 7'd1 && !flip_pending));
+  assign base_here = flip_here ? 6'd0 : (close_here ? cluster_end[5:0] : cluster_base);
+  assign bank_here = alloc_bank ^ flip_here;
+
+  assign accept = advance && current.valid;
+  assign group = advance && group_here;
+  assign close_now = advance && close_here;
+  assign opens_now = advance && opens_here;
+  assign flip_now = advance && flip_here;
+  assign next_base = advance ? base_here : cluster_base;
+  assign next_alloc_bank = advance ? bank_here : alloc_bank;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pack_bank <= 1'b0;
+      alloc_bank <= 1'b0;
+      cluster_base <= 6'd0;
+      handoff_rows <= 7'd0;
+    end else begin
+      pack_bank <= write_bank;
+      alloc_bank <= next_alloc_bank;
+      cluster_base <= next_base;
+      if (flip_now) begin
+        handoff_rows <= cluster_end;
+      end
+    end
+  end
+
+  // Close the part-filled row of the closing cluster: it stays as a complete
+  // row if it holds unwritten vertices, else it is reused. A row is cleared
+  // when it is taken into use, so the rows need no reset.
+  logic       flush_part;
+  logic [1:0] start_index;
+  logic [5:0] start_address;
+  logic       start_bank;
+  logic       start_parity;
+
+  assign flush_part = close_here && part_dirty && !part_ready;
+  assign start_index = vertex_tail + {1'b0, flush_part};
+  assign start_address = opens_here ? base_here : vertex_address[vertex_tail];
+  assign start_bank = opens_here ? bank_here : vertex_bank[vertex_tail];
+  assign start_parity = opens_here ? 1'b0 : part_parity;
+
+  // Place each surviving vertex by its slot: position in the row, and this
+  // row or the next
+  logic [LANES-1:0][2:0] lane_window;
+  logic [3:0]            start_row;
+  logic [3:0]            next_row;
+  logic [3:0]            after_row;
+  logic                  first_complete;
+  logic                  second_complete;
+  logic                  spill;
+  logic                  placed;
+
+  // Mark the rows one-hot to keep the ring's pointer sums off the data path
+  always_comb begin
+    start_row = 4'b0001 << start_index;
+    next_row = {start_row[2:0], start_row[3]};
+    after_row = {start_row[1:0], start_row[3:2]};
+  end
+
+  always_comb begin
+    first_complete = 1'b0;
+    second_complete = 1'b0;
+    spill = 1'b0;
+    placed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_window[lane] = (current.vertex_base + survivor_rank[lane][2:0]) ^ {start_parity, 2'b00};
+      if (group_here && survivor_valid[lane]) begin
+        placed = 1'b1;
+        first_complete = first_complete || lane_window[lane] >= 3'd3;
+        second_complete = second_complete || (LANES > 4 && lane_window[lane] == 3'd7);
+        spill = spill || lane_window[lane][2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [62:0] value;
+        value = vertex_rows[row][position];
+        if ((start_row[row] && opens_here) || (next_row[row] && first_complete) || (after_row[row] && second_complete)) begin
+          value = '0;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (group_here && survivor_valid[lane] && (lane_window[lane][2] ? next_row[row] : start_row[row])
+              && lane_window[lane][1:0] == 2'(position)) begin
+            value = value | lane_vertex[lane][62:0];
+          end
+        end
+        if (advance) begin
+          vertex_rows[row][position] <= value;
+        end
+      end
+    end
+    if (accept && !current.finish) begin
+      vertex_address[start_index] <= start_address;
+      vertex_bank[start_index] <= start_bank;
+      if (first_complete) begin
+        vertex_address[start_index + 2'd1] <= start_address + 6'd1;
+        vertex_bank[start_index + 2'd1] <= start_bank;
+      end
+      if (second_complete) begin
+        vertex_address[start_index + 2'd2] <= start_address + 6'd2;
+        vertex_bank[start_index + 2'd2] <= start_bank;
+      end
+    end
+    if (core_reset) begin
+      vertex_head <= 2'd0;
+      vertex_tail <= 2'd0;
+      vertex_bank <= '0;
+      part_dirty <= 1'b0;
+      part_parity <= 1'b0;
+    end else begin
+      vertex_head <= vertex_head + {1'b0, vertex_pop};
+      if (accept) begin
+        vertex_tail <= start_index + {1'b0, first_complete} + {1'b0, second_complete};
+      end
+      if (group) begin
+        part_parity <= start_parity ^ first_complete ^ second_complete;
+      end
+      if (group && second_complete) begin
+        part_dirty <= 1'b0;
+      end else if (group && first_complete) begin
+        part_dirty <= spill;
+      end else if (group) begin
+        part_dirty <= placed || (part_dirty && !part_write && !opens_now);
+      end else if (close_now || part_write) begin
+        part_dirty <= 1'b0;
+      end
+    end
+  end
+
+  // Rotate the triangles onto the unit's triangle slots
+  logic [7:0][18:0] triangles;
+  logic [7:0][18:0] rotated;
+  logic             index_flush;
+  logic [1:0]       index_start;
+  logic [3:0]       index_start_row;
+  logic [3:0]       index_next_row;
+  logic [5:0]       index_start_address;
+  logic             index_start_bank;
+  logic             index_complete;
+  logic             first_added;
+  logic             second_added;
+
+  always_comb begin
+    first_added = 1'b0;
+    second_added = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      triangles[m] = triangle_valid[m] ? {1'b1, triangle_slots[m]} : 19'd0;
+    end
+    for (int position = 0; position < 8; position++) begin
+      rotated[position] = triangles[3'(position) - current.triangle_base];
+      if (3'(position) >= current.triangle_base) begin
+        first_added = first_added || rotated[position][18];
+      end else begin
+        second_added = second_added || rotated[position][18];
+      end
+    end
+  end
+
+  assign index_flush = close_here && index_dirty && !index_part_ready;
+  assign index_start = index_tail + {1'b0, index_flush};
+  assign index_start_row = 4'b0001 << index_start;
+  assign index_next_row = {index_start_row[2:0], index_start_row[3]};
+  assign index_start_address = opens_here ? base_here + 6'd1 : index_address[index_tail];
+  assign index_start_bank = opens_here ? bank_here : index_bank[index_tail];
+  assign index_complete = group_here && rotated[7][18];
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int position = 0; position < 8; position++) begin
+        logic [18:0] value;
+        logic        hit;
+        value = index_rows[row][position];
+        if ((index_start_row[row] && opens_here) || (index_next_row[row] && index_complete)) begin
+          value = '0;
+        end
+        if (3'(position) >= current.triangle_base) begin
+          hit = index_start_row[row];
+        end else begin
+          hit = index_next_row[row];
+        end
+        if (group_here && hit) begin
+          value = value | rotated[position];
+        end
+        if (advance) begin
+          index_rows[row][position] <= value;
+        end
+      end
+    end
+    if (accept && !current.finish) begin
+      index_address[index_start] <= index_start_address;
+      index_bank[index_start] <= index_start_bank;
+      if (index_complete) begin
+        index_address[index_start + 2'd1] <= index_start_address + 6'd1;
+        index_bank[index_start + 2'd1] <= index_start_bank;
+      end
+    end
+    if (core_reset) begin
+      index_head <= 2'd0;
+      index_tail <= 2'd0;
+      index_bank <= '0;
+      index_dirty <= 1'b0;
+    end else begin
+      index_head <= index_head + {1'b0, index_pop};
+      if (accept) begin
+        index_tail <= index_start + {1'b0, index_complete};
+      end
+      if (group && index_complete) begin
+        index_dirty <= second_added;
+      end else if (group) begin
+        index_dirty <= first_added || (index_dirty && !index_part_write && !opens_now);
+      end else if (close_now || index_part_write) begin
+        index_dirty <= 1'b0;
+      end
+    end
+  end
+
+  // Build the header of the closing cluster. Bits 255 to 241 carry its size
+  // for the streamer, which clears them.
+  function automatic logic [255:0] header_of(item_t item);
+    logic [255:0] word;
+    word = '0;
+    word[6:0] = item.vertices;
+    word[14:8] = item.triangles;
+    word[20:16] = item.units;
+    word[31:24] = item.base_index;
+    word[35:32] = item.block;
+    word[38:36] = item.base_level;
+    word[63:48] = item.number;
+    word[255] = item.finish;
+    word[254:250] = item.rows;
+    word[249:245] = item.vertex_rows;
+    word[244:241] = item.index_rows;
+    return word;
+  endfunction
+
+  // Load the header one stage early when the closing item is next, so that
+  // it is written before the cluster's last vertex row and the bank swap
+  // need not wait for it
+  logic header_now;
+  logic header_ahead;
+
+  assign header_now = close_now && !header_early;
+  assign header_ahead = advance && stage[LAST-1].valid && stage[LAST-1].close && !header_now
+                        && (!header_valid || header_ready);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      header_valid <= 1'b0;
+      header_bank <= 1'b0;
+      header_early <= 1'b0;
+    end else begin
+      if (header_now) begin
+        header_valid <= 1'b1;
+        header_bank <= alloc_bank;
+      end else if (header_ahead) begin
+        header_valid <= 1'b1;
+        header_bank <= next_alloc_bank;
+      end else if (header_write) begin
+        header_valid <= 1'b0;
+      end
+      header_early <= header_ahead || (header_early && !close_now);
+    end
+    if (header_now) begin
+      header_row <= cluster_base;
+      header_data <= header_of(current);
+    end else if (header_ahead) begin
+      header_row <= next_base;
+      header_data <= header_of(stage[LAST-1]);
+    end
+  end
+
+  // Drive the RAMs: the packer writes its bank, the streamer reads the other
+  logic             vertex_write;
+  logic [5:0]       vertex_write_row;
+  logic [255:0]     vertex_write_data;
+  logic             index_write;
+  logic [5:0]       index_write_row;
+  logic [255:0]     index_write_data;
+  logic [7:0][18:0] index_write_triangles;
+
+  assign vertex_write = vertex_pop || part_write;
+  assign vertex_write_row = vertex_address[vertex_head];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      vertex_write_data[64 * m +: 64] = {1'b0, vertex_rows[vertex_head][m]};
+    end
+  end
+
+  assign index_write = header_write || index_pop || index_part_write;
+  assign index_write_row = header_write ? header_row : index_address[index_head];
+  assign index_write_triangles = index_rows[index_head];
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      index_write_data[32 * m +: 32] = {index_write_triangles[m][18], 13'd0, index_write_triangles[m][17:0]};
+    end
+    if (header_write) begin
+      index_write_data = header_data;
+    end
+  end
+
+  assign vertex_ram0_we = vertex_write && write_bank == 1'b0;
+  assign vertex_ram1_we = vertex_write && write_bank == 1'b1;
+  assign vertex_ram0_ce = vertex_ram0_we || (stream_read_enable && stream_read_bank == 1'b0);
+  assign vertex_ram1_ce = vertex_ram1_we || (stream_read_enable && stream_read_bank == 1'b1);
+  assign vertex_ram0_addr = vertex_ram0_we ? vertex_write_row : stream_read_row;
+  assign vertex_ram1_addr = vertex_ram1_we ? vertex_write_row : stream_read_row;
+  assign vertex_ram0_wdata = vertex_write_data;
+  assign vertex_ram1_wdata = vertex_write_data;
+
+  assign index_ram0_we = index_write && write_bank == 1'b0;
+  assign index_ram1_we = index_write && write_bank == 1'b1;
+  assign index_ram0_ce = index_ram0_we || (stream_read_enable && stream_read_bank == 1'b0);
+  assign index_ram1_ce = index_ram1_we || (stream_read_enable && stream_read_bank == 1'b1);
+  assign index_ram0_addr = index_ram0_we ? index_write_row : stream_read_row;
+  assign index_ram1_addr = index_ram1_we ? index_write_row : stream_read_row;
+  assign index_ram0_wdata = index_write_data;
+  assign index_ram1_wdata = index_write_data;
+
+  // Hold the pipeline before a ring, the header or the allocation could
+  // overflow. The estimate takes every completed row at its largest count.
+  logic [2:0] vertex_estimate;
+  logic [2:0] index_estimate;
+  logic       upcoming_close;
+  logic [2:0] upcoming_vertex_rows;
+  logic [2:0] upcoming_index_rows;
+  logic       next_header_valid;
+  logic       next_header_bank;
+  logic [6:0] upcoming_end;
+  logic       stall_vertex;
+  logic       stall_index;
+  logic       stall_header;
+  logic       stall_alloc;
+
+  assign upcoming_close = upcoming.valid && upcoming.close;
+  assign upcoming_vertex_rows = upcoming.valid ? (upcoming.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0;
+  assign upcoming_index_rows = upcoming.valid ? (upcoming.close ? 3'd2 : 3'd1) : 3'd0;
+  assign vertex_estimate = {1'b0, vertex_tail - vertex_head} - {2'b00, vertex_head_ready}
+                           + (accept ? (current.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0);
+  assign index_estimate = {1'b0, index_tail - index_head} - {2'b00, index_head_ready}
+                          + (accept ? {2'b00, index_flush} + {2'b00, index_complete} : 3'd0);
+  assign next_header_valid = header_now || header_ahead || (header_valid && !header_ready);
+  assign next_header_bank = header_now ? alloc_bank : (header_ahead ? next_alloc_bank : header_bank);
+  assign upcoming_end = {1'b0, next_base} + {2'b00, upcoming.rows};
+
+  assign stall_vertex = 4'(vertex_estimate) + 4'(upcoming_vertex_rows) > 4'(RING_ROWS - 1);
+  assign stall_index = 4'(index_estimate) + 4'(upcoming_index_rows) > 4'(RING_ROWS - 1);
+  assign stall_header = upcoming_close && !(header_ahead || (header_early && !close_now))
+                        && next_header_valid && next_header_bank != pack_bank;
+  assign stall_alloc = upcoming_close && next_alloc_bank != pack_bank
+                       && (upcoming.finish || upcoming_end > 7'(BANK_ROWS - CLUSTER_ROWS));
+  assign stall_request = stall_vertex || stall_index || stall_header || stall_alloc;
+
+  // Report work in the back half
+  logic stages_busy;
+
+  always_comb begin
+    stages_busy = count_valid;
+    for (int s = 2; s <= LAST; s++) begin
+      stages_busy = stages_busy || stage[s].valid;
+    end
+  end
+
+  assign back_busy = stages_busy || open || part_dirty || vertex_head != vertex_tail || index_dirty
+                     || index_head != index_tail || header_valid || flip_pending || stream_busy;
+
+endmodule

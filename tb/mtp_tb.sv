@@ -1,0 +1,553 @@
+// mtp top-level testbench
+
+module mtp_tb;
+
+  import mtp_tb_pkg::*;
+
+  localparam int PROGRESS_LIMIT_CYCLES = 5000;
+  localparam int RUN_LIMIT_CYCLES = 200000;
+  localparam int OUTPUT_HOLD_CYCLES = 24;
+  localparam int LEVEL_HOLD_CYCLES = 400;
+  localparam int LEVEL_HOLD_LEAD_BEATS = 16;
+
+  // Clocks
+  real period_ns = 0.909;
+  real clk_high_ns = 0.454;
+  real clk_low_ns = 0.455;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ns = real'(period_ps / 2) / 1000.0;
+    clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // Start cfg_clk at an odd phase, so that its edges drift against clk
+  initial begin
+    #1.317;
+    forever begin
+      cfg_clk = 1'b1;
+      #2.0;
+      cfg_clk = 1'b0;
+      #2.0;
+    end
+  end
+
+  // Block under test
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [15:0] scan_out;
+  logic [255:0] s_axis_tdata;
+  logic [1:0] s_axis_tuser;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [511:0] m_axis_tdata;
+  logic [1:0] m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic cfg_req;
+  logic cfg_ack;
+  logic cfg_write;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [31:0] cfg_rdata;
+
+  mtp dut (
+    .clk           (clk),
+    .cfg_clk       (cfg_clk),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .scan_en       (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .cfg_req       (cfg_req),
+    .cfg_ack       (cfg_ack),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_rdata     (cfg_rdata)
+  );
+
+  stream_source u_source (
+    .clk    (clk),
+    .tdata  (s_axis_tdata),
+    .tuser  (s_axis_tuser),
+    .tlast  (s_axis_tlast),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  stream_sink u_sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (m_axis_tdata),
+    .tuser  (m_axis_tuser),
+    .tlast  (m_axis_tlast),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready)
+  );
+
+  register_master u_registers (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_ack   (cfg_ack),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  // Run state
+  string test_name = "";
+  logic [31:0] current_limits = LIMITS_RESET;
+  bit segment_small [$];
+  bit segment_saturated [$];
+  int segment_triangles = 0;
+  int segment_level_starts [$];
+  bit busy = 1'b0;
+  int idle_cycles = 0;
+  int run_cycles = 0;
+  int edges_since_fall = 0;
+  int edges_since_rise = 0;
+  bit reset_pending = 1'b0;
+
+  // Stop the run with a verdict
+  task automatic finish_run();
+    if (!u_sink.complete()) begin
+      report_error($sformatf("case %s: %0d of %0d output beats received", u_sink.case_name,
+                             u_sink.next_expected, u_sink.expected_count));
+    end
+    report($sformatf("run %s: %0d input beats and %0d output beats moved, %0d register accesses, %0d errors",
+                     test_name, u_source.total_accepted, u_sink.total_accepted, u_registers.access_count, error_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  task automatic abandon_run(string message);
+    $display("ERROR at %0t ps: watchdog: %s", $time, message);
+    error_count++;
+    finish_run();
+  endtask
+
+  // Check the stream ports while the core is in reset. A beat of the next
+  // case taken before the core is in reset would be lost with the reset.
+  always @(posedge clk) begin
+    count_reset_edges(rst_n, edges_since_fall, edges_since_rise);
+    if (in_reset(edges_since_fall, edges_since_rise)) begin
+      if (reset_pending && !u_source.restart_pending) begin
+        reset_pending = 1'b0;
+        if (u_source.accepted_count > 0) begin
+          report_error($sformatf("%0d beats of the next case were taken after rst_n rose but before the core entered reset",
+                                 u_source.accepted_count));
+        end
+      end
+      if (s_axis_tready) begin
+        report_error("s_axis_tready high while the core is in reset");
+      end
+      if (m_axis_tvalid) begin
+        report_error("m_axis_tvalid high while the core is in reset");
+      end
+    end
+  end
+
+  // Watch for a hang
+  always @(posedge clk) begin
+    run_cycles++;
+    if (busy && !(s_axis_tvalid && s_axis_tready) && !(m_axis_tvalid && m_axis_tready)) begin
+      idle_cycles++;
+    end else begin
+      idle_cycles = 0;
+    end
+    if (idle_cycles > PROGRESS_LIMIT_CYCLES) begin
+      abandon_run($sformatf("no beat moved for %0d cycles, input beat %0d of %0d taken",
+                            PROGRESS_LIMIT_CYCLES, u_source.accepted_count, u_source.beat_count));
+    end
+    if (run_cycles > RUN_LIMIT_CYCLES) begin
+      abandon_run($sformatf("run longer than %0d cycles", RUN_LIMIT_CYCLES));
+    end
+  end
+
+  // Reset both domains together at power-up
+  task automatic reset_both();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (RESET_POWER_UP_CYCLES) @(posedge cfg_clk);
+    #1.7;
+    cfg_rst_n = 1'b1;
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+    current_limits = LIMITS_RESET;
+    report("both resets released");
+  endtask
+
+  // Read a number from a case's meta file
+  function automatic int meta_number(string name, string key);
+    string path;
+    string line;
+    string found_key;
+    int found_value;
+    int file;
+    path = {CASE_FOLDER, "/", name, ".meta"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("cannot open %s", path));
+      return -1;
+    end
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "%s %d", found_key, found_value) == 2 && found_key == key) begin
+        $fclose(file);
+        return found_value;
+      end
+    end
+    $fclose(file);
+    report_error($sformatf("%s has no %s", path, key));
+    return -1;
+  endfunction
+
+  // Compare a count with the case's meta file
+  function automatic void check_meta(string name, string key, int value);
+    int wanted;
+    wanted = meta_number(name, key);
+    if (wanted != value) begin
+      report_error($sformatf("%s: %s is %0d, the meta file says %0d", name, key, value, wanted));
+    end
+  endfunction
+
+  // Poll STATUS until the core holds a configuration
+  task automatic wait_config_valid();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      u_registers.read(ADDRESS_STATUS, status);
+      if (status[3]) begin
+        return;
+      end
+    end
+    report_error("STATUS never showed config valid");
+  endtask
+
+  // Program CLUSTER_LIMITS while idle, and let the value cross
+  task automatic prepare_limits(string name);
+    logic [31:0] limits;
+    limits = meta_number(name, "cluster_limits");
+    if (limits == current_limits) begin
+      return;
+    end
+    report($sformatf("program CLUSTER_LIMITS 0x%08h for case %s", limits, name));
+    u_registers.write(ADDRESS_CLUSTER_LIMITS, limits);
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, limits & 32'h00007F7F, "CLUSTER_LIMITS read back");
+    wait_config_valid();
+    repeat (CROSSING_CYCLES) @(posedge clk);
+    current_limits = limits;
+  endtask
+
+  // Load a case into the source and the sink
+  function automatic void load_case(string name, bit restart);
+    int input_beats;
+    int output_beats;
+    input_beats = u_source.load(name);
+    if (restart) begin
+      u_sink.restart(name);
+    end else begin
+      void'(u_sink.expect_case(name));
+    end
+    output_beats = u_sink.staged_count;
+    u_source.analyse(segment_small, segment_saturated, segment_triangles, segment_level_starts);
+    check_meta(name, "in_beats", input_beats);
+    check_meta(name, "out_beats", output_beats);
+    check_meta(name, "clusters", u_sink.staged_clusters());
+    check_meta(name, "triangles", segment_triangles);
+    report($sformatf("case %s: %0d input beats, %0d output beats, %0d clusters, %0d triangles, %0d batches with triangles",
+                     name, input_beats, output_beats, u_sink.staged_clusters(), segment_triangles, segment_small.size()));
+  endfunction
+
+  // Send a case from its start
+  task automatic start_case(string name);
+    prepare_limits(name);
+    load_case(name, 1'b0);
+    u_source.start(1'b0);
+    busy = 1'b1;
+  endtask
+
+  // Wait until every beat has moved, then check that nothing follows
+  task automatic finish_case();
+    logic [31:0] status;
+    logic [31:0] wanted;
+    while (!(u_sink.complete() && u_source.done())) begin
+      @(posedge clk);
+    end
+    report($sformatf("case %s: %0d output beats received, %0d errors so far", u_sink.case_name, u_sink.expected_count, error_count));
+    busy = 1'b0;
+    u_sink.hold = 1'b0;
+    u_sink.ready_mode = READY_ALWAYS;
+    repeat (TRAILING_CYCLES) @(posedge clk);
+
+    // Read STATUS once the core is idle
+    u_registers.read(ADDRESS_STATUS, status);
+    wanted = STATUS_IDLE | STATUS_CONFIG_VALID;
+    if (status != wanted) begin
+      report_error($sformatf("STATUS 0x%08h after the case, expected 0x%08h", status, wanted));
+    end
+  endtask
+
+  // Print the figures of the last case, if the sink was always ready
+  task automatic print_figures();
+    real level3_cycles;
+    real small_cycles;
+    real pair_cycles;
+    if (u_sink.ready_dropped) begin
+      return;
+    end
+    u_sink.figures(segment_small, segment_saturated, level3_cycles, small_cycles, pair_cycles);
+    if (level3_cycles >= 0.0) begin
+      $display("FIGURE level3_block_cycles %0.3f", level3_cycles);
+    end
+    if (small_cycles >= 0.0) begin
+      $display("FIGURE small_triangle_cycles %0.3f", small_cycles);
+    end
+    if (pair_cycles >= 0.0) begin
+      $display("FIGURE alternating_pair_cycles %0.3f", pair_cycles);
+    end
+  endtask
+
+  // Wait for a share of the expected output
+  task automatic wait_output_share(int numerator, int denominator);
+    while (u_sink.restart_pending || u_sink.accepted_count * denominator < u_sink.expected_count * numerator) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Assert rst_n alone for width cycles, starting and ending between edges
+  task automatic pulse_core_reset(int width);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    report($sformatf("rst_n low for %0d cycles at output beat %0d of %0d, input beat %0d of %0d of case %s",
+                     width, u_sink.accepted_count, u_sink.expected_count,
+                     u_source.accepted_count, u_source.beat_count, u_sink.case_name));
+    repeat (width) @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Reset the core in mid-traffic, then send the next case from its first
+  // beat in the first cycle after the reset, and start a register access
+  // in the first cfg_clk cycle after it
+  task automatic core_reset(int width, string next_case, bit hold_output);
+    if (hold_output) begin
+      u_sink.hold = 1'b1;
+      repeat (OUTPUT_HOLD_CYCLES) @(posedge clk);
+      if (!m_axis_tvalid) begin
+        report_error("no output beat was waiting when rst_n fell, so no stale beat was tested");
+      end
+    end
+    pulse_core_reset(width);
+
+    load_case(next_case, 1'b1);
+    reset_pending = 1'b1;
+    u_source.start(1'b1);
+    fork
+      u_registers.read_expect(ADDRESS_ID, ID_VALUE, "ID in the first cfg_clk cycle after rst_n");
+    join_none
+    if (hold_output) begin
+      repeat (OUTPUT_HOLD_CYCLES) @(posedge clk);
+      u_sink.hold = 1'b0;
+    end
+  endtask
+
+  // Hold the output off across each level record that follows other records
+  task automatic hold_across_level_records();
+    int trigger;
+    int taken_after;
+    foreach (segment_level_starts[index]) begin
+      trigger = segment_level_starts[index] - LEVEL_HOLD_LEAD_BEATS;
+      while (u_source.next_beat < trigger) begin
+        @(posedge clk);
+      end
+      u_sink.hold = 1'b1;
+      taken_after = -1;
+      for (int cycle = 0; cycle < LEVEL_HOLD_CYCLES || taken_after < 0; cycle++) begin
+        @(posedge clk);
+        if (cycle == LEVEL_HOLD_CYCLES) begin
+          u_sink.hold = 1'b0;
+        end
+        if (taken_after < 0 && u_source.next_beat > segment_level_starts[index]) begin
+          taken_after = cycle;
+        end
+      end
+      u_sink.hold = 1'b0;
+      report($sformatf("m_axis_tready held low for %0d cycles, level record at input beat %0d taken after %0d of them",
+                       LEVEL_HOLD_CYCLES, segment_level_starts[index], taken_after));
+    end
+  endtask
+
+  // Runs
+  task automatic run_plain(string name);
+    start_case(name);
+    finish_case();
+    print_figures();
+  endtask
+
+  task automatic run_workload();
+    u_source.set_gaps(1'b0, 0, 1);
+    run_plain("workload");
+  endtask
+
+  task automatic run_stall_block();
+    u_sink.set_ready_sweep(20, 8);
+    u_source.set_gaps(1'b1, 25, 3);
+    start_case("level3");
+    finish_case();
+    if (u_sink.sweep_phase < 14) begin
+      report_error($sformatf("case level3 has too few clusters for the twelve phases (%0d headers)", u_sink.sweep_phase));
+    end
+  endtask
+
+  task automatic run_stall_level();
+    u_sink.set_ready_random(15, 12, 0, 0);
+    u_source.set_gaps(1'b1, 20, 4);
+    start_case("levelorder");
+    fork
+      hold_across_level_records();
+    join_none
+    finish_case();
+  endtask
+
+  task automatic run_bankfill();
+    u_sink.set_ready_random(20, 24, 5, 200);
+    start_case("bankfill");
+    finish_case();
+  endtask
+
+  task automatic run_reset_core(bit hold_output);
+    start_case("workload");
+    wait_output_share(1, 3);
+    core_reset(RESET_LEAST_CYCLES, "reset", hold_output);
+    wait_output_share(1, 2);
+    core_reset(RESET_LONG_CYCLES, "reset", hold_output);
+    finish_case();
+    print_figures();
+  endtask
+
+  task automatic run_reset_cfg();
+    start_case("workload");
+    wait_output_share(1, 3);
+    @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b0;
+    report($sformatf("cfg_rst_n low for %0d cycles at output beat %0d of %0d",
+                     RESET_LEAST_CYCLES, u_sink.accepted_count, u_sink.expected_count));
+    repeat (RESET_LEAST_CYCLES) @(posedge cfg_clk);
+    #1.7;
+    cfg_rst_n = 1'b1;
+    current_limits = LIMITS_RESET;
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, LIMITS_RESET, "CLUSTER_LIMITS in the first cfg_clk cycle after cfg_rst_n");
+    finish_case();
+    print_figures();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] status;
+
+    // Check the map while idle
+    u_registers.read_expect(ADDRESS_ID, ID_VALUE, "ID");
+    u_registers.write(ADDRESS_ID, 32'h1234_5678);
+    u_registers.read_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, LIMITS_RESET, "CLUSTER_LIMITS after reset");
+    u_registers.write(ADDRESS_CLUSTER_LIMITS, 32'hFFFF_FFFF);
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, 32'h0000_7F7F, "CLUSTER_LIMITS written with ones");
+    u_registers.write(ADDRESS_CLUSTER_LIMITS, 32'h0000_2A15);
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, 32'h0000_2A15, "CLUSTER_LIMITS written");
+    u_registers.write(ADDRESS_CLUSTER_LIMITS, LIMITS_RESET);
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, LIMITS_RESET, "CLUSTER_LIMITS restored");
+    u_registers.write(12'h014, 32'hFFFF_FFFF);
+    u_registers.read_expect(12'h014, 32'h0, "unmapped address 0x014");
+    u_registers.read_expect(12'hFFC, 32'h0, "unmapped address 0xFFC");
+    wait_config_valid();
+    u_registers.read_expect(ADDRESS_STATUS, STATUS_IDLE | STATUS_DISCARDING | STATUS_CONFIG_VALID, "STATUS idle after reset");
+    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, 32'h0, "CLUSTER_COUNT after reset");
+    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, 32'h0, "TRIANGLE_COUNT after reset");
+
+    // Run the limits case, then read the counters
+    start_case("limits");
+    finish_case();
+    print_figures();
+    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, u_sink.staged_clusters(), "CLUSTER_COUNT after the limits case");
+    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, segment_triangles, "TRIANGLE_COUNT after the limits case");
+    u_registers.read_expect(ADDRESS_STATUS, STATUS_IDLE | STATUS_CONFIG_VALID, "STATUS after the limits case");
+
+    // Send a lone end-of-batch beat without tlast
+    u_source.load_beat({8'd0, 1'b0, KIND_END, 1'b0, 256'd0});
+    u_source.start(1'b0);
+    while (!u_source.done()) begin
+      @(posedge clk);
+    end
+    repeat (TRAILING_CYCLES) @(posedge clk);
+    u_registers.read_expect(ADDRESS_STATUS, STATUS_IDLE | STATUS_FRAMING | STATUS_CONFIG_VALID,
+                            "STATUS after an end-of-batch beat without tlast");
+
+    // Reset the core alone and see the status and counts cleared. The
+    // snapshot on the register side stays old until the status handshake
+    // has gone round again.
+    pulse_core_reset(RESET_LEAST_CYCLES);
+    repeat (CROSSING_CYCLES) @(posedge clk);
+    wait_config_valid();
+    u_registers.read_expect(ADDRESS_STATUS, STATUS_IDLE | STATUS_DISCARDING | STATUS_CONFIG_VALID, "STATUS after rst_n");
+    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, 32'h0, "CLUSTER_COUNT after rst_n");
+    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, 32'h0, "TRIANGLE_COUNT after rst_n");
+    u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, current_limits & 32'h00007F7F, "CLUSTER_LIMITS kept over rst_n");
+  endtask
+
+  // Choose the run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    report($sformatf("run %s, clk period %0.3f ns", test_name, period_ns));
+    reset_both();
+    case (test_name)
+      "workload": run_workload();
+      "level3": run_plain("level3");
+      "small": run_plain("small");
+      "alternating": run_plain("alternating");
+      "partial": run_plain("partial");
+      "stall_block": run_stall_block();
+      "stall_level": run_stall_level();
+      "reset_core": run_reset_core(1'b0);
+      "reset_hold": run_reset_core(1'b1);
+      "reset_cfg": run_reset_cfg();
+      "registers": run_registers();
+      "bankfill": run_bankfill();
+      default: report_error($sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
