@@ -150,9 +150,16 @@ Reset widths
 
 Each reset pin passes through two synchronizer flip-flops of its own domain
 and is then held for two more cycles. The internal reset lasts two cycles
-longer than the pin was sampled low, and never less than three cycles. The
-least width of a reset pulse is two cycles of its domain's clock: 1.82 ns on
-``rst_n`` and 8 ns on ``cfg_rst_n``. At power-up, assert both resets together
+longer than the pin was sampled low, and never less than three cycles. It is
+applied at the 4th edge after the pin falls, or the 5th if the synchronizer
+resolves late, so a pulse of two cycles is caught but may end before the
+logic is in reset. The least width of a reset pulse is therefore five cycles
+of its domain's clock: 4.55 ns on ``rst_n`` and 20 ns on ``cfg_rst_n``. With
+that width, ``s_axis_tready`` and ``m_axis_tvalid`` (or ``cfg_ack``) are low
+before the pin rises, and an access in the first cycle after the pin rises is
+refused until the block is ready. Beats accepted between the fall of
+``rst_n`` and the edge that applies the internal reset are lost, like the rest
+of the interrupted batch. At power-up, assert both resets together
 and hold them for at least five ``cfg_clk`` cycles (20 ns), so that the
 ``cfg_clk`` side is in reset before the ``clk`` side leaves it.
 
