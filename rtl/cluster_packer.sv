@@ -73,7 +73,8 @@ module cluster_packer #(
     logic       opens;
     logic       close;
     logic [2:0] vertex_base;
-    logic [2:0] triangle_base;
+    logic [7:0] rotation;
+    logic [7:0] first_positions;
     logic [6:0] vertices;
     logic [6:0] triangles;
     logic [4:0] units;
@@ -241,6 +242,11 @@ module cluster_packer #(
 
   assign unit_vertex_base = vertex_base;
 
+  // Decode the unit's triangle base for the rotation at the compaction stage
+  logic [2:0] unit_rotation;
+
+  assign unit_rotation = (new_unit && !joins) ? 3'd0 : (new_unit ? open_triangles[2:0] : triangle_base);
+
   always_ff @(posedge stage_clk) begin
     if (core_reset) begin
       stage[2].valid <= 1'b0;
@@ -251,7 +257,8 @@ module cluster_packer #(
     stage[2].opens <= opens;
     stage[2].close <= close;
     stage[2].vertex_base <= (new_unit && !joins) ? 3'd0 : (new_unit ? open_vertices[2:0] : vertex_base[2:0]);
-    stage[2].triangle_base <= (new_unit && !joins) ? 3'd0 : (new_unit ? open_triangles[2:0] : triangle_base);
+    stage[2].rotation <= 8'b0000_0001 << unit_rotation;
+    stage[2].first_positions <= 8'hff << unit_rotation;
     stage[2].vertices <= open_vertices;
     stage[2].triangles <= open_triangles;
     stage[2].units <= open_units;
@@ -301,17 +308,18 @@ module cluster_packer #(
   logic [6:0] handoff_rows;
 
   item_t current;
-  item_t upcoming;
 
   assign current = stage[LAST];
-  assign upcoming = advance ? stage[LAST-1] : stage[LAST];
 
   // Vertex rows: a ring of four, the tail being the part-filled row
   logic [3:0][3:0][62:0] vertex_rows;
   logic [3:0][5:0]       vertex_address;
   logic [3:0]            vertex_bank;
   logic [1:0]            vertex_head;
+  logic [3:0]            vertex_head_row;
   logic [1:0]            vertex_tail;
+  logic [3:0]            vertex_tail_row;
+  logic                  part_bank;
   logic                  part_dirty;
   logic                  part_parity;
 
@@ -320,7 +328,10 @@ module cluster_packer #(
   logic [3:0][5:0]       index_address;
   logic [3:0]            index_bank;
   logic [1:0]            index_head;
+  logic [3:0]            index_head_row;
   logic [1:0]            index_tail;
+  logic [3:0]            index_tail_row;
+  logic                  index_part_bank;
   logic                  index_dirty;
 
   logic                  header_valid;
@@ -338,9 +349,9 @@ module cluster_packer #(
 
   assign flip_pending = alloc_bank != pack_bank;
   assign pack_pending = (vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank)
-                        || (part_dirty && vertex_bank[vertex_tail] == pack_bank)
+                        || (part_dirty && part_bank == pack_bank)
                         || (index_head != index_tail && index_bank[index_head] == pack_bank)
-                        || (index_dirty && index_bank[index_tail] == pack_bank)
+                        || (index_dirty && index_part_bank == pack_bank)
                         || (header_valid && header_bank == pack_bank);
   assign swap = flip_pending && !pack_pending && stream_rows_left == 7'd0;
   assign write_bank = swap ? alloc_bank : pack_bank;
@@ -366,11 +377,10 @@ module cluster_packer #(
   logic index_part_write;
 
   assign vertex_head_ready = vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank;
-  assign part_ready = vertex_head == vertex_tail && part_dirty && vertex_bank[vertex_tail] == pack_bank;
+  assign part_ready = vertex_head == vertex_tail && part_dirty && part_bank == pack_bank;
   assign header_ready = header_valid && header_bank == pack_bank;
   assign index_head_ready = !header_ready && index_head != index_tail && index_bank[index_head] == pack_bank;
-  assign index_part_ready = !header_ready && index_head == index_tail && index_dirty
-                            && index_bank[index_tail] == pack_bank;
+  assign index_part_ready = !header_ready && index_head == index_tail && index_dirty && index_part_bank == pack_bank;
 
   assign vertex_pop = vertex_head != vertex_tail && (vertex_head_ready || swap);
   assign part_write = vertex_head == vertex_tail && part_dirty && (part_ready || swap);
@@ -442,7 +452,7 @@ module cluster_packer #(
   assign flush_part = close_here && part_dirty && !part_ready;
   assign start_index = vertex_tail + {1'b0, flush_part};
   assign start_address = opens_here ? base_here : vertex_address[vertex_tail];
-  assign start_bank = opens_here ? bank_here : vertex_bank[vertex_tail];
+  assign start_bank = opens_here ? bank_here : part_bank;
   assign start_parity = opens_here ? 1'b0 : part_parity;
 
   // Place each surviving vertex by its slot: position in the row, and this
@@ -458,7 +468,7 @@ module cluster_packer #(
 
   // Mark the rows one-hot to keep the ring's pointer sums off the data path
   always_comb begin
-    start_row = 4'b0001 << start_index;
+    start_row = flush_part ? {vertex_tail_row[2:0], vertex_tail_row[3]} : vertex_tail_row;
     next_row = {start_row[2:0], start_row[3]};
     after_row = {start_row[1:0], start_row[3:2]};
   end
@@ -479,7 +489,9 @@ module cluster_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Store the rows on the stage clock: they change only when an item
+  // advances, while the pointers below follow the write port every cycle
+  always_ff @(posedge stage_clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int position = 0; position < 4; position++) begin
         logic [62:0] value;
@@ -493,12 +505,10 @@ module cluster_packer #(
             value = value | lane_vertex[lane][62:0];
           end
         end
-        if (advance) begin
-          vertex_rows[row][position] <= value;
-        end
+        vertex_rows[row][position] <= value;
       end
     end
-    if (accept && !current.finish) begin
+    if (group_here) begin
       vertex_address[start_index] <= start_address;
       vertex_bank[start_index] <= start_bank;
       if (first_complete) begin
@@ -510,16 +520,28 @@ module cluster_packer #(
         vertex_bank[start_index + 2'd2] <= start_bank;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       vertex_head <= 2'd0;
+      vertex_head_row <= 4'b0001;
       vertex_tail <= 2'd0;
-      vertex_bank <= '0;
+      vertex_tail_row <= 4'b0001;
+      part_bank <= 1'b0;
       part_dirty <= 1'b0;
       part_parity <= 1'b0;
     end else begin
       vertex_head <= vertex_head + {1'b0, vertex_pop};
+      if (vertex_pop) begin
+        vertex_head_row <= {vertex_head_row[2:0], vertex_head_row[3]};
+      end
       if (accept) begin
         vertex_tail <= start_index + {1'b0, first_complete} + {1'b0, second_complete};
+        vertex_tail_row <= second_complete ? after_row : (first_complete ? next_row : start_row);
+      end
+      if (group) begin
+        part_bank <= start_bank;
       end
       if (group) begin
         part_parity <= start_parity ^ first_complete ^ second_complete;
@@ -536,9 +558,9 @@ module cluster_packer #(
     end
   end
 
-  // Rotate the triangles onto the unit's triangle slots
+  // Rotate the triangles onto their index-row positions and split them
+  // between the part-filled row and the next
   logic [7:0][18:0] triangles;
-  logic [7:0][18:0] rotated;
   logic             index_flush;
   logic [1:0]       index_start;
   logic [3:0]       index_start_row;
@@ -548,32 +570,36 @@ module cluster_packer #(
   logic             index_complete;
   logic             first_added;
   logic             second_added;
+  logic [7:0]       first_positions;
 
   always_comb begin
     first_added = 1'b0;
     second_added = 1'b0;
-    for (int m = 0; m < 8; m++) begin
-      triangles[m] = triangle_valid[m] ? {1'b1, triangle_slots[m]} : 19'd0;
-    end
+    first_positions = current.first_positions;
     for (int position = 0; position < 8; position++) begin
-      rotated[position] = triangles[3'(position) - current.triangle_base];
-      if (3'(position) >= current.triangle_base) begin
-        first_added = first_added || rotated[position][18];
+      triangles[position] = 19'd0;
+      for (int shift = 0; shift < 8; shift++) begin
+        if (current.rotation[shift] && triangle_valid[(position - shift) & 7]) begin
+          triangles[position] = triangles[position] | {1'b1, triangle_slots[(position - shift) & 7]};
+        end
+      end
+      if (first_positions[position]) begin
+        first_added = first_added || triangles[position][18];
       end else begin
-        second_added = second_added || rotated[position][18];
+        second_added = second_added || triangles[position][18];
       end
     end
   end
 
   assign index_flush = close_here && index_dirty && !index_part_ready;
   assign index_start = index_tail + {1'b0, index_flush};
-  assign index_start_row = 4'b0001 << index_start;
+  assign index_start_row = index_flush ? {index_tail_row[2:0], index_tail_row[3]} : index_tail_row;
   assign index_next_row = {index_start_row[2:0], index_start_row[3]};
   assign index_start_address = opens_here ? base_here + 6'd1 : index_address[index_tail];
-  assign index_start_bank = opens_here ? bank_here : index_bank[index_tail];
-  assign index_complete = group_here && rotated[7][18];
+  assign index_start_bank = opens_here ? bank_here : index_part_bank;
+  assign index_complete = group_here && triangles[7][18];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int position = 0; position < 8; position++) begin
         logic [18:0] value;
@@ -582,20 +608,14 @@ module cluster_packer #(
         if ((index_start_row[row] && opens_here) || (index_next_row[row] && index_complete)) begin
           value = '0;
         end
-        if (3'(position) >= current.triangle_base) begin
-          hit = index_start_row[row];
-        end else begin
-          hit = index_next_row[row];
-        end
+        hit = first_positions[position] ? index_start_row[row] : index_next_row[row];
         if (group_here && hit) begin
-          value = value | rotated[position];
+          value = value | triangles[position];
         end
-        if (advance) begin
-          index_rows[row][position] <= value;
-        end
+        index_rows[row][position] <= value;
       end
     end
-    if (accept && !current.finish) begin
+    if (group_here) begin
       index_address[index_start] <= index_start_address;
       index_bank[index_start] <= index_start_bank;
       if (index_complete) begin
@@ -603,15 +623,27 @@ module cluster_packer #(
         index_bank[index_start + 2'd1] <= index_start_bank;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       index_head <= 2'd0;
+      index_head_row <= 4'b0001;
       index_tail <= 2'd0;
-      index_bank <= '0;
+      index_tail_row <= 4'b0001;
+      index_part_bank <= 1'b0;
       index_dirty <= 1'b0;
     end else begin
       index_head <= index_head + {1'b0, index_pop};
+      if (index_pop) begin
+        index_head_row <= {index_head_row[2:0], index_head_row[3]};
+      end
       if (accept) begin
         index_tail <= index_start + {1'b0, index_complete};
+        index_tail_row <= index_complete ? index_next_row : index_start_row;
+      end
+      if (group) begin
+        index_part_bank <= index_start_bank;
       end
       if (group && index_complete) begin
         index_dirty <= second_added;
@@ -678,7 +710,9 @@ module cluster_packer #(
     end
   end
 
-  // Drive the RAMs: the packer writes its bank, the streamer reads the other
+  // Drive the RAMs: the packer writes its bank, the streamer reads the other.
+  // A RAM's address follows the bank's owner, not this cycle's write, to keep
+  // the write decision off the address path.
   logic             vertex_write;
   logic [5:0]       vertex_write_row;
   logic [255:0]     vertex_write_data;
@@ -688,17 +722,37 @@ module cluster_packer #(
   logic [7:0][18:0] index_write_triangles;
 
   assign vertex_write = vertex_pop || part_write;
-  assign vertex_write_row = vertex_address[vertex_head];
+  logic [3:0][62:0] vertex_head_data;
 
   always_comb begin
+    vertex_head_data = '0;
+    vertex_write_row = 6'd0;
+    for (int row = 0; row < 4; row++) begin
+      if (vertex_head_row[row]) begin
+        vertex_head_data = vertex_head_data | vertex_rows[row];
+        vertex_write_row = vertex_write_row | vertex_address[row];
+      end
+    end
     for (int m = 0; m < 4; m++) begin
-      vertex_write_data[64 * m +: 64] = {1'b0, vertex_rows[vertex_head][m]};
+      vertex_write_data[64 * m +: 64] = {1'b0, vertex_head_data[m]};
     end
   end
 
   assign index_write = header_write || index_pop || index_part_write;
-  assign index_write_row = header_write ? header_row : index_address[index_head];
-  assign index_write_triangles = index_rows[index_head];
+  logic [5:0] index_head_address;
+
+  always_comb begin
+    index_write_triangles = '0;
+    index_head_address = 6'd0;
+    for (int row = 0; row < 4; row++) begin
+      if (index_head_row[row]) begin
+        index_write_triangles = index_write_triangles | index_rows[row];
+        index_head_address = index_head_address | index_address[row];
+      end
+    end
+  end
+
+  assign index_write_row = (header_valid && header_bank == write_bank) ? header_row : index_head_address;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -713,8 +767,8 @@ module cluster_packer #(
   assign vertex_ram1_we = vertex_write && write_bank == 1'b1;
   assign vertex_ram0_ce = vertex_ram0_we || (stream_read_enable && stream_read_bank == 1'b0);
   assign vertex_ram1_ce = vertex_ram1_we || (stream_read_enable && stream_read_bank == 1'b1);
-  assign vertex_ram0_addr = vertex_ram0_we ? vertex_write_row : stream_read_row;
-  assign vertex_ram1_addr = vertex_ram1_we ? vertex_write_row : stream_read_row;
+  assign vertex_ram0_addr = (write_bank == 1'b0) ? vertex_write_row : stream_read_row;
+  assign vertex_ram1_addr = (write_bank == 1'b1) ? vertex_write_row : stream_read_row;
   assign vertex_ram0_wdata = vertex_write_data;
   assign vertex_ram1_wdata = vertex_write_data;
 
@@ -722,43 +776,70 @@ module cluster_packer #(
   assign index_ram1_we = index_write && write_bank == 1'b1;
   assign index_ram0_ce = index_ram0_we || (stream_read_enable && stream_read_bank == 1'b0);
   assign index_ram1_ce = index_ram1_we || (stream_read_enable && stream_read_bank == 1'b1);
-  assign index_ram0_addr = index_ram0_we ? index_write_row : stream_read_row;
-  assign index_ram1_addr = index_ram1_we ? index_write_row : stream_read_row;
+  assign index_ram0_addr = (write_bank == 1'b0) ? index_write_row : stream_read_row;
+  assign index_ram1_addr = (write_bank == 1'b1) ? index_write_row : stream_read_row;
   assign index_ram0_wdata = index_write_data;
   assign index_ram1_wdata = index_write_data;
 
   // Hold the pipeline before a ring, the header or the allocation could
   // overflow. The estimate takes every completed row at its largest count.
-  logic [2:0] vertex_estimate;
-  logic [2:0] index_estimate;
-  logic       upcoming_close;
-  logic [2:0] upcoming_vertex_rows;
-  logic [2:0] upcoming_index_rows;
-  logic       next_header_valid;
-  logic       next_header_bank;
-  logic [6:0] upcoming_end;
+  // Both outcomes of this cycle's advance are worked out, and advance picks
+  // one at the end, because it arrives late.
+  logic [1:0] stall_vertex_case;
+  logic [1:0] stall_index_case;
+  logic [1:0] stall_header_case;
+  logic [1:0] stall_alloc_case;
   logic       stall_vertex;
   logic       stall_index;
   logic       stall_header;
   logic       stall_alloc;
 
-  assign upcoming_close = upcoming.valid && upcoming.close;
-  assign upcoming_vertex_rows = upcoming.valid ? (upcoming.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0;
-  assign upcoming_index_rows = upcoming.valid ? (upcoming.close ? 3'd2 : 3'd1) : 3'd0;
-  assign vertex_estimate = {1'b0, vertex_tail - vertex_head} - {2'b00, vertex_head_ready}
-                           + (accept ? (current.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0);
-  assign index_estimate = {1'b0, index_tail - index_head} - {2'b00, index_head_ready}
-                          + (accept ? {2'b00, index_flush} + {2'b00, index_complete} : 3'd0);
-  assign next_header_valid = header_now || header_ahead || (header_valid && !header_ready);
-  assign next_header_bank = header_now ? alloc_bank : (header_ahead ? next_alloc_bank : header_bank);
-  assign upcoming_end = {1'b0, next_base} + {2'b00, upcoming.rows};
+  always_comb begin
+    for (int moving = 0; moving < 2; moving++) begin
+      item_t      next_item;
+      logic       taken;
+      logic       next_close;
+      logic       now;
+      logic       ahead;
+      logic [5:0] base;
+      logic       bank;
+      logic [2:0] vertex_used;
+      logic [2:0] index_used;
+      logic [2:0] next_vertex_rows;
+      logic [2:0] next_index_rows;
+      logic       header_next;
+      logic       header_next_bank;
+      logic [6:0] next_end;
+      next_item = (moving == 1) ? stage[LAST-1] : stage[LAST];
+      taken = (moving == 1) && current.valid;
+      next_close = next_item.valid && next_item.close;
+      now = taken && current.close && !header_early;
+      ahead = (moving == 1) && stage[LAST-1].valid && stage[LAST-1].close && !now
+              && (!header_valid || header_ready);
+      base = (moving == 1) ? base_here : cluster_base;
+      bank = (moving == 1) ? bank_here : alloc_bank;
+      vertex_used = {1'b0, vertex_tail - vertex_head} - {2'b00, vertex_head_ready}
+                    + (taken ? (current.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0);
+      index_used = {1'b0, index_tail - index_head} - {2'b00, index_head_ready}
+                   + (taken ? {2'b00, index_flush} + {2'b00, index_complete} : 3'd0);
+      next_vertex_rows = next_item.valid ? (next_item.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0;
+      next_index_rows = next_item.valid ? (next_item.close ? 3'd2 : 3'd1) : 3'd0;
+      header_next = now || ahead || (header_valid && !header_ready);
+      header_next_bank = now ? alloc_bank : (ahead ? bank : header_bank);
+      next_end = {1'b0, base} + {2'b00, next_item.rows};
+      stall_vertex_case[moving] = 4'(vertex_used) + 4'(next_vertex_rows) > 4'(RING_ROWS - 1);
+      stall_index_case[moving] = 4'(index_used) + 4'(next_index_rows) > 4'(RING_ROWS - 1);
+      stall_header_case[moving] = next_close && !(ahead || (header_early && !(taken && current.close)))
+                                  && header_next && header_next_bank != pack_bank;
+      stall_alloc_case[moving] = next_close && bank != pack_bank
+                                 && (next_item.finish || next_end > 7'(BANK_ROWS - CLUSTER_ROWS));
+    end
+  end
 
-  assign stall_vertex = 4'(vertex_estimate) + 4'(upcoming_vertex_rows) > 4'(RING_ROWS - 1);
-  assign stall_index = 4'(index_estimate) + 4'(upcoming_index_rows) > 4'(RING_ROWS - 1);
-  assign stall_header = upcoming_close && !(header_ahead || (header_early && !close_now))
-                        && next_header_valid && next_header_bank != pack_bank;
-  assign stall_alloc = upcoming_close && next_alloc_bank != pack_bank
-                       && (upcoming.finish || upcoming_end > 7'(BANK_ROWS - CLUSTER_ROWS));
+  assign stall_vertex = advance ? stall_vertex_case[1] : stall_vertex_case[0];
+  assign stall_index = advance ? stall_index_case[1] : stall_index_case[0];
+  assign stall_header = advance ? stall_header_case[1] : stall_header_case[0];
+  assign stall_alloc = advance ? stall_alloc_case[1] : stall_alloc_case[0];
   assign stall_request = stall_vertex || stall_index || stall_header || stall_alloc;
 
   // Report work in the back half

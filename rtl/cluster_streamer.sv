@@ -115,7 +115,9 @@ module cluster_streamer (
     end
   end
 
-  // Send from the output register, with the spare register behind it
+  // Send from the output register, with the spare register behind it. The
+  // spare takes every arriving beat, so that only the output register's load
+  // depends on m_axis_tready.
   beat_t out;
   beat_t spare;
   logic  out_free;
@@ -135,7 +137,7 @@ module cluster_streamer (
     if (out_free) begin
       out <= spare_valid ? spare : arriving;
     end
-    if (in_flight && (spare_valid || !out_free)) begin
+    if (in_flight) begin
       spare <= arriving;
     end
   end
@@ -145,15 +147,20 @@ module cluster_streamer (
   assign m_axis_tlast = out.last;
   assign m_axis_tvalid = out_valid;
 
-  // Count the clusters sent
+  // Count the clusters sent. The last beat's handshake is registered first to
+  // keep m_axis_tready off the counter's carry chain.
+  logic sent;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      sent <= 1'b0;
       cluster_count <= 32'd0;
-    end else if (out_valid && m_axis_tready && out.last) begin
-      cluster_count <= cluster_count + 32'd1;
+    end else begin
+      sent <= out_valid && m_axis_tready && out.last;
+      cluster_count <= cluster_count + {31'd0, sent};
     end
   end
 
-  assign stream_busy = out_valid || spare_valid || in_flight || rows_left != 7'd0;
+  assign stream_busy = out_valid || spare_valid || in_flight || rows_left != 7'd0 || sent;
 
 endmodule

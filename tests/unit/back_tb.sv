@@ -393,6 +393,10 @@ module back_tb;
 
   always @(posedge clk) begin
     if (!core_reset) begin
+      if (stream_read_enable && stream_read_bank == u_cluster_packer.write_bank) begin
+        $display("ERROR streamer reads the packer's bank in cycle %0d", cycle);
+        errors++;
+      end
       for (int bank = 0; bank < 2; bank++) begin
         if ((vertex_ram_we[bank] || index_ram_we[bank]) && stream_read_enable && stream_read_bank == 1'(bank)) begin
           $display("ERROR bank %0d written and read in cycle %0d", bank, cycle);
