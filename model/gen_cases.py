@@ -114,8 +114,9 @@ class Mesh:
 # Batches
 
 class Batch:
-    def __init__(self, gapped=False):
+    def __init__(self, gapped=False, shared_entry=False):
         self.gapped = gapped
+        self.shared_entry = shared_entry
         self.items = []
         self.initial = {}
 
@@ -171,8 +172,11 @@ def encode_batch(batch, mesh, rng):
     address = {}
     entries = {}
 
-    # Allocate own entries
+    # Allocate own entries, or one for all triangles of a single level
     for triangle in members:
+        if batch.shared_entry and address:
+            address[id(triangle)] = address[id(members[0])]
+            continue
         address[id(triangle)] = free.pop()
         level, decimation = batch.initial.get(id(triangle), (triangle.level, triangle.decimation))
         entries[address[id(triangle)]] = (level_field(rng, level), decimation)
@@ -491,6 +495,71 @@ def make_bankfill():
             batch.add(*[mesh.triangle(3) for _ in range(run)])
             batch.add(*[mesh.triangle(rng.choice((1, 2, 2))) for _ in range(rng.randint(6, 16))])
         case.emit(batch)
+
+    # Fill the descriptor memory, then the block memory, while the output is held
+    descriptors = Batch()
+    descriptors.add(*[mesh.triangle(rng.choice((1, 2, 2))) for _ in range(120)])
+    case.emit(descriptors)
+    blocks = Batch()
+    blocks.add(*[mesh.triangle(rng.choice((4, 5, 5, 5)), extreme=rng.random() < 0.2) for _ in range(12)])
+    case.emit(blocks)
+    case.require("more blocks than the block memory holds in the last batch",
+                 lambda r: sum(len(model.block_shapes(s.level)) for s in r.setups[-12:]) > 128)
+    return case
+
+
+def make_tiny():
+    case = Case("tiny", 110, limits=3 | 127 << 8)
+    mesh = case.mesh
+    rng = case.rng
+
+    # Open with three level-0 triangles that share one level entry
+    first = Batch(shared_entry=True)
+    quick = [mesh.triangle(0) for _ in range(3)]
+    for triangle in quick:
+        triangle.neighbors = [None, None, None]
+    first.add(*quick)
+    case.emit(first)
+
+    # Then many one-unit clusters in short batches
+    for _ in range(8):
+        batch = Batch()
+        batch.add(*[mesh.triangle(rng.choice((0, 0, 1, 2))) for _ in range(rng.randint(3, 12))])
+        case.emit(batch)
+    case.require("one level entry in the first batch",
+                 lambda r: case.beats[1][1] == model.DESCRIPTOR
+                 and sum(case.beats[0][3] >> (32 * entry + 31) & 1 for entry in range(8)) == 1)
+    case.require("one unit in every cluster", lambda r: all(len(c.units) == 1 for c in r.clusters))
+    return case
+
+
+def make_clamp():
+    case = Case("clamp", 111, limits=127 | 65 << 8)
+    mesh = case.mesh
+    rng = case.rng
+
+    # Bring clusters to 65 triangles, to 64 exactly and to 66 vertices
+    pairs = Batch()
+    for _ in range(3):
+        pairs.add(mesh.triangle(3, set(), decimation=False), mesh.triangle(0))
+    case.emit(pairs)
+    exact = Batch()
+    exact.add(*[mesh.triangle(2, set(), decimation=False) for _ in range(5)])
+    case.emit(exact)
+    full = Batch()
+    full.add(*[mesh.triangle(0) for _ in range(20)], mesh.triangle(1, {0, 1}), mesh.triangle(0), mesh.triangle(0))
+    case.emit(full)
+    many = Batch()
+    many.add(*[mesh.triangle(0) for _ in range(25)])
+    many.add(mesh.triangle(3, {0, 1, 2}), mesh.triangle(2, {0, 1, 2}), mesh.triangle(1))
+    many.add(*[mesh.triangle(rng.randrange(4)) for _ in range(8)])
+    case.emit(many)
+    case.require("no cluster above 64 vertices or 64 triangles",
+                 lambda r: all(len(c.vertices) <= 64 and len(c.triangles) <= 64 for c in r.clusters))
+    case.require("clusters of exactly 64 triangles, 64 vertices and 63 vertices",
+                 lambda r: any(len(c.triangles) == 64 and len(c.units) == 4 for c in r.clusters)
+                 and any(len(c.vertices) == 64 and len(c.units) == 21 for c in r.clusters)
+                 and any(len(c.vertices) == 63 and len(c.units) == 21 for c in r.clusters))
     return case
 
 
@@ -512,18 +581,22 @@ def make_reset():
     case.junk([(model.LEVEL, 1, stale | 1 << (32 * 3 + 30))])
     case.junk([beat[1:] for beat in records[-5:-1]] + [(model.END, 1, rng.getrandbits(256))])
 
+    # Start with a level-5 triangle, so that the block walk starts from its reset state
     first = Batch()
+    first.add(mesh.triangle(5, {0, 2}))
     first.add(*[mesh.triangle(rng.randrange(5)) for _ in range(10)])
     case.emit(first)
     second = Batch()
     second.add(*[mesh.triangle(rng.randrange(4)) for _ in range(5)])
     case.emit(second)
     case.require("discarded beats before the batch start", lambda r: r.discarded == 25)
+    case.require("level-5 triangle first after the discarded beats",
+                 lambda r: r.setups[0].level == 5 and len(r.setups[0].edges) == 2)
     return case
 
 
 MAKERS = [make_workload, make_level3, make_small, make_alternating, make_partial, make_levelorder,
-          make_limits, make_bankfill, make_reset]
+          make_limits, make_bankfill, make_reset, make_tiny, make_clamp]
 
 
 # Figures and checks

@@ -9,6 +9,9 @@ module mtp_tb;
   localparam int OUTPUT_HOLD_CYCLES = 24;
   localparam int LEVEL_HOLD_CYCLES = 400;
   localparam int LEVEL_HOLD_LEAD_BEATS = 16;
+  localparam int MEMORY_HOLD_CYCLES = 1500;
+  localparam int MEMORY_FULL_CYCLES = 500;
+  localparam int CFG_RELEASE_DELAY_CYCLES = 20;
 
   // Clocks
   real period_ns = 0.909;
@@ -317,6 +320,13 @@ module mtp_tb;
     end
   endtask
 
+  // Fail a figure above its bound
+  function automatic void check_figure(string name, real value, real bound);
+    if (value > bound) begin
+      report_error($sformatf("%s is %0.3f, above its bound of %0.1f", name, value, bound));
+    end
+  endfunction
+
   // Print the figures of the last case, if the sink was always ready
   task automatic print_figures();
     real level3_cycles;
@@ -328,12 +338,15 @@ module mtp_tb;
     u_sink.figures(segment_small, segment_saturated, level3_cycles, small_cycles, pair_cycles);
     if (level3_cycles >= 0.0) begin
       $display("FIGURE level3_block_cycles %0.3f", level3_cycles);
+      check_figure("level3_block_cycles", level3_cycles, LEVEL3_BLOCK_CYCLES_MAX);
     end
     if (small_cycles >= 0.0) begin
       $display("FIGURE small_triangle_cycles %0.3f", small_cycles);
+      check_figure("small_triangle_cycles", small_cycles, SMALL_TRIANGLE_CYCLES_MAX);
     end
     if (pair_cycles >= 0.0) begin
       $display("FIGURE alternating_pair_cycles %0.3f", pair_cycles);
+      check_figure("alternating_pair_cycles", pair_cycles, ALTERNATING_PAIR_CYCLES_MAX);
     end
   endtask
 
@@ -408,6 +421,71 @@ module mtp_tb;
     end
   endtask
 
+  // Hold the output off from the first descriptor of each of the last two
+  // batches, until the descriptor and block memories are full and a beat of
+  // the batch has been refused for a long stretch
+  task automatic hold_until_memory_full();
+    int first_descriptor;
+    int batch_end;
+    int refused;
+    int longest;
+    for (int index = segment_level_starts.size() - 2; index < segment_level_starts.size(); index++) begin
+      first_descriptor = segment_level_starts[index];
+      while (first_descriptor < u_source.beat_count && u_source.beats[first_descriptor][258:257] != KIND_DESCRIPTOR) begin
+        first_descriptor++;
+      end
+      batch_end = first_descriptor;
+      while (batch_end < u_source.beat_count && u_source.beats[batch_end][258:257] != KIND_END) begin
+        batch_end++;
+      end
+      while (u_source.next_beat < first_descriptor) begin
+        @(posedge clk);
+      end
+      u_sink.hold = 1'b1;
+      refused = 0;
+      longest = 0;
+      repeat (MEMORY_HOLD_CYCLES) begin
+        @(posedge clk);
+        refused = (s_axis_tvalid && !s_axis_tready && u_source.next_beat < batch_end) ? refused + 1 : 0;
+        longest = (refused > longest) ? refused : longest;
+      end
+      u_sink.hold = 1'b0;
+      report($sformatf("m_axis_tready held low for %0d cycles from input beat %0d, input refused for up to %0d cycles, taken up to beat %0d",
+                       MEMORY_HOLD_CYCLES, first_descriptor, longest, u_source.next_beat));
+      if (longest < MEMORY_FULL_CYCLES) begin
+        report_error($sformatf("input refused for only %0d cycles while the output was held, so the memories never filled", longest));
+      end
+    end
+  endtask
+
+  // Reset both domains and release cfg_rst_n well after rst_n, with a
+  // CLUSTER_LIMITS write waiting. The first configuration transfer after
+  // rst_n then carries the reset value and must be dropped, so the next case,
+  // offered as soon as rst_n rises, sees the written limits from its first
+  // unit on.
+  task automatic reset_with_limits(string name);
+    logic [31:0] limits;
+    limits = meta_number(name, "cluster_limits");
+    @(posedge cfg_clk);
+    #1.3;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    report($sformatf("rst_n and cfg_rst_n low, CLUSTER_LIMITS 0x%08h written as cfg_rst_n rises %0d cycles after rst_n",
+                     limits, CFG_RELEASE_DELAY_CYCLES));
+    repeat (RESET_POWER_UP_CYCLES) @(posedge cfg_clk);
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+    load_case(name, 1'b0);
+    u_source.start(1'b0);
+    busy = 1'b1;
+    repeat (CFG_RELEASE_DELAY_CYCLES) @(posedge clk);
+    #(0.4 * period_ns);
+    cfg_rst_n = 1'b1;
+    u_registers.write(ADDRESS_CLUSTER_LIMITS, limits);
+    current_limits = limits;
+  endtask
+
   // Runs
   task automatic run_plain(string name);
     start_case(name);
@@ -443,6 +521,12 @@ module mtp_tb;
   task automatic run_bankfill();
     u_sink.set_ready_random(20, 24, 5, 200);
     start_case("bankfill");
+    hold_until_memory_full();
+    finish_case();
+
+    // Send one-unit clusters behind resets that change the limits
+    u_sink.set_ready_random(20, 24, 5, 200);
+    reset_with_limits("tiny");
     finish_case();
   endtask
 
@@ -523,6 +607,13 @@ module mtp_tb;
     u_registers.read_expect(ADDRESS_CLUSTER_COUNT, 32'h0, "CLUSTER_COUNT after rst_n");
     u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, 32'h0, "TRIANGLE_COUNT after rst_n");
     u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, current_limits & 32'h00007F7F, "CLUSTER_LIMITS kept over rst_n");
+
+    // Run with limit fields above 64, which act as 64
+    start_case("clamp");
+    finish_case();
+    print_figures();
+    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, u_sink.staged_clusters(), "CLUSTER_COUNT after the clamp case");
+    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, segment_triangles, "TRIANGLE_COUNT after the clamp case");
   endtask
 
   // Choose the run

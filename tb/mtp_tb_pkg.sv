@@ -70,6 +70,11 @@ package mtp_tb_pkg;
   // Quiet clock cycles after the last expected beat
   localparam int TRAILING_CYCLES = 200;
 
+  // Largest figures over all runs
+  localparam real LEVEL3_BLOCK_CYCLES_MAX = 12.0;
+  localparam real SMALL_TRIANGLE_CYCLES_MAX = 4.0;
+  localparam real ALTERNATING_PAIR_CYCLES_MAX = 16.0;
+
   // Output ready patterns
   typedef enum int {
     READY_ALWAYS,

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=0.909
 budget_seconds=40
 runs=(workload level3 small alternating partial stall_block stall_level reset_core reset_hold reset_cfg registers bankfill)
