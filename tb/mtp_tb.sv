@@ -129,6 +129,9 @@ module mtp_tb;
   bit segment_saturated [$];
   int segment_triangles = 0;
   int segment_level_starts [$];
+  int case_clusters = 0;
+  int clusters_since_reset = 0;
+  int triangles_since_reset = 0;
   bit busy = 1'b0;
   int idle_cycles = 0;
   int run_cycles = 0;
@@ -197,6 +200,12 @@ module mtp_tb;
     end
   end
 
+  // Restart the expected counters with rst_n
+  function automatic void clear_counts();
+    clusters_since_reset = 0;
+    triangles_since_reset = 0;
+  endfunction
+
   // Reset both domains together at power-up
   task automatic reset_both();
     rst_n = 1'b0;
@@ -208,6 +217,7 @@ module mtp_tb;
     #(0.4 * period_ns);
     rst_n = 1'b1;
     current_limits = LIMITS_RESET;
+    clear_counts();
     report("both resets released");
   endtask
 
@@ -282,6 +292,7 @@ module mtp_tb;
       void'(u_sink.expect_case(name));
     end
     output_beats = u_sink.staged_count;
+    case_clusters = u_sink.staged_clusters();
     u_source.analyse(segment_small, segment_saturated, segment_triangles, segment_level_starts);
     check_meta(name, "in_beats", input_beats);
     check_meta(name, "out_beats", output_beats);
@@ -318,6 +329,12 @@ module mtp_tb;
     if (status != wanted) begin
       report_error($sformatf("STATUS 0x%08h after the case, expected 0x%08h", status, wanted));
     end
+
+    // Check the counters over every case since rst_n
+    clusters_since_reset += case_clusters;
+    triangles_since_reset += segment_triangles;
+    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, clusters_since_reset, "CLUSTER_COUNT after the case");
+    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, triangles_since_reset, "TRIANGLE_COUNT after the case");
   endtask
 
   // Fail a figure above its bound
@@ -368,6 +385,7 @@ module mtp_tb;
     repeat (width) @(posedge clk);
     #(0.4 * period_ns);
     rst_n = 1'b1;
+    clear_counts();
   endtask
 
   // Reset the core in mid-traffic, then send the next case from its first
@@ -476,6 +494,7 @@ module mtp_tb;
     @(posedge clk);
     #(0.4 * period_ns);
     rst_n = 1'b1;
+    clear_counts();
     load_case(name, 1'b0);
     u_source.start(1'b0);
     busy = 1'b1;
@@ -579,12 +598,10 @@ module mtp_tb;
     u_registers.read_expect(ADDRESS_CLUSTER_COUNT, 32'h0, "CLUSTER_COUNT after reset");
     u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, 32'h0, "TRIANGLE_COUNT after reset");
 
-    // Run the limits case, then read the counters
+    // Run the limits case
     start_case("limits");
     finish_case();
     print_figures();
-    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, u_sink.staged_clusters(), "CLUSTER_COUNT after the limits case");
-    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, segment_triangles, "TRIANGLE_COUNT after the limits case");
     u_registers.read_expect(ADDRESS_STATUS, STATUS_IDLE | STATUS_CONFIG_VALID, "STATUS after the limits case");
 
     // Send a lone end-of-batch beat without tlast
@@ -612,8 +629,6 @@ module mtp_tb;
     start_case("clamp");
     finish_case();
     print_figures();
-    u_registers.read_expect(ADDRESS_CLUSTER_COUNT, u_sink.staged_clusters(), "CLUSTER_COUNT after the clamp case");
-    u_registers.read_expect(ADDRESS_TRIANGLE_COUNT, segment_triangles, "TRIANGLE_COUNT after the clamp case");
   endtask
 
   // Choose the run
