@@ -359,6 +359,8 @@ need 5 cycles for the 15 vertices of a level-2 triangle and miss the 4-cycle
 rate. At five lanes the vertex buffer, which takes one 4-vertex row a cycle,
 still holds a block to 12 cycles, so the fifth lane adds cells and no rate.
 Only four lanes meet both rates, so ``LANES`` is 4.
+The first synthesis gave 95,348, 107,979 and 116,547 cells at three, four
+and five lanes, so a lane costs about 9,000 cells.
 
 A lane group is the set of vertices that the lanes take in one cycle: lane l
 of group c carries local vertex k = LANES * c + l of its block.
@@ -499,3 +501,96 @@ after synthesis and stitched by location into 16 chains (``scan_in[15:0]``,
 ``scan_out[15:0]``), none mixing the two clocks and none ending on a
 synchronizer's first stage. The scan ports are in the RTL, with the outputs
 tied low until insertion.
+
+Floorplan
+=========
+
+The data flow sets the floorplan. Records enter on the west edge and clusters
+leave on the east edge, so the block buffers form a west band, the cluster
+buffers an east band, and the lanes fill the middle. Every macro signal pin is
+on one edge of the macro (west in R0, on M4), and the macros block M1 to M4.
+Macro columns therefore face each other in pairs across a shared channel that
+holds their registers, address logic and hold buffers, and only registered
+buses cross the back of a column, on M6. No column faces the back of another.
+
+=============================================  ===========  ================================================
+Macros                                         Orientation  Position
+=============================================  ===========  ================================================
+``u_descriptor_ram0``, ``u_descriptor_ram1``,  MY           one column against the west core edge, from the
+``u_level_ram``                                             south, pins facing east into the decoder channel
+``u_block_ram0``                               MY           against the north edge, east of the decoder
+                                                            channel
+``u_block_ram1``                               R0           facing ``u_block_ram0`` across the hold channel
+``u_vertex_ram0``, ``u_vertex_ram1``           MY           one column, centered north to south, west of the
+                                                            packer channel
+``u_index_ram0``, ``u_index_ram1``             R0           one column against the east core edge, facing the
+                                                            vertex column across the packer channel
+=============================================  ===========  ================================================
+
+The lane buses leave the hold channel eastward across ``u_block_ram1`` on M6.
+The lanes run west to east across the middle, north of the keep-out, and the
+crack fixer and triangle assembler, whose bus is narrower, pass south of it.
+The streamer's output crosses the index column to the east edge on M6. The
+register file sits at the north edge.
+
+Pins
+----
+
+The input stream is on the west edge, the output stream on the east edge, and
+the register port, clocks, resets and scan ports on the north edge. West and
+east pins are on M6 and north pins on M5, because the macros along the west
+and east core edges block M1 to M4.
+
+Keep-out
+--------
+
+The monitor keep-out is 24 x 24 um, centered across the core width, with its
+center one third of the core height above the south core edge. It holds no
+cells (no taps, fill or decap either) and no shape on M1 to M4. The rows are
+cut at its edge, so the M1 and M2 rails stop there, and M5 to M7 signals and
+straps may cross it.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch)
+and M6 straps (0.288 um, 5.4 um pitch) over the cells and over the macros' M4
+supply pins, M7 straps (0.544 um, 10.8 um pitch), and M8 and M9 straps
+(1.6 um, 10.8 um pitch). M8 and M9 carry only power, and the block's supply
+pins are on them. The static drop limit is 3% per rail, fed at the block
+pins. The macros use 3 mW each, the level table 1 mW.
+
+Derived sizes
+-------------
+
+The core is sized from the synthesized netlist: cell area and macro area
+together fill 47% of it, the die is 1.6 times as wide as it is tall, and a
+margin of four rows (1.08 um) surrounds the core. Each channel holds the
+registers beside its macro pins and five hold buffers for every macro input
+that faces it, at a third of the channel's area, and the macros keep their
+halo from the rows.
+
+==================================  ============================
+Figure                              Value
+==================================  ============================
+Standard cells after synthesis      107,979 (LANES = 4)
+Cell area after synthesis           14,349 um2
+Macro area                          12,497 um2
+Core                                303.102 x 188.460 um
+Die                                 305.262 x 190.620 um
+Starting utilization                47%
+Decoder channel                     12.74 um (570 macro inputs)
+Hold channel                        17.60 um (276 macro inputs)
+Packer channel                      28.35 um (1,056 macro inputs)
+Keep-out                            140.631 to 164.631 um in x,
+                                    51.9 to 75.9 um in y
+==================================  ============================
+
+These figures come from the placement run recorded in runs/ for the RTL of
+the first full placement. The plan's estimate of about 50,000 cells and
+6,000 um2 of cells was low by a factor of two. The datapath is wider than the
+estimate allowed, mainly the exact 46-bit sums of the four lanes, the block
+register with its per-lane selection, and the setup arithmetic. The size is
+corrected here to about 108,000 cells and 14,300 um2 of cells after
+synthesis. The synthesized netlist may hold at most 150,000 cells, which is
+1.5 times the 100,000 cells that the limits name.
