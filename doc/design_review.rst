@@ -45,7 +45,8 @@ second reading of the plan.
      - Latency counted per lane group from the read of the last row it needs;
        rows read just in time and read again; allocation 10 stages plus 2
        cycles of waiting.
-     - latency check on every bench run
+     - latency check over every bench case, which the ``limits`` case
+       failed at 15 cycles until the packer stalled before a drained bank
    * - R4
      - Trial synthesis picks 3 lanes, nearest 50,000 cells, and misses both
        rates; 5 lanes add a lane that the 4-vertex rows hold to 12 cycles.
@@ -124,7 +125,7 @@ second reading of the plan.
      - high
      - Block rows read again; part-filled rows written when no full row is
        ready.
-     - latency check on every bench run
+     - latency check over every bench case
    * - S5
      - One hold register: consecutive reads with the enable falling in
        between lose the first read's data.

@@ -412,9 +412,17 @@ Stalls and hold buffers
 
 The pipeline never holds data mid-flight on its own. It advances on one
 registered enable, which reaches the stage groups through their clock gates.
-The enable falls only when the packer cannot start a cluster because its bank
-is full and the streamer has not yet emptied the other bank, which happens
-when the output stream is held off for long enough.
+The enable falls when the packer cannot take the next lane group without
+losing it or delaying it inside the latency path:
+
+- the group belongs to a cluster whose bank the streamer is still draining,
+- a row queue in front of a cluster RAM, or the header register, would
+  overflow,
+- the cluster would not fit in the rows left in its bank.
+
+With an always-ready sink the enable falls only around a bank change, for
+example after an end-of-batch record. When the output is held off, it falls
+as soon as the streamer stops draining and the packer needs the other bank.
 
 SRAM clocks are never gated and an SRAM read is never stalled. The data of
 every read is caught the next cycle in an ungated buffer of two entries, and a
@@ -437,11 +445,15 @@ of the other bank. They swap at a cluster boundary, once the streamer has
 emptied its bank and the packer has written the last row of its last cluster.
 A short cluster between two long ones then costs no stall.
 
-A cluster needs at most 16 vertex rows. The packer starts a cluster in its
-bank only when that many rows are free, together with enough index rows for a
-whole cluster. Otherwise it stops before the cluster's first row write and
-swaps as soon as the streamer is empty. An open cluster can therefore never
-reach the end of a bank.
+A cluster needs at most 16 vertex rows. The packer moves the next cluster to
+the other bank when fewer than 16 vertex rows, or too few index rows for a
+whole cluster, would be left after the cluster that closes, when an
+end-of-batch record closes a cluster, and when the streamer has at most one
+row left to read. The cluster's first lane group and at most one more enter
+compaction, and the pipeline then stops before the cluster's first row write
+until the streamer has emptied its bank and the banks swap. An open cluster
+therefore never reaches the end of a bank, and no lane group waits for a swap
+inside the latency path.
 
 Memories
 ========

@@ -66,9 +66,9 @@ module cluster_packer #(
   localparam int CLUSTER_ROWS = 16;
 
   // A lane group or end-of-batch marker on its way to the compaction stage.
-  // The header fields describe the cluster that closes at this item.
+  // The header fields describe the cluster that closes at this item. Its
+  // valid bit is kept apart, in stage_valid, because only that bit is reset.
   typedef struct packed {
-    logic       valid;
     logic       finish;
     logic       opens;
     logic       close;
@@ -226,7 +226,6 @@ module cluster_packer #(
   end
 
   // Hand the unit's bases on with every group of the unit
-  item_t      stage [2:LAST];
   logic [5:0] vertex_base;
   logic [2:0] triangle_base;
 
@@ -247,57 +246,61 @@ module cluster_packer #(
 
   assign unit_rotation = (new_unit && !joins) ? 3'd0 : (new_unit ? open_triangles[2:0] : triangle_base);
 
-  always_ff @(posedge stage_clk) begin
-    if (core_reset) begin
-      stage[2].valid <= 1'b0;
-    end else begin
-      stage[2].valid <= count_valid;
-    end
-    stage[2].finish <= count_end;
-    stage[2].opens <= opens;
-    stage[2].close <= close;
-    stage[2].vertex_base <= (new_unit && !joins) ? 3'd0 : (new_unit ? open_vertices[2:0] : vertex_base[2:0]);
-    stage[2].rotation <= 8'b0000_0001 << unit_rotation;
-    stage[2].first_positions <= 8'hff << unit_rotation;
-    stage[2].vertices <= open_vertices;
-    stage[2].triangles <= open_triangles;
-    stage[2].units <= open_units;
-    stage[2].base_index <= open_base_index;
-    stage[2].block <= open_block;
-    stage[2].base_level <= open_base_level;
-    stage[2].number <= cluster_number;
-    stage[2].rows <= 5'd0;
-    stage[2].vertex_rows <= 5'd0;
-    stage[2].index_rows <= 4'd0;
+  // Form the item that enters stage 2
+  logic [LAST:2] stage_valid;
+  item_t         stage [2:LAST];
+  item_t         entering;
+
+  always_comb begin
+    entering.finish = count_end;
+    entering.opens = opens;
+    entering.close = close;
+    entering.vertex_base = (new_unit && !joins) ? 3'd0 : (new_unit ? open_vertices[2:0] : vertex_base[2:0]);
+    entering.rotation = 8'b0000_0001 << unit_rotation;
+    entering.first_positions = 8'hff << unit_rotation;
+    entering.vertices = open_vertices;
+    entering.triangles = open_triangles;
+    entering.units = open_units;
+    entering.base_index = open_base_index;
+    entering.block = open_block;
+    entering.base_level = open_base_level;
+    entering.number = cluster_number;
+    entering.rows = 5'd0;
+    entering.vertex_rows = 5'd0;
+    entering.index_rows = 4'd0;
   end
 
   // Size the closing cluster in rows
+  item_t      closing;
+  item_t      sized;
   logic [4:0] closing_vertex_rows;
   logic [3:0] closing_index_rows;
   logic [4:0] closing_rows;
 
-  assign closing_vertex_rows = 5'((stage[2].vertices + 7'd3) >> 2);
-  assign closing_index_rows = 4'((stage[2].triangles + 7'd7) >> 3);
+  assign closing = stage[2];
+  assign closing_vertex_rows = 5'((closing.vertices + 7'd3) >> 2);
+  assign closing_index_rows = 4'((closing.triangles + 7'd7) >> 3);
   assign closing_rows = (closing_vertex_rows > {1'b0, closing_index_rows} + 5'd1) ? closing_vertex_rows
                                                                         : {1'b0, closing_index_rows} + 5'd1;
 
+  always_comb begin
+    sized = closing;
+    sized.rows = closing_rows;
+    sized.vertex_rows = closing_vertex_rows;
+    sized.index_rows = closing_index_rows;
+  end
+
+  // Move the items along
   always_ff @(posedge stage_clk) begin
     if (core_reset) begin
-      for (int s = 3; s <= LAST; s++) begin
-        stage[s].valid <= 1'b0;
-      end
+      stage_valid <= '0;
     end else begin
-      stage[3].valid <= stage[2].valid;
-      for (int s = 4; s <= LAST; s++) begin
-        stage[s].valid <= stage[s-1].valid;
-      end
+      stage_valid <= {stage_valid[LAST-1:2], count_valid};
     end
-    stage[3][$bits(item_t)-2:0] <= stage[2][$bits(item_t)-2:0];
-    stage[3].rows <= closing_rows;
-    stage[3].vertex_rows <= closing_vertex_rows;
-    stage[3].index_rows <= closing_index_rows;
+    stage[2] <= entering;
+    stage[3] <= sized;
     for (int s = 4; s <= LAST; s++) begin
-      stage[s][$bits(item_t)-2:0] <= stage[s-1][$bits(item_t)-2:0];
+      stage[s] <= stage[s-1];
     end
   end
 
@@ -307,9 +310,15 @@ module cluster_packer #(
   logic [5:0] cluster_base;
   logic [6:0] handoff_rows;
 
+  logic  current_valid;
   item_t current;
+  logic  upcoming_valid;
+  item_t upcoming;
 
+  assign current_valid = stage_valid[LAST];
   assign current = stage[LAST];
+  assign upcoming_valid = stage_valid[LAST-1];
+  assign upcoming = stage[LAST-1];
 
   // Vertex rows: a ring of four, the tail being the part-filled row
   logic [3:0][3:0][62:0] vertex_rows;
@@ -407,16 +416,16 @@ module cluster_packer #(
   logic [5:0] next_base;
   logic       next_alloc_bank;
 
-  assign group_here = current.valid && !current.finish;
-  assign close_here = current.valid && current.close;
-  assign opens_here = current.valid && current.opens;
+  assign group_here = current_valid && !current.finish;
+  assign close_here = current_valid && current.close;
+  assign opens_here = current_valid && current.opens;
   assign cluster_end = {1'b0, cluster_base} + {2'b00, current.rows};
   assign flip_here = close_here && (current.finish || cluster_end > 7'(BANK_ROWS - CLUSTER_ROWS)
                                     || (stream_rows_left <= 7'd1 && !flip_pending));
   assign base_here = flip_here ? 6'd0 : (close_here ? cluster_end[5:0] : cluster_base);
   assign bank_here = alloc_bank ^ flip_here;
 
-  assign accept = advance && current.valid;
+  assign accept = advance && current_valid;
   assign group = advance && group_here;
   assign close_now = advance && close_here;
   assign opens_now = advance && opens_here;
@@ -479,12 +488,16 @@ module cluster_packer #(
     spill = 1'b0;
     placed = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_window[lane] = (current.vertex_base + survivor_rank[lane][2:0]) ^ {start_parity, 2'b00};
+      logic [5:0] rank;
+      logic [2:0] window;
+      rank = survivor_rank[lane];
+      window = (current.vertex_base + rank[2:0]) ^ {start_parity, 2'b00};
+      lane_window[lane] = window;
       if (group_here && survivor_valid[lane]) begin
         placed = 1'b1;
-        first_complete = first_complete || lane_window[lane] >= 3'd3;
-        second_complete = second_complete || (LANES > 4 && lane_window[lane] == 3'd7);
-        spill = spill || lane_window[lane][2];
+        first_complete = first_complete || window >= 3'd3;
+        second_complete = second_complete || (LANES > 4 && window == 3'd7);
+        spill = spill || window[2];
       end
     end
   end
@@ -493,20 +506,27 @@ module cluster_packer #(
   // advances, while the pointers below follow the write port every cycle
   always_ff @(posedge stage_clk) begin
     for (int row = 0; row < 4; row++) begin
+      logic [3:0][62:0] row_data;
+      row_data = vertex_rows[row];
       for (int position = 0; position < 4; position++) begin
         logic [62:0] value;
-        value = vertex_rows[row][position];
+        value = row_data[position];
         if ((start_row[row] && opens_here) || (next_row[row] && first_complete) || (after_row[row] && second_complete)) begin
           value = '0;
         end
         for (int lane = 0; lane < LANES; lane++) begin
-          if (group_here && survivor_valid[lane] && (lane_window[lane][2] ? next_row[row] : start_row[row])
-              && lane_window[lane][1:0] == 2'(position)) begin
-            value = value | lane_vertex[lane][62:0];
+          logic [2:0]  window;
+          logic [63:0] vertex;
+          window = lane_window[lane];
+          vertex = lane_vertex[lane];
+          if (group_here && survivor_valid[lane] && (window[2] ? next_row[row] : start_row[row])
+              && window[1:0] == 2'(position)) begin
+            value = value | vertex[62:0];
           end
         end
-        vertex_rows[row][position] <= value;
+        row_data[position] = value;
       end
+      vertex_rows[row] <= row_data;
     end
     if (group_here) begin
       vertex_address[start_index] <= start_address;
@@ -571,22 +591,26 @@ module cluster_packer #(
   logic             first_added;
   logic             second_added;
   logic [7:0]       first_positions;
+  logic [7:0]       rotation;
 
   always_comb begin
     first_added = 1'b0;
     second_added = 1'b0;
     first_positions = current.first_positions;
+    rotation = current.rotation;
     for (int position = 0; position < 8; position++) begin
-      triangles[position] = 19'd0;
+      logic [18:0] triangle;
+      triangle = 19'd0;
       for (int shift = 0; shift < 8; shift++) begin
-        if (current.rotation[shift] && triangle_valid[(position - shift) & 7]) begin
-          triangles[position] = triangles[position] | {1'b1, triangle_slots[(position - shift) & 7]};
+        if (rotation[shift] && triangle_valid[(position - shift) & 7]) begin
+          triangle = triangle | {1'b1, triangle_slots[(position - shift) & 7]};
         end
       end
+      triangles[position] = triangle;
       if (first_positions[position]) begin
-        first_added = first_added || triangles[position][18];
+        first_added = first_added || triangle[18];
       end else begin
-        second_added = second_added || triangles[position][18];
+        second_added = second_added || triangle[18];
       end
     end
   end
@@ -601,10 +625,12 @@ module cluster_packer #(
 
   always_ff @(posedge stage_clk) begin
     for (int row = 0; row < 4; row++) begin
+      logic [7:0][18:0] row_data;
+      row_data = index_rows[row];
       for (int position = 0; position < 8; position++) begin
         logic [18:0] value;
         logic        hit;
-        value = index_rows[row][position];
+        value = row_data[position];
         if ((index_start_row[row] && opens_here) || (index_next_row[row] && index_complete)) begin
           value = '0;
         end
@@ -612,8 +638,9 @@ module cluster_packer #(
         if (group_here && hit) begin
           value = value | triangles[position];
         end
-        index_rows[row][position] <= value;
+        row_data[position] = value;
       end
+      index_rows[row] <= row_data;
     end
     if (group_here) begin
       index_address[index_start] <= index_start_address;
@@ -681,7 +708,7 @@ module cluster_packer #(
   logic header_ahead;
 
   assign header_now = close_now && !header_early;
-  assign header_ahead = advance && stage[LAST-1].valid && stage[LAST-1].close && !header_now
+  assign header_ahead = advance && upcoming_valid && upcoming.close && !header_now
                         && (!header_valid || header_ready);
 
   always_ff @(posedge clk) begin
@@ -706,7 +733,7 @@ module cluster_packer #(
       header_data <= header_of(current);
     end else if (header_ahead) begin
       header_row <= next_base;
-      header_data <= header_of(stage[LAST-1]);
+      header_data <= header_of(upcoming);
     end
   end
 
@@ -756,7 +783,9 @@ module cluster_packer #(
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      index_write_data[32 * m +: 32] = {index_write_triangles[m][18], 13'd0, index_write_triangles[m][17:0]};
+      logic [18:0] triangle;
+      triangle = index_write_triangles[m];
+      index_write_data[32 * m +: 32] = {triangle[18], 13'd0, triangle[17:0]};
     end
     if (header_write) begin
       index_write_data = header_data;
@@ -789,14 +818,25 @@ module cluster_packer #(
   logic [1:0] stall_index_case;
   logic [1:0] stall_header_case;
   logic [1:0] stall_alloc_case;
+  logic [1:0] stall_bank_case;
+  logic       bank_draining;
   logic       stall_vertex;
   logic       stall_index;
   logic       stall_header;
   logic       stall_alloc;
+  logic       stall_bank;
+
+  // Hold a lane group out of compaction while its cluster's bank is still
+  // being drained, so that no group waits for the swap inside the latency
+  // path. The test looks at the bank before this cycle's flip, which lets the
+  // flip's own group and the next one in, because a flip made as the
+  // streamer finishes is followed by the swap one cycle later.
+  assign bank_draining = flip_pending && !swap;
 
   always_comb begin
     for (int moving = 0; moving < 2; moving++) begin
       item_t      next_item;
+      logic       next_valid;
       logic       taken;
       logic       next_close;
       logic       now;
@@ -810,11 +850,12 @@ module cluster_packer #(
       logic       header_next;
       logic       header_next_bank;
       logic [6:0] next_end;
-      next_item = (moving == 1) ? stage[LAST-1] : stage[LAST];
-      taken = (moving == 1) && current.valid;
-      next_close = next_item.valid && next_item.close;
+      next_item = (moving == 1) ? upcoming : current;
+      next_valid = (moving == 1) ? upcoming_valid : current_valid;
+      taken = (moving == 1) && current_valid;
+      next_close = next_valid && next_item.close;
       now = taken && current.close && !header_early;
-      ahead = (moving == 1) && stage[LAST-1].valid && stage[LAST-1].close && !now
+      ahead = (moving == 1) && upcoming_valid && upcoming.close && !now
               && (!header_valid || header_ready);
       base = (moving == 1) ? base_here : cluster_base;
       bank = (moving == 1) ? bank_here : alloc_bank;
@@ -822,8 +863,8 @@ module cluster_packer #(
                     + (taken ? (current.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0);
       index_used = {1'b0, index_tail - index_head} - {2'b00, index_head_ready}
                    + (taken ? {2'b00, index_flush} + {2'b00, index_complete} : 3'd0);
-      next_vertex_rows = next_item.valid ? (next_item.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0;
-      next_index_rows = next_item.valid ? (next_item.close ? 3'd2 : 3'd1) : 3'd0;
+      next_vertex_rows = next_valid ? (next_item.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0;
+      next_index_rows = next_valid ? (next_item.close ? 3'd2 : 3'd1) : 3'd0;
       header_next = now || ahead || (header_valid && !header_ready);
       header_next_bank = now ? alloc_bank : (ahead ? bank : header_bank);
       next_end = {1'b0, base} + {2'b00, next_item.rows};
@@ -833,6 +874,7 @@ module cluster_packer #(
                                   && header_next && header_next_bank != pack_bank;
       stall_alloc_case[moving] = next_close && bank != pack_bank
                                  && (next_item.finish || next_end > 7'(BANK_ROWS - CLUSTER_ROWS));
+      stall_bank_case[moving] = next_valid && !next_item.finish && bank_draining;
     end
   end
 
@@ -840,17 +882,13 @@ module cluster_packer #(
   assign stall_index = advance ? stall_index_case[1] : stall_index_case[0];
   assign stall_header = advance ? stall_header_case[1] : stall_header_case[0];
   assign stall_alloc = advance ? stall_alloc_case[1] : stall_alloc_case[0];
-  assign stall_request = stall_vertex || stall_index || stall_header || stall_alloc;
+  assign stall_bank = advance ? stall_bank_case[1] : stall_bank_case[0];
+  assign stall_request = stall_vertex || stall_index || stall_header || stall_alloc || stall_bank;
 
   // Report work in the back half
   logic stages_busy;
 
-  always_comb begin
-    stages_busy = count_valid;
-    for (int s = 2; s <= LAST; s++) begin
-      stages_busy = stages_busy || stage[s].valid;
-    end
-  end
+  assign stages_busy = count_valid || stage_valid != '0;
 
   assign back_busy = stages_busy || open || part_dirty || vertex_head != vertex_tail || index_dirty
                      || index_head != index_tail || header_valid || flip_pending || stream_busy;

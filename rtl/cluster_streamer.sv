@@ -118,11 +118,15 @@ module cluster_streamer (
   // Send from the output register, with the spare register behind it. The
   // spare takes every arriving beat, so that only the output register's load
   // depends on m_axis_tready.
-  beat_t out;
-  beat_t spare;
-  logic  out_free;
+  beat_t        spare;
+  beat_t        next_out;
+  logic         out_free;
+  logic [511:0] out_data;
+  logic [1:0]   out_user;
+  logic         out_last;
 
   assign out_free = !out_valid || m_axis_tready;
+  assign next_out = spare_valid ? spare : arriving;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -135,16 +139,29 @@ module cluster_streamer (
       spare_valid <= 1'b1;
     end
     if (out_free) begin
-      out <= spare_valid ? spare : arriving;
+      out_data <= next_out.data;
     end
     if (in_flight) begin
       spare <= arriving;
     end
   end
 
-  assign m_axis_tdata = out.data;
-  assign m_axis_tuser = out.user;
-  assign m_axis_tlast = out.last;
+  // Load tuser and tlast only with a beat, and clear them in reset, so that
+  // they are never unknown while m_axis_tvalid is low. The data bus still
+  // loads on every free cycle, which keeps its wide enable simple.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      out_user <= 2'd0;
+      out_last <= 1'b0;
+    end else if (out_free && (spare_valid || in_flight)) begin
+      out_user <= next_out.user;
+      out_last <= next_out.last;
+    end
+  end
+
+  assign m_axis_tdata = out_data;
+  assign m_axis_tuser = out_user;
+  assign m_axis_tlast = out_last;
   assign m_axis_tvalid = out_valid;
 
   // Count the clusters sent. The last beat's handshake is registered first to
@@ -156,7 +173,7 @@ module cluster_streamer (
       sent <= 1'b0;
       cluster_count <= 32'd0;
     end else begin
-      sent <= out_valid && m_axis_tready && out.last;
+      sent <= out_valid && m_axis_tready && out_last;
       cluster_count <= cluster_count + {31'd0, sent};
     end
   end

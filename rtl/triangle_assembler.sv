@@ -167,19 +167,25 @@ module triangle_assembler #(
   end
 
   // Add the unit's vertex base
+  logic [7:0]   slot_valid;
+  logic [143:0] slot_sums;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      slot_valid[m] = rank_valid && rank_row[19 * m + 18];
+      for (int c = 0; c < 3; c++) begin
+        slot_sums[18 * m + 6 * c +: 6] = rank_base + rank_row[19 * m + 6 * c +: 6];
+      end
+    end
+  end
+
   always_ff @(posedge stage_clk) begin
     if (core_reset) begin
       triangle_valid <= '0;
     end else begin
-      for (int m = 0; m < 8; m++) begin
-        triangle_valid[m] <= rank_valid && rank_row[19 * m + 18];
-      end
+      triangle_valid <= slot_valid;
     end
-    for (int m = 0; m < 8; m++) begin
-      for (int c = 0; c < 3; c++) begin
-        triangle_slots[m][6 * c +: 6] <= rank_base + rank_row[19 * m + 6 * c +: 6];
-      end
-    end
+    triangle_slots <= slot_sums;
   end
 
 endmodule

@@ -387,7 +387,7 @@ module back_tb;
 
   // Watch the packer's own limits
   int collisions = 0;
-  int stall_causes [4] = '{0, 0, 0, 0};
+  int stall_causes [5] = '{0, 0, 0, 0, 0};
   int handoff_largest = 0;
   int handoffs = 0;
 
@@ -430,16 +430,17 @@ module back_tb;
         end
       end
       if (stall_request && $test$plusargs("verbose")) begin
-        $display("stall at cycle %0d: vertex %0d index %0d header %0d alloc %0d, vertex queue %0d, swap pending %0d, rows left %0d",
+        $display("stall at cycle %0d: vertex %0d index %0d header %0d alloc %0d bank %0d, vertex queue %0d, swap pending %0d, rows left %0d",
                  cycle, u_cluster_packer.stall_vertex, u_cluster_packer.stall_index, u_cluster_packer.stall_header,
-                 u_cluster_packer.stall_alloc, 2'(u_cluster_packer.vertex_tail - u_cluster_packer.vertex_head), u_cluster_packer.flip_pending,
-                 stream_rows_left);
+                 u_cluster_packer.stall_alloc, u_cluster_packer.stall_bank, 2'(u_cluster_packer.vertex_tail - u_cluster_packer.vertex_head),
+                 u_cluster_packer.flip_pending, stream_rows_left);
       end
       if (stall_request) begin
         stall_causes[0] += int'(u_cluster_packer.stall_vertex);
         stall_causes[1] += int'(u_cluster_packer.stall_index);
         stall_causes[2] += int'(u_cluster_packer.stall_header);
         stall_causes[3] += int'(u_cluster_packer.stall_alloc);
+        stall_causes[4] += int'(u_cluster_packer.stall_bank);
       end
       if (u_cluster_packer.accept && u_cluster_packer.flush_part && u_cluster_packer.group && u_cluster_packer.first_complete) begin
         collisions++;
@@ -529,8 +530,8 @@ module back_tb;
     $display("latency: %0d groups, largest %0d cycles from compaction to row write without stalls",
              latency_groups, latency_max);
     $display("banks: %0d handed to the streamer, largest %0d rows", handoffs, handoff_largest);
-    $display("stall cycles %0d (vertex queue %0d, index queue %0d, header %0d, allocation %0d), collisions %0d",
-             stall_cycles, stall_causes[0], stall_causes[1], stall_causes[2], stall_causes[3], collisions);
+    $display("stall cycles %0d (vertex queue %0d, index queue %0d, header %0d, allocation %0d, bank %0d), collisions %0d",
+             stall_cycles, stall_causes[0], stall_causes[1], stall_causes[2], stall_causes[3], stall_causes[4], collisions);
 
     // Measure the rates as the specification's figures do
     if (rate != "none" && header_cycles.size() >= 3) begin

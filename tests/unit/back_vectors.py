@@ -191,6 +191,18 @@ def build_cases(lanes):
             case.end()
         cases.append(case)
 
+    # A batch that ends while the streamer still drains a long bank, so that
+    # the next batch opens its first cluster in that bank
+    case = Case("batch_ends", 18, lanes, 0x1E28)
+    for batch in range(4):
+        units = []
+        for _ in range(case.rng.randrange(12, 30)):
+            level = case.rng.choice((0, 1, 2, 3, 3, 3))
+            units.append((level, random_edges(case.rng, level), case.rng.choice((0, 0, 0, 2))))
+        case.stream(units)
+        case.end()
+    cases.append(case)
+
     # Back-pressure: one cycle low at every phase of a level-3 cluster
     case = Case("phase", 11, lanes)
     case.ready_percent = -13
