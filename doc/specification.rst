@@ -514,6 +514,16 @@ after synthesis and stitched by location into 16 chains (``scan_in[15:0]``,
 synchronizer's first stage. The scan ports are in the RTL, with the outputs
 tied low until insertion.
 
+Chain 15 holds every ``cfg_clk`` flip-flop and the other chains hold the
+``clk`` flip-flops, so the scan ports of chain 15 are timed against
+``cfg_clk`` and the others against ``clk``. Each scan port has 40% of its
+clock's period as its budget, 4 ns in mode ``shift``. In mode ``shift`` the
+stream and register ports keep their functional budgets. ``scan_en`` is
+constant in each mode (0 in ``func``, 1 in ``shift``), so it has no budget.
+During implementation it is bounded to 6 ns, the part of the shift period
+that its 4 ns budget leaves, so that the flow buffers it and repairs hold on
+the shift paths.
+
 Floorplan
 =========
 

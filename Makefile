@@ -1,0 +1,133 @@
+# mtp build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_CORES := 8
+RTL_DIR := rtl
+FLOW_DIR := build/flow
+SIGNOFF_DIR := build/signoff
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+CHECK_STAGE := 3_3_place
+
+.PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci FORCE
+all: place check-floorplan picture
+
+# Reference model
+model:
+	python3 model/mtp_model.py --selftest
+	python3 model/gen_cases.py --check
+
+# Testbench
+bench:
+	bash tests/run_bench.sh
+
+# Sign-off of the function
+SIGNOFF_THREADS = $(NUM_CORES)
+signoff-fn:
+	signoff run signoff/mtp.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/fn -j $(SIGNOFF_THREADS)
+
+# Content stamps
+# A stage reruns when the hash of its inputs differs from the one in its stamp. The hash covers
+# the previous stage's output, the scripts, the settings below and the tool versions. File dates
+# are not used, because every checkout lays the files anew.
+TOOL_VERSIONS = $(shell openroad -version 2>&1; yosys -V 2>&1)
+STAMP_SETTINGS = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME) $(TOOL_VERSIONS)
+stage_output = $(FLOW_DIR)/$(1).$(if $(filter 1_synth,$(1)),v,odb)
+# Run a stage whose hash has changed, given its name, inputs and command
+run_stage = hash=$$({ echo '$(STAMP_SETTINGS)'; sha256sum $(2); } | sha256sum | cut -c1-64) || exit 1; \
+	stamp=$(FLOW_DIR)/$(1).stamp; \
+	if [ -f $(call stage_output,$(1)) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1) is current"; \
+	else \
+	  echo "Running $(1)"; \
+	  rm -f $$stamp && $(3) && echo "$$hash" > $$stamp; \
+	fi
+
+# Flow
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line. DFFHQx4
+# has no scan twin, and leaving it out makes every flop a DFFHQN that swaps to SDFH.
+FLOW_PATH := $(abspath $(FLOW_DIR))
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = env FLOW_DIR=$(FLOW_PATH) RTL_DIR=$(abspath $(RTL_DIR)) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_PATH)/orfs \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_RESULTS = $(FLOW_PATH)/orfs/results/asap7/mtp/base
+ORFS_REPORTS = $(FLOW_PATH)/orfs/reports/asap7/mtp/base
+STAGE_INPUTS = flow/setup.tcl flow/config.mk constraints/mtp.sdc
+
+synth: $(FLOW_DIR)/1_synth.stamp
+floorplan: $(FLOW_DIR)/2_3_pdn.stamp
+global-place: $(FLOW_DIR)/3_2_global_place.stamp
+place: $(FLOW_DIR)/3_3_place.stamp
+
+SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/mtp.sdc flow/config.mk
+SYNTH = $(ORFS) clean_synth synth \
+	&& cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v \
+	&& cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+
+$(FLOW_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(call run_stage,1_synth,$(SYNTH_INPUTS),$(SYNTH))
+
+# Define a stage by its name, script, previous stage and other inputs
+define flow_stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(3).stamp flow/$(2).tcl $(4) $(STAGE_INPUTS) FORCE
+	@$$(call run_stage,$(1),$(call stage_output,$(3)) flow/$(2).tcl $(4) $(STAGE_INPUTS),$$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(1))
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,1_synth,flow/pins.tcl))
+$(eval $(call flow_stage,2_2_taps,taps,2_1_floorplan,))
+$(eval $(call flow_stage,2_3_pdn,pdn,2_2_taps,))
+$(eval $(call flow_stage,3_1_scan,scan_swap,2_3_pdn,))
+$(eval $(call flow_stage,3_2_global_place,global_place,3_1_scan,flow/pins.tcl))
+$(eval $(call flow_stage,3_3_place,detail_place,3_2_global_place,))
+
+# Floorplan check
+# The check must pass on the chosen stage and fail on the damaged copy that the test case makes.
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).stamp
+	env CHECK_DB=$(FLOW_PATH)/$(CHECK_STAGE).odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	env CHECK_DB=$(FLOW_PATH)/$(CHECK_STAGE).odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_damaged.tcl RUN_LOG_NAME_STEM=check_floorplan_damaged
+
+# Early sign-off of the constraints and taps
+early: $(FLOW_DIR)/$(CHECK_STAGE).stamp
+	signoff run signoff/mtp.toml --early $(FLOW_DIR)/$(CHECK_STAGE).odb --out $(SIGNOFF_DIR)/early -j $(NUM_CORES)
+
+# Layout picture
+picture: $(FLOW_DIR)/3_3_place.stamp
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/3_3_place.def $(FLOW_DIR)/3_3_place.png
+
+# Continuous integration
+# The function sign-off runs beside synthesis, which takes one thread, on the other threads.
+# The steps stop at the first that fails, and the closing line counts them.
+CI_STAGE := 3_2_global_place
+ci:
+	@passed=0; failed=0; \
+	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	finish() { echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]; exit; }; \
+	echo "== make model"; \
+	$(MAKE) --no-print-directory model; count $$?; \
+	[ $$failed -eq 0 ] || finish; \
+	mkdir -p $(SIGNOFF_DIR); \
+	echo "== make signoff-fn, beside make synth, log in $(SIGNOFF_DIR)/fn.log"; \
+	$(MAKE) --no-print-directory signoff-fn SIGNOFF_THREADS=$$(($(NUM_CORES) - 1)) > $(SIGNOFF_DIR)/fn.log 2>&1 & \
+	function_job=$$!; \
+	echo "== make synth"; \
+	$(MAKE) --no-print-directory synth; count $$?; \
+	wait $$function_job; function_status=$$?; \
+	echo "== make signoff-fn"; \
+	cat $(SIGNOFF_DIR)/fn.log; count $$function_status; \
+	for step in global-place check-floorplan early; do \
+	  [ $$failed -eq 0 ] || finish; \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step CHECK_STAGE=$(CI_STAGE); count $$?; \
+	done; \
+	finish
+
+FORCE:
+
+include flow/backend.mk

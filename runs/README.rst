@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+Every run that decided something has a record in this folder, and the table
+below gives its figures at the last stage it reached. The sizing runs are
+recorded in Lane count at the first synthesis, and the placement runs in
+Placement, 2026-12-20.
+
+Timing comes from the flow's own reports, setup at SS and hold at FF, with
+ideal clocks and placement parasitics until the clock tree is built. The SRAM
+views are typical only, so every timing figure is an estimate. Overflow and
+DRC count are given once a run reaches routing. Cell area counts the standard
+cells with taps and without the 12,497 um2 of macros. After synthesis it is
+the synthesis statistic, before scan flip-flops and taps.
+
+================  =========  ========  ========  =========  ========  ===  =========  ==============
+Run               Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cell area  Commit
+                                                                           (um2)
+================  =========  ========  ========  =========  ========  ===  =========  ==============
+Sizing, 3 lanes   1_synth    -         -         -          -         -    12,652     d92289c
+Sizing, 4 lanes   1_synth    -         -         -          -         -    14,349     d92289c
+Sizing, 5 lanes   1_synth    -         -         -          -         -    15,440     d92289c
+Placement, run 1  3_3_place  -71.0     -18.08    -10.1      -         -    16,111     5053996
+Placement, run 2  3_3_place  -12.8     -0.029    -10.3      -         -    16,306     eea59d3, edited
+================  =========  ========  ========  =========  ========  ===  =========  ==============
+
+Run 2 was made from a working tree with RTL edits, part of which cab26ba
+committed later, and its record says which. The flow scripts of both
+placement runs were not committed yet.
