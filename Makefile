@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 CHECK_STAGE := 3_3_place
 
+.PHONY: check-latency check-reset-x function-checks
 .PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci FORCE
 all: place check-floorplan picture
 
@@ -26,7 +27,20 @@ bench:
 # Sign-off of the function
 SIGNOFF_THREADS = $(NUM_CORES)
 signoff-fn:
-	signoff run signoff/mtp.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/fn -j $(SIGNOFF_THREADS)
+	signoff run signoff/mtp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/fn -j $(SIGNOFF_THREADS)
+
+# Latency and four-state checks of the project's own
+check-latency:
+	bash tests/latency/run.sh
+
+check-reset-x:
+	bash tests/reset_x/run.sh
+
+# Everything that needs only the sources, one after another
+function-checks:
+	$(MAKE) --no-print-directory signoff-fn
+	$(MAKE) --no-print-directory check-latency
+	$(MAKE) --no-print-directory check-reset-x
 
 # Content stamps
 # A stage reruns when the hash of its inputs differs from the one in its stamp. The hash covers
@@ -102,7 +116,7 @@ picture: $(FLOW_DIR)/3_3_place.stamp
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/3_3_place.def $(FLOW_DIR)/3_3_place.png
 
 # Continuous integration
-# The function sign-off runs beside synthesis, which takes one thread, on the other threads.
+# The function sign-off and the latency and four-state checks run beside synthesis, which takes one thread, on the other threads.
 # The steps stop at the first that fails, and the closing line counts them.
 CI_STAGE := 3_2_global_place
 ci:
@@ -113,13 +127,13 @@ ci:
 	$(MAKE) --no-print-directory model; count $$?; \
 	[ $$failed -eq 0 ] || finish; \
 	mkdir -p $(SIGNOFF_DIR); \
-	echo "== make signoff-fn, beside make synth, log in $(SIGNOFF_DIR)/fn.log"; \
-	$(MAKE) --no-print-directory signoff-fn SIGNOFF_THREADS=$$(($(NUM_CORES) - 1)) > $(SIGNOFF_DIR)/fn.log 2>&1 & \
+	echo "== make function-checks, beside make synth, log in $(SIGNOFF_DIR)/fn.log"; \
+	$(MAKE) --no-print-directory function-checks SIGNOFF_THREADS=$$(($(NUM_CORES) - 1)) > $(SIGNOFF_DIR)/fn.log 2>&1 & \
 	function_job=$$!; \
 	echo "== make synth"; \
 	$(MAKE) --no-print-directory synth; count $$?; \
 	wait $$function_job; function_status=$$?; \
-	echo "== make signoff-fn"; \
+	echo "== make function-checks"; \
 	cat $(SIGNOFF_DIR)/fn.log; count $$function_status; \
 	for step in global-place check-floorplan early; do \
 	  [ $$failed -eq 0 ] || finish; \

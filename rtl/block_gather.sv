@@ -49,9 +49,10 @@ module block_gather #(
   output logic [2:0]             issue_base_level,
 
   // Lane operands
-  output logic                   lane_start,
-  output logic [LANES-1:0][6:0]  lane_select,
-  output logic                   lane_negate,
+  output logic [LANES-1:0][5:0]       lane_active,
+  output logic [LANES-1:0][5:0]       lane_start,
+  output logic [LANES-1:0][5:0][6:0]  lane_select,
+  output logic [LANES-1:0][5:0]       lane_negate,
   output logic [LANES-1:0][10:0] lane_displacement,
   output logic [4:0][5:0][33:0]  step_vector,
 
@@ -225,6 +226,7 @@ module block_gather #(
   logic [1:0][127:0] head_data;
   logic [1:0]        reserved_full;
   logic [1:0]        pop;
+  logic [1:0]        read_pointer_next;
 
   // Issue side
   logic              current_valid;
@@ -249,37 +251,75 @@ module block_gather #(
   logic              issue_data_ready;
   logic              issue_take;
   logic              group_last;
+  logic              block_last;
   logic              triangle_last;
   logic              record_load;
   logic              start_group;
   logic              second_group;
   logic [1:0]        row_advance;
+  logic [1:0]        record_nb_log;
+  logic [3:0]        record_last_block;
+  logic [2:0]        record_fresh;
+  logic [3:0]        group_step;
+  logic [2:0]        group_step_fresh;
+  logic [2:0]        block_first_fresh;
   logic [1:0][127:0] block_register;
-  logic [1:0][127:0] row_now;
   logic              vector_load;
   logic              vector_clk;
   logic              record_clk;
-  logic              origin_load;
-  logic              origin_clk;
   logic [4:0][5:0][33:0] slot_total;
   logic [LANES-1:0][10:0] routed_displacement;
   logic [LANES-1:0][6:0]  group_select;
   logic [LANES-1:0]       group_lane_valid;
 
+  // Next state of the issue side
+  logic [3:0]        group_count_next;
+  logic [3:0]        block_number_next;
+  logic [1:0]        unit_p_next;
+  logic [1:0]        unit_q_next;
+  logic              unit_inverted_next;
+  logic              start_group_next;
+  logic              second_group_next;
+  logic              group_last_next;
+  logic              block_last_next;
+  logic [1:0]        row_advance_next;
+  logic              issue_needs_row_next;
+  logic              issue_ram_next;
+
   // Block origins of levels 4 and 5
   logic [5:0][33:0]  unit_origin;
   logic [5:0][33:0]  row_origin;
-  logic [5:0][33:0]  origin_sum;
   logic [5:0][33:0]  record_base;
   logic [1:0]        origin_phase;
+  logic [1:0]        origin_phase_next;
   logic              origin_to_inverted;
   logic              origin_to_next_row;
+  logic              unit_origin_load;
+  logic              row_origin_load;
+  logic              unit_origin_clk;
+  logic              row_origin_clk;
+
+  // Copies of the wide selects, one per coordinate slice
+  logic [4:0][5:0]   slice_start;
+  logic [4:0][5:0]   slice_second;
+  logic [5:0][1:0]   slice_advance;
+  logic [5:0]        slice_inverted;
+  logic [5:0][1:0]   slice_phase;
+  logic [5:0]        slice_to_inverted;
+  logic [5:0]        slice_next_row;
+
+  // Copies of the displacement route, one per lane
+  logic [LANES-1:0][GROUP_LIMIT-1:0] route_group;
+  logic [LANES-1:0][1:0][2:0]        route_pick;
+  logic [1:0][1:0]                   keep_pointer;
 
   // Triangle size from the level
   assign plan_nb_log = plan_level[2] ? 2'd3 : plan_level[1:0];
   assign plan_last_block = (plan_level == 3'd4) ? 4'd3 : (plan_level == 3'd5) ? 4'd15 : 4'd0;
   assign current_nb_log = current_level[2] ? 2'd3 : current_level[1:0];
   assign current_last_block = (current_level == 3'd4) ? 4'd3 : (current_level == 3'd5) ? 4'd15 : 4'd0;
+  assign record_nb_log = record_level[2] ? 2'd3 : record_level[1:0];
+  assign record_last_block = (record_level == 3'd4) ? 4'd3 : (record_level == 3'd5) ? 4'd15 : 4'd0;
 
   // Read side: walk the groups up to two ahead of the issue side
   assign read_fresh = plan_end ? 3'b000 : fresh_table[plan_nb_log][read_group];
@@ -385,42 +425,43 @@ module block_gather #(
       end
     end
 
+    assign read_pointer_next[r] = core_reset ? 1'b0 : read_pointer ^ pop[r];
+
     always_ff @(posedge clk) begin
       if (core_reset) begin
         count <= 2'd0;
         write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
       end
       else begin
         count <= count + 2'(pending) - 2'(pop[r]);
         if (pending) begin
           write_pointer <= !write_pointer;
         end
-        if (pop[r]) begin
-          read_pointer <= !read_pointer;
-        end
+      end
+      read_pointer <= read_pointer_next[r];
+    end
+
+    // Keep two copies of the read pointer for the 128 selects of the kept row
+    for (genvar h = 0; h < 2; h++) begin : half
+      (* keep *)
+      always_ff @(posedge clk) begin
+        keep_pointer[r][h] <= read_pointer_next[r];
       end
     end
 
     assign head_valid[r] = count != 2'd0;
-    assign head_data[r] = read_pointer ? place[1].entry : place[0].entry;
+    assign head_data[r][63:0] = keep_pointer[r][0] ? place[1].entry[63:0] : place[0].entry[63:0];
+    assign head_data[r][127:64] = keep_pointer[r][1] ? place[1].entry[127:64] : place[0].entry[127:64];
     assign reserved_full[r] = (count + 2'(pending)) == 2'd2;
     assign pop[r] = issue_take && issue_needs_row && issue_ram == 1'(r);
-    assign row_now[r] = (issue_needs_row && issue_ram == 1'(r)) ? head_data[r] : block_register[r];
   end
 
   // Issue side: one group per advancing cycle once its rows are held
-  assign issue_needs_row = !current_end && fresh_table[current_nb_log][group_count][2];
-  assign issue_ram = fresh_table[current_nb_log][group_count][0];
   assign issue_data_ready = !issue_needs_row || head_valid[issue_ram];
   assign issue_take = advance && current_valid && lead != 2'd0 && issue_data_ready;
-  assign group_last = current_end || group_count == last_group_table[current_nb_log];
-  assign triangle_last = current_end || (group_last && block_number == current_last_block);
+  assign triangle_last = group_last && (current_end || block_last);
   assign record_load = advance && record_valid && (!current_valid || (issue_take && triangle_last));
   assign record_taken = record_load;
-  assign start_group = group_count == 4'd0;
-  assign second_group = group_count == 4'd1;
-  assign row_advance = advance_table[current_nb_log][group_count];
 
   always_ff @(posedge stage_clk) begin
     if (core_reset) begin
@@ -461,40 +502,127 @@ module block_gather #(
   end
 
   // Walk groups, blocks and block positions
-  always_ff @(posedge stage_clk) begin
-    if (core_reset) begin
-      group_count <= 4'd0;
-      block_number <= 4'd0;
-      unit_p <= 2'd0;
-      unit_q <= 2'd0;
-      unit_inverted <= 1'b0;
+  always_comb begin
+    group_count_next = group_count;
+    block_number_next = block_number;
+    unit_p_next = unit_p;
+    unit_q_next = unit_q;
+    unit_inverted_next = unit_inverted;
+    if (core_reset || (issue_take && triangle_last)) begin
+      group_count_next = 4'd0;
+      block_number_next = 4'd0;
+      unit_p_next = 2'd0;
+      unit_q_next = 2'd0;
+      unit_inverted_next = 1'b0;
+    end
+    else if (issue_take && !group_last) begin
+      group_count_next = group_count + 4'd1;
     end
     else if (issue_take) begin
-      if (!group_last) begin
-        group_count <= group_count + 4'd1;
+      group_count_next = 4'd0;
+      block_number_next = block_number + 4'd1;
+      if (unit_inverted) begin
+        unit_p_next = unit_p + 2'd1;
+        unit_inverted_next = 1'b0;
       end
-      else if (triangle_last) begin
-        group_count <= 4'd0;
-        block_number <= 4'd0;
-        unit_p <= 2'd0;
-        unit_q <= 2'd0;
-        unit_inverted <= 1'b0;
+      else if ((unit_p + unit_q) == unit_side_last) begin
+        unit_p_next = 2'd0;
+        unit_q_next = unit_q + 2'd1;
       end
       else begin
-        group_count <= 4'd0;
-        block_number <= block_number + 4'd1;
-        if (unit_inverted) begin
-          unit_p <= unit_p + 2'd1;
-          unit_inverted <= 1'b0;
-        end
-        else if ((unit_p + unit_q) == unit_side_last) begin
-          unit_p <= 2'd0;
-          unit_q <= unit_q + 2'd1;
-        end
-        else begin
-          unit_inverted <= 1'b1;
-        end
+        unit_inverted_next = 1'b1;
       end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge stage_clk) begin
+    group_count <= group_count_next;
+    block_number <= block_number_next;
+    unit_p <= unit_p_next;
+    unit_q <= unit_q_next;
+    unit_inverted <= unit_inverted_next;
+  end
+
+  // Look up the next group's controls a cycle ahead, so that no table
+  // lookup sits in front of the step vector adders or the hold buffers
+  assign group_step = group_count + 4'd1;
+  assign group_step_fresh = current_end ? 3'b000 : fresh_table[current_nb_log][group_step];
+  assign block_first_fresh = current_end ? 3'b000 : fresh_table[current_nb_log][0];
+  assign record_fresh = record_end ? 3'b000 : fresh_table[record_nb_log][0];
+
+  always_comb begin
+    start_group_next = start_group;
+    second_group_next = second_group;
+    group_last_next = group_last;
+    block_last_next = block_last;
+    row_advance_next = row_advance;
+    issue_needs_row_next = issue_needs_row;
+    issue_ram_next = issue_ram;
+    if (core_reset) begin
+      start_group_next = 1'b1;
+      second_group_next = 1'b0;
+      group_last_next = 1'b0;
+      block_last_next = 1'b0;
+      row_advance_next = 2'd0;
+      issue_needs_row_next = 1'b0;
+      issue_ram_next = 1'b0;
+    end
+    else if (record_load) begin
+      start_group_next = 1'b1;
+      second_group_next = 1'b0;
+      group_last_next = record_end || last_group_table[record_nb_log] == 4'd0;
+      block_last_next = record_last_block == 4'd0;
+      row_advance_next = 2'd0;
+      issue_needs_row_next = record_fresh[2];
+      issue_ram_next = record_fresh[0];
+    end
+    else if (issue_take && group_last) begin
+      start_group_next = 1'b1;
+      second_group_next = 1'b0;
+      group_last_next = current_end || last_group_table[current_nb_log] == 4'd0;
+      block_last_next = block_number + 4'd1 == current_last_block;
+      row_advance_next = 2'd0;
+      issue_needs_row_next = block_first_fresh[2];
+      issue_ram_next = block_first_fresh[0];
+    end
+    else if (issue_take) begin
+      start_group_next = 1'b0;
+      second_group_next = start_group;
+      group_last_next = current_end || group_step == last_group_table[current_nb_log];
+      row_advance_next = advance_table[current_nb_log][group_step];
+      issue_needs_row_next = group_step_fresh[2];
+      issue_ram_next = group_step_fresh[0];
+    end
+  end
+
+  // Register the controls, and one copy of each wide select per 34-bit
+  // slice. The copies are kept apart in synthesis, which would otherwise
+  // merge them, so that none drives more than one slice.
+  (* keep *)
+  always_ff @(posedge stage_clk) begin
+    start_group <= start_group_next;
+    second_group <= second_group_next;
+    group_last <= group_last_next;
+    block_last <= block_last_next;
+    row_advance <= row_advance_next;
+    issue_needs_row <= issue_needs_row_next;
+    issue_ram <= issue_ram_next;
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : slice
+    for (genvar v = 0; v < 5; v++) begin : vector
+      (* keep *)
+      always_ff @(posedge stage_clk) begin
+        slice_start[v][n] <= start_group_next;
+        slice_second[v][n] <= second_group_next;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      slice_advance[n] <= row_advance_next;
+      slice_inverted[n] <= unit_inverted_next;
     end
   end
 
@@ -520,54 +648,81 @@ module block_gather #(
   assign origin_to_inverted = !unit_inverted && (unit_p + unit_q) != unit_side_last;
   assign origin_to_next_row = !unit_inverted && (unit_p + unit_q) == unit_side_last && unit_q != unit_side_last;
 
+  always_comb begin
+    if (core_reset) begin
+      origin_phase_next = 2'd0;
+    end
+    else if (issue_take && start_group && !current_end && current_level[2] && !unit_inverted && !block_last) begin
+      origin_phase_next = 2'd1;
+    end
+    else if (advance && origin_phase == 2'd1 && origin_to_next_row) begin
+      origin_phase_next = 2'd2;
+    end
+    else if (advance) begin
+      origin_phase_next = 2'd0;
+    end
+    else begin
+      origin_phase_next = origin_phase;
+    end
+  end
+
+  // The block position does not change between a start group and the two
+  // origin phases after it, so the slice copies of the origin selects can
+  // follow it a cycle late
+  (* keep *)
+  always_ff @(posedge stage_clk) begin
+    origin_phase <= origin_phase_next;
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : origin_slice
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      slice_phase[n] <= origin_phase_next;
+      slice_to_inverted[n] <= origin_to_inverted;
+      slice_next_row[n] <= origin_to_next_row;
+    end
+  end
+
+  // Load each origin through its own clock gate. A record load never meets
+  // an origin phase, because a block of level 4 or 5 has more than two groups.
+  assign unit_origin_load = record_load || (advance && ((origin_phase == 2'd1 && origin_to_inverted) || origin_phase == 2'd2));
+  assign row_origin_load = record_load || (advance && origin_phase == 2'd1 && !origin_to_inverted);
+
+  clock_gate u_unit_origin_gate (
+    .clk         (clk),
+    .enable      (unit_origin_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_origin_clk)
+  );
+
+  clock_gate u_row_origin_gate (
+    .clk         (clk),
+    .enable      (row_origin_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_origin_clk)
+  );
+
   for (genvar n = 0; n < 6; n++) begin : origin
     logic [33:0] augend;
     logic [33:0] addend;
+    logic [33:0] origin_sum;
 
     assign record_base[n] = {record_origin[n], 5'd0};
 
-    assign augend = origin_to_next_row ? row_origin[n] : unit_origin[n];
-    assign addend = origin_to_inverted ? {current_edge_i[n][30:0], 3'd0} : {current_edge_j[n][30:0], 3'd0};
-    assign origin_sum[n] = augend + addend;
-  end
+    assign augend = slice_next_row[n] ? row_origin[n] : unit_origin[n];
+    assign addend = slice_to_inverted[n] ? {current_edge_i[n][30:0], 3'd0} : {current_edge_j[n][30:0], 3'd0};
+    assign origin_sum = augend + addend;
 
-  always_ff @(posedge stage_clk) begin
-    if (core_reset) begin
-      origin_phase <= 2'd0;
+    always_ff @(posedge unit_origin_clk) begin
+      case (slice_phase[n])
+        2'd1: unit_origin[n] <= origin_sum;
+        2'd2: unit_origin[n] <= row_origin[n];
+        default: unit_origin[n] <= record_base[n];
+      endcase
     end
-    else if (issue_take && start_group && !current_end && current_level[2] && !unit_inverted && block_number != current_last_block) begin
-      origin_phase <= 2'd1;
-    end
-    else if (origin_phase == 2'd1 && origin_to_next_row) begin
-      origin_phase <= 2'd2;
-    end
-    else begin
-      origin_phase <= 2'd0;
-    end
-  end
 
-  assign origin_load = record_load || (advance && origin_phase != 2'd0);
-
-  clock_gate u_origin_gate (
-    .clk         (clk),
-    .enable      (origin_load),
-    .test_enable (scan_en),
-    .gated_clk   (origin_clk)
-  );
-
-  always_ff @(posedge origin_clk) begin
-    if (record_load) begin
-      unit_origin <= record_base;
-      row_origin <= record_base;
-    end
-    else if (origin_phase == 2'd1 && origin_to_inverted) begin
-      unit_origin <= origin_sum;
-    end
-    else if (origin_phase == 2'd1) begin
-      row_origin <= origin_sum;
-    end
-    else if (origin_phase == 2'd2) begin
-      unit_origin <= row_origin;
+    always_ff @(posedge row_origin_clk) begin
+      row_origin[n] <= (slice_phase[n] == 2'd1) ? origin_sum : record_base[n];
     end
   end
 
@@ -591,65 +746,41 @@ module block_gather #(
     logic [33:0] row_step_double;
     logic [33:0] lane_span;
     logic [33:0] lane_span_less_two;
-    logic [4:0][33:0] augend;
-    logic [4:0][33:0] addend;
-    logic [4:0]       subtract;
+    logic [4:0][33:0] start_augend;
+    logic [4:0][33:0] start_addend;
+    logic [4:0][33:0] second_augend;
+    logic [4:0][33:0] second_addend;
+    logic [4:0][33:0] steady_addend;
 
     assign edge_i = current_edge_i[n];
     assign edge_i_double = {edge_i[32:0], 1'b0};
     assign edge_i_quadruple = {edge_i[31:0], 2'b00};
-    assign one_row_advance = row_advance[1] ? edge_i_double : row_advance[0] ? edge_i : 34'd0;
-    assign two_row_advance = row_advance[1] ? edge_i_quadruple : row_advance[0] ? edge_i_double : 34'd0;
+    assign one_row_advance = slice_advance[n][1] ? edge_i_double : slice_advance[n][0] ? edge_i : 34'd0;
+    assign two_row_advance = slice_advance[n][1] ? edge_i_quadruple : slice_advance[n][0] ? edge_i_double : 34'd0;
     assign same_row_high = (LANES >= 4) ? edge_i_quadruple : edge_i_double;
     assign same_row_low = (LANES % 2 == 1) ? edge_i : 34'd0;
-    assign origin_offset = unit_inverted ? {current_edge_j[n][30:0], 3'd0} : 34'd0;
+    assign origin_offset = slice_inverted[n] ? {current_edge_j[n][30:0], 3'd0} : 34'd0;
     assign row_step_double = {current_row_step[n][32:0], 1'b0};
     assign lane_span = (LANES == 3) ? edge_i_double : (LANES == 4) ? step_vector[2][n] : edge_i_quadruple;
     assign lane_span_less_two = (LANES == 3) ? 34'd0 : (LANES == 4) ? edge_i : edge_i_double;
 
-    always_comb begin
-      subtract = 5'b00000;
-      if (start_group) begin
-        augend[0] = unit_origin[n];
-        addend[0] = origin_offset;
-        augend[1] = edge_i;
-        addend[1] = 34'd0;
-        augend[2] = edge_i;
-        addend[2] = edge_i_double;
-        augend[3] = current_edge_j[n];
-        addend[3] = 34'd0;
-        augend[4] = current_edge_j[n];
-        addend[4] = edge_i;
-      end
-      else if (second_group) begin
-        augend[0] = same_row_high;
-        addend[0] = same_row_low;
-        augend[1] = current_row_step[n];
-        addend[1] = 34'd0;
-        augend[2] = current_row_step[n];
-        addend[2] = edge_i;
-        augend[3] = row_step_double;
-        addend[3] = lane_span;
-        augend[4] = row_step_double;
-        addend[4] = lane_span_less_two;
-        subtract = 5'b11000;
-      end
-      else begin
-        augend[0] = step_vector[0][n];
-        addend[0] = 34'd0;
-        augend[1] = step_vector[1][n];
-        addend[1] = one_row_advance;
-        augend[2] = step_vector[2][n];
-        addend[2] = one_row_advance;
-        augend[3] = step_vector[3][n];
-        addend[3] = two_row_advance;
-        augend[4] = step_vector[4][n];
-        addend[4] = two_row_advance;
-      end
-    end
+    // Operands of vectors 4 down to 0
+    assign start_augend = {current_edge_j[n], current_edge_j[n], edge_i, edge_i, unit_origin[n]};
+    assign start_addend = {edge_i, 34'd0, edge_i_double, 34'd0, origin_offset};
+    assign second_augend = {row_step_double, row_step_double, current_row_step[n], current_row_step[n], same_row_high};
+    assign second_addend = {lane_span_less_two, lane_span, edge_i, 34'd0, same_row_low};
+    assign steady_addend = {two_row_advance, two_row_advance, one_row_advance, one_row_advance, 34'd0};
 
+    // The second group subtracts in the two-row vectors
     for (genvar v = 0; v < 5; v++) begin : vector
-      assign slot_total[v][n] = augend[v] + (addend[v] ^ {34{subtract[v]}}) + 34'(subtract[v]);
+      logic [33:0] augend;
+      logic [33:0] addend;
+      logic        subtract;
+
+      assign augend = slice_start[v][n] ? start_augend[v] : slice_second[v][n] ? second_augend[v] : step_vector[v][n];
+      assign addend = slice_start[v][n] ? start_addend[v] : slice_second[v][n] ? second_addend[v] : steady_addend[v];
+      assign subtract = (v >= 3) && slice_second[v][n];
+      assign slot_total[v][n] = augend + (addend ^ {34{subtract}}) + 34'(subtract);
     end
   end
 
@@ -683,10 +814,34 @@ module block_gather #(
     end
   end
 
-  // Route displacement k = LANES * c + l to lane l
+  // Route displacement k = LANES * c + l to lane l. Each lane has its own
+  // one-hot copy of the group and of the row selects, so that no select
+  // drives more than one lane's bits.
   for (genvar l = 0; l < LANES; l++) begin : route
-    logic [GROUP_LIMIT-1:0][10:0] candidate;
-    logic [10:0]                  routed;
+    logic [1:0][127:0]             row_now;
+    logic [GROUP_LIMIT-1:0][10:0]  candidate;
+    logic [10:0]                   routed;
+
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      route_group[l] <= GROUP_LIMIT'(1) << group_count_next;
+    end
+
+    // Pick entry 0, entry 1 or the kept row of each block RAM
+    for (genvar r = 0; r < 2; r++) begin : row
+      logic fresh_next;
+
+      assign fresh_next = issue_needs_row_next && issue_ram_next == 1'(r);
+
+      (* keep *)
+      always_ff @(posedge stage_clk) begin
+        route_pick[l][r] <= {!fresh_next, fresh_next && read_pointer_next[r], fresh_next && !read_pointer_next[r]};
+      end
+
+      assign row_now[r] = ({128{route_pick[l][r][0]}} & hold[r].place[0].entry)
+                        | ({128{route_pick[l][r][1]}} & hold[r].place[1].entry)
+                        | ({128{route_pick[l][r][2]}} & block_register[r]);
+    end
 
     for (genvar c = 0; c < GROUP_LIMIT; c++) begin : group
       localparam int K = LANES * c + l;
@@ -694,7 +849,7 @@ module block_gather #(
       for (genvar t = 0; t < 11; t++) begin : position
         if (K <= LAST_DISPLACEMENT) begin : used
           localparam int BIT = 11 * K + t;
-          assign candidate[c][t] = row_now[(BIT / 128) % 2][BIT % 128];
+          assign candidate[c][t] = route_group[l][c] && row_now[(BIT / 128) % 2][BIT % 128];
         end
         else begin : unused
           assign candidate[c][t] = 1'b0;
@@ -705,9 +860,7 @@ module block_gather #(
     always_comb begin
       routed = 11'd0;
       for (int c = 0; c < GROUP_LIMIT; c++) begin
-        if (group_count == 4'(c)) begin
-          routed = candidate[c];
-        end
+        routed = routed | candidate[c];
       end
     end
 
@@ -724,22 +877,13 @@ module block_gather #(
     assign group_lane_valid[l] = valid_table[current_nb_log][group_count][l];
   end
 
-  // Register the issue bundle and lane controls
+  // Register the issue bundle
   always_ff @(posedge stage_clk) begin
     if (core_reset) begin
       issue_valid <= 1'b0;
-      lane_start <= 1'b0;
-      lane_select <= '0;
-    end
-    else if (issue_take) begin
-      issue_valid <= 1'b1;
-      lane_start <= start_group && !current_end;
-      lane_select <= current_end ? '0 : group_select;
     end
     else begin
-      issue_valid <= 1'b0;
-      lane_start <= 1'b0;
-      lane_select <= '0;
+      issue_valid <= issue_take;
     end
   end
 
@@ -755,7 +899,21 @@ module block_gather #(
       issue_base_index <= current_index;
       issue_block <= block_number;
       issue_base_level <= current_level;
-      lane_negate <= unit_inverted && current_level[2];
+    end
+  end
+
+  // Register the lane controls, one kept copy per lane and coordinate, so
+  // that each drives one 34-bit adder in its lane. Only the active flag
+  // waits for the issue decision, and a lane that is not active holds.
+  for (genvar l = 0; l < LANES; l++) begin : control
+    for (genvar n = 0; n < 6; n++) begin : slice
+      (* keep *)
+      always_ff @(posedge stage_clk) begin
+        lane_active[l][n] <= !core_reset && issue_take && !current_end;
+        lane_start[l][n] <= start_group;
+        lane_select[l][n] <= group_select[l];
+        lane_negate[l][n] <= unit_inverted && current_level[2];
+      end
     end
   end
 

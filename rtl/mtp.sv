@@ -127,9 +127,10 @@ module mtp #(
   logic [2:0]             issue_base_level;
 
   // Lane operands and results
-  logic                   lane_start;
-  logic [LANES-1:0][6:0]  lane_select;
-  logic                   lane_negate;
+  logic [LANES-1:0][5:0]      lane_active;
+  logic [LANES-1:0][5:0]      lane_start;
+  logic [LANES-1:0][5:0][6:0] lane_select;
+  logic [LANES-1:0][5:0]      lane_negate;
   logic [LANES-1:0][10:0] lane_displacement;
   logic [4:0][5:0][33:0]  step_vector;
   logic [LANES-1:0][63:0] lane_vertex;
@@ -437,6 +438,7 @@ module mtp #(
     .issue_base_index    (issue_base_index),
     .issue_block         (issue_block),
     .issue_base_level    (issue_base_level),
+    .lane_active         (lane_active),
     .lane_start          (lane_start),
     .lane_select         (lane_select),
     .lane_negate         (lane_negate),
@@ -449,9 +451,10 @@ module mtp #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     vertex_lane u_vertex_lane (
       .clk          (lane_clk[l]),
-      .start        (lane_start),
+      .active       (lane_active[l]),
+      .start        (lane_start[l]),
       .step_select  (lane_select[l]),
-      .negate       (lane_negate),
+      .negate       (lane_negate[l]),
       .displacement (lane_displacement[l]),
       .step_vector  (step_vector),
       .vertex       (lane_vertex[l])

@@ -79,6 +79,7 @@ module triangle_setup #(
   logic                 final_valid;
   logic                 final_end;
   logic                 final_move;
+  logic                 triangle_counted;
 
   // Descriptor hold buffer
   logic [251:0]         low_half;
@@ -86,13 +87,12 @@ module triangle_setup #(
   logic [23:0]          neighbor_index;
   logic [2:0]           held_neighbor_valid;
   logic [7:0]           held_index;
-  logic [7:0]           scale;
-  logic [7:0]           bias;
+  logic [2:0][7:0]      scale;
+  logic [2:0][7:0]      bias;
 
   // Corner products
-  logic [1:0]           corner;
-  logic [62:0]          corner_position;
-  logic [62:0]          corner_direction;
+  logic [2:0][1:0]      corner_pick;
+  logic [5:0]           corner_first;
   logic [5:0][WIDTH-1:0] product_sum;
   logic [5:0][WIDTH-1:0] product_carry;
   logic [5:0][WIDTH-1:0] resolved;
@@ -101,15 +101,13 @@ module triangle_setup #(
   logic [5:0][33:0]     edge_value;
   logic [5:0][33:0]     edge_i;
   logic [5:0][33:0]     edge_j;
-  logic [5:0][33:0]     lane_span;
+  logic [5:0][33:0]     row_span;
   logic [5:0][33:0]     row_step;
   logic                 descriptor_clk;
   logic                 corner_clk;
   logic                 edge_i_clk;
   logic                 edge_j_clk;
   logic                 record_clk;
-  logic [8:0]           bias_digits;
-  logic [10:0]          scale_digits;
 
   // Levels and decimation
   logic [2:0]           own_level;
@@ -121,8 +119,9 @@ module triangle_setup #(
   logic [2:0]           neighbor_valid;
   logic [7:0]           own_index;
   logic [2:0]           decimate;
-  logic [2:0]           shift;
-  logic [1:0]           nb_log;
+  logic [5:0][2:0]      shift;
+  logic [5:0][1:0]      nb_log;
+  logic [2:0]           level_now;
 
   // Plan queue
   logic [3:0]           plan_queue_end;
@@ -180,11 +179,20 @@ module triangle_setup #(
     neighbor_index <= descriptor_read_data[1][149:126];
     held_neighbor_valid <= descriptor_read_data[1][152:150];
     held_index <= descriptor_read_data[1][167:160];
-    scale <= descriptor_read_data[1][175:168];
-    bias <= descriptor_read_data[1][183:176];
+  end
+
+  // Keep a copy of scale and bias per axis, so that each digit drives one axis
+  for (genvar a = 0; a < 3; a++) begin : factor
+    (* keep *)
+    always_ff @(posedge descriptor_clk) begin
+      scale[a] <= descriptor_read_data[1][175:168];
+      bias[a] <= descriptor_read_data[1][183:176];
+    end
   end
 
   // Read own level, then the three neighbors
+  assign level_now = phase_end[3] ? 3'd0 : level_read_data[2:0];
+
   always_comb begin
     level_read = 1'b0;
     level_read_address = held_index;
@@ -211,7 +219,7 @@ module triangle_setup #(
       own_index <= held_index;
     end
     if (phase_valid[3]) begin
-      own_level <= phase_end[3] ? 3'd0 : level_read_data[2:0];
+      own_level <= level_now;
       own_decimation <= level_read_data[3];
     end
     if (phase_valid[4]) begin
@@ -225,29 +233,39 @@ module triangle_setup #(
     end
   end
 
-  // Select one corner per cycle in phases 2 to 4
-  always_comb begin
-    corner = phase_valid[3] ? 2'd1 : phase_valid[4] ? 2'd2 : 2'd0;
-    case (corner)
-      2'd1: corner_position = low_half[125:63];
-      2'd2: corner_position = low_half[188:126];
-      default: corner_position = low_half[62:0];
-    endcase
-    case (corner)
-      2'd1: corner_direction = high_directions[62:0];
-      2'd2: corner_direction = high_directions[125:63];
-      default: corner_direction = low_half[251:189];
-    endcase
+  // Register the level's shifts and the corner selects once per coordinate
+  // slice or axis. The copies are kept apart in synthesis, so that none of
+  // them drives more than one slice.
+  for (genvar n = 0; n < 6; n++) begin : slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (phase_valid[3]) begin
+        shift[n] <= 3'd5 - level_now;
+        nb_log[n] <= level_now[2] ? 2'd3 : level_now[1:0];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      corner_first[n] <= phase_valid[2];
+    end
   end
 
-
-  // Recode bias and scale in radix-4 digits
-  assign bias_digits = {bias, 1'b0};
-  assign scale_digits = {2'b00, scale, 1'b0};
+  // Select one corner per cycle in phases 2 to 4
+  for (genvar a = 0; a < 3; a++) begin : pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      corner_pick[a] <= {phase_valid[3], phase_valid[2]};
+    end
+  end
 
   // Bias the position and scale the direction in carry-save form. Each
   // negated digit row carries its one into a free bit of the next row.
   for (genvar a = 0; a < 3; a++) begin : axis
+    logic [20:0]      corner_position;
+    logic [20:0]      corner_direction;
+    logic [8:0]       bias_digits;
+    logic [10:0]      scale_digits;
     logic [WIDTH-1:0] position;
     logic [WIDTH-1:0] direction;
     logic [BIAS_ROWS-1:0][WIDTH-1:0] bias_rows;
@@ -255,8 +273,16 @@ module triangle_setup #(
     logic [BIAS_DIGITS-1:0] bias_negative;
     logic [SCALE_DIGITS-1:0] scale_negative;
 
-    assign position = WIDTH'($signed(corner_position[21*a +: 21]));
-    assign direction = WIDTH'($signed(corner_direction[21*a +: 21]));
+    assign corner_position = corner_pick[a][0] ? low_half[63 + 21*a +: 21]
+                           : corner_pick[a][1] ? low_half[126 + 21*a +: 21] : low_half[21*a +: 21];
+    assign corner_direction = corner_pick[a][0] ? high_directions[21*a +: 21]
+                            : corner_pick[a][1] ? high_directions[63 + 21*a +: 21] : low_half[189 + 21*a +: 21];
+    assign position = WIDTH'($signed(corner_position));
+    assign direction = WIDTH'($signed(corner_direction));
+
+    // Recode bias and scale in radix-4 digits
+    assign bias_digits = {bias[a], 1'b0};
+    assign scale_digits = {2'b00, scale[a], 1'b0};
 
     for (genvar t = 0; t < BIAS_DIGITS; t++) begin : bias_row
       logic [2:0]       digit;
@@ -347,16 +373,13 @@ module triangle_setup #(
   end
 
   // Resolve corner 0, or the difference of corners 1 and 2 from corner 0
-  assign shift = 3'd5 - own_level;
-  assign nb_log = own_level[2] ? 2'd3 : own_level[1:0];
-
   for (genvar n = 0; n < 6; n++) begin : difference
     logic [WIDTH-1:0] subtrahend;
     logic [WIDTH-1:0] folded_sum;
     logic [WIDTH-1:0] folded_carry;
     logic [33:0]      extended;
 
-    assign subtrahend = phase_valid[3] ? '1 : ~corner_zero[n];
+    assign subtrahend = corner_first[n] ? '1 : ~corner_zero[n];
     assign folded_sum = product_sum[n] ^ product_carry[n] ^ subtrahend;
     assign folded_carry = ((product_sum[n] & product_carry[n]) | (product_sum[n] & subtrahend) | (product_carry[n] & subtrahend)) << 1;
 
@@ -364,7 +387,7 @@ module triangle_setup #(
     assign resolved[n] = folded_sum + {folded_carry[WIDTH-1:1], 1'b1};
     assign extended = 34'($signed(resolved[n]));
     assign origin[n] = corner_zero[n][28:0];
-    assign edge_value[n] = extended << shift;
+    assign edge_value[n] = extended << shift[n];
   end
 
   clock_gate u_corner_gate (
@@ -400,29 +423,26 @@ module triangle_setup #(
     edge_j <= edge_value;
   end
 
-  // Step across LANES vertices of a row, less one
+  // Form the first one-row step of the block in two parts. The edge i part
+  // is registered beside edge j, so that the record load takes one add.
   for (genvar n = 0; n < 6; n++) begin : span
     logic [33:0] high;
     logic [33:0] low;
+    logic [33:0] side_i;
+    logic [33:0] span_sum;
+    logic [33:0] span_carry;
 
-    assign high = (LANES == 3) ? {edge_i[n][32:0], 1'b0} : {edge_i[n][31:0], 2'b00};
+    assign high = (LANES == 3) ? {edge_i[n][32:0], 1'b0} : (LANES == 4) ? edge_i[n] : {edge_i[n][31:0], 2'b00};
     assign low = (LANES == 4) ? {edge_i[n][32:0], 1'b0} : 34'd0;
+    assign side_i = ~(edge_i[n] << nb_log[n]);
+    assign span_sum = high ^ low ^ side_i;
+    assign span_carry = ((high & low) | (high & side_i) | (low & side_i)) << 1;
 
     always_ff @(posedge edge_j_clk) begin
-      lane_span[n] <= (LANES == 4) ? edge_i[n] + low : high;
+      row_span[n] <= span_sum + {span_carry[33:1], 1'b1};
     end
-  end
 
-  // Form the first one-row step of the block
-  for (genvar n = 0; n < 6; n++) begin : steps
-    logic [33:0] side_i;
-    logic [33:0] one_sum;
-    logic [33:0] one_carry;
-
-    assign side_i = ~(edge_i[n] << nb_log);
-    assign one_sum = edge_j[n] ^ lane_span[n] ^ side_i;
-    assign one_carry = ((edge_j[n] & lane_span[n]) | (edge_j[n] & side_i) | (lane_span[n] & side_i)) << 1;
-    assign row_step[n] = one_sum + {one_carry[33:1], 1'b1};
+    assign row_step[n] = edge_j[n] + row_span[n];
   end
 
   // Decide which edges meet a neighbor one level coarser
@@ -461,16 +481,27 @@ module triangle_setup #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       record_valid <= 1'b0;
-      triangle_count <= 32'd0;
     end
     else if (final_move) begin
       record_valid <= 1'b1;
-      if (!final_end) begin
-        triangle_count <= triangle_count + 32'd1;
-      end
     end
     else if (record_taken) begin
       record_valid <= 1'b0;
+    end
+  end
+
+  // Count each triangle the cycle after its record moves, so that the
+  // counter's 32-bit carry starts from a register
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      triangle_counted <= 1'b0;
+      triangle_count <= 32'd0;
+    end
+    else begin
+      triangle_counted <= final_move && !final_end;
+      if (triangle_counted) begin
+        triangle_count <= triangle_count + 32'd1;
+      end
     end
   end
 

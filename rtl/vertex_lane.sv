@@ -2,9 +2,10 @@
 
 module vertex_lane (
   input  logic                  clk,
-  input  logic                  start,
-  input  logic [6:0]            step_select,
-  input  logic                  negate,
+  input  logic [5:0]            active,
+  input  logic [5:0]            start,
+  input  logic [5:0][6:0]       step_select,
+  input  logic [5:0]            negate,
   input  logic [10:0]           displacement,
   input  logic [4:0][5:0][33:0] step_vector,
   output logic [63:0]           vertex
@@ -39,32 +40,35 @@ module vertex_lane (
 
   logic [5:0][33:0]        grid;
   logic [11:0]             multiplier;
-  logic [DIGITS-1:0]       digit_one;
-  logic [DIGITS-1:0]       digit_two;
-  logic [DIGITS-1:0]       digit_negative;
+  logic [DIGITS-1:0]       digit_one_next;
+  logic [DIGITS-1:0]       digit_two_next;
+  logic [DIGITS-1:0]       digit_negative_next;
 
   // Step position and direction (I+1)
   for (genvar n = 0; n < 6; n++) begin : coordinate
+    logic [6:0]  pick;
     logic [33:0] augend;
     logic [33:0] addend;
     logic [33:0] operand;
     logic [33:0] total;
 
-    assign augend = start ? step_vector[0][n] : total;
+    assign pick = step_select[n] & {7{active[n]}};
+    assign augend = (active[n] && start[n]) ? step_vector[0][n] : total;
 
-    assign addend = ({34{step_select[0]}} & step_vector[0][n])
-                  | ({34{step_select[1]}} & step_vector[1][n])
-                  | ({34{step_select[2]}} & step_vector[2][n])
-                  | ({34{step_select[3]}} & step_vector[3][n])
-                  | ({34{step_select[4]}} & step_vector[4][n])
-                  | ({34{step_select[5]}} & {step_vector[1][n][32:0], 1'b0})
-                  | ({34{step_select[6]}} & {step_vector[1][n][31:0], 2'b00});
+    assign addend = ({34{pick[0]}} & step_vector[0][n])
+                  | ({34{pick[1]}} & step_vector[1][n])
+                  | ({34{pick[2]}} & step_vector[2][n])
+                  | ({34{pick[3]}} & step_vector[3][n])
+                  | ({34{pick[4]}} & step_vector[4][n])
+                  | ({34{pick[5]}} & {step_vector[1][n][32:0], 1'b0})
+                  | ({34{pick[6]}} & {step_vector[1][n][31:0], 2'b00});
 
-    // Subtract by inverting and carrying in for inverted blocks
-    assign operand = addend ^ {34{negate}};
+    // Subtract by inverting and carrying in for inverted blocks. An idle
+    // lane adds the negation of zero, which leaves its total as it is.
+    assign operand = addend ^ {34{negate[n]}};
 
     always_ff @(posedge clk) begin
-      total <= augend + operand + 34'(negate);
+      total <= augend + operand + 34'(negate[n]);
     end
 
     assign grid[n] = total;
@@ -82,17 +86,18 @@ module vertex_lane (
     assign middle = multiplier[2*t];
     assign low = (t == 0) ? 1'b0 : multiplier[(t == 0) ? 0 : 2*t - 1];
 
-    always_ff @(posedge clk) begin
-      digit_one[t] <= middle ^ low;
-      digit_two[t] <= (high && !middle && !low) || (!high && middle && low);
-      digit_negative[t] <= high;
-    end
+    assign digit_one_next[t] = middle ^ low;
+    assign digit_two_next[t] = (high && !middle && !low) || (!high && middle && low);
+    assign digit_negative_next[t] = high;
   end
 
   // Displace, round and saturate each coordinate
   for (genvar n = 0; n < 3; n++) begin : axis
     logic [33:0]                 position;
     logic [33:0]                 direction;
+    logic [DIGITS-1:0]           digit_one;
+    logic [DIGITS-1:0]           digit_two;
+    logic [DIGITS-1:0]           digit_negative;
     logic [ROWS-1:0][SUM_WIDTH-1:0] rows;
     logic [SUM_WIDTH-1:0]        partial_sum;
     logic [SUM_WIDTH-1:0]        partial_carry;
@@ -107,6 +112,14 @@ module vertex_lane (
 
     assign position = grid[n];
     assign direction = grid[n + 3];
+
+    // Keep a copy of the digits per axis, so that each drives one row set
+    (* keep *)
+    always_ff @(posedge clk) begin
+      digit_one <= digit_one_next;
+      digit_two <= digit_two_next;
+      digit_negative <= digit_negative_next;
+    end
 
     // Form one row per digit with its sign bit inverted, and carry each
     // negation's one into a free bit of the next row

@@ -4,8 +4,10 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+# RTL_DIR and SYNTH_BUILD point the count at a copy of the RTL
 lanes=${1:-4}
-build=build/front/synth$lanes
+rtl_dir=${RTL_DIR:-rtl}
+build=${SYNTH_BUILD:-build/front/synth$lanes}
 mkdir -p "$build"
 
 # The clock gate cell stays a black box for the count
@@ -28,8 +30,8 @@ endmodule
 VERILOG
 done
 
-echo "synthesizing mtp with LANES=$lanes in $build"
-yosys -q -l "$build/yosys.log" -p "read_verilog $build/icg_blackbox.v; read_slang --keep-hierarchy -G LANES=$lanes rtl/*.sv; hierarchy -top mtp; synth -top mtp; tee -o $build/stat.txt stat" > /dev/null 2>&1
+echo "synthesizing mtp from $rtl_dir with LANES=$lanes in $build"
+yosys -q -l "$build/yosys.log" -p "read_verilog $build/icg_blackbox.v; read_slang --keep-hierarchy -G LANES=$lanes $rtl_dir/*.sv; hierarchy -top mtp; synth -top mtp; tee -o $build/stat.txt stat" > /dev/null 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -s "$build/stat.txt" ]; then
   echo "synthesis failed, see $build/yosys.log"
