@@ -595,24 +595,24 @@ halo from the rows.
 ==================================  ============================
 Figure                              Value
 ==================================  ============================
-Standard cells after synthesis      107,979 (LANES = 4)
-Cell area after synthesis           14,349 um2
+Standard cells after synthesis      109,635 (LANES = 4)
+Cell area after synthesis           14,493 um2
 Macro area                          12,497 um2
-Core                                303.102 x 188.460 um
-Die                                 305.262 x 190.620 um
+Core                                303.858 x 189.000 um
+Die                                 306.018 x 191.160 um
 Starting utilization                47%
 Decoder channel                     12.74 um (570 macro inputs)
 Hold channel                        17.60 um (276 macro inputs)
 Packer channel                      28.35 um (1,056 macro inputs)
-Keep-out                            140.631 to 164.631 um in x,
-                                    51.9 to 75.9 um in y
+Keep-out                            141.009 to 165.009 um in x,
+                                    52.08 to 76.08 um in y
 ==================================  ============================
 
-These figures come from the placement run recorded in runs/ for the RTL of
-the first full placement. The plan's estimate of about 50,000 cells and
-6,000 um2 of cells was low by a factor of two. The datapath is wider than the
-estimate allowed, mainly the exact 46-bit sums of the four lanes, the block
-register with its per-lane selection, and the setup arithmetic. The size is
-corrected here to about 108,000 cells and 14,300 um2 of cells after
-synthesis. The synthesized netlist may hold at most 150,000 cells, which is
-1.5 times the 100,000 cells that the limits name.
+These figures come from placement run 3 (commit 5dcfe82), recorded in runs/.
+Placement adds port and repair buffers, which gave 111,764 cells. The plan's
+estimate of about 50,000 cells and 6,000 um2 of cells was low by a factor of
+two. The datapath is wider than the estimate allowed, mainly the exact 46-bit
+sums of the four lanes, the block register with its per-lane selection, and
+the setup arithmetic. The size is corrected here to about 110,000 cells and
+14,500 um2 of cells after synthesis. The synthesized netlist may hold at most
+150,000 cells, which is 1.5 times the 100,000 cells that the limits name.

@@ -5,7 +5,7 @@ Runs
 Every run that decided something has a record in this folder, and the table
 below gives its figures at the last stage it reached. The sizing runs are
 recorded in Lane count at the first synthesis, and the placement runs in
-Placement, 2026-12-20.
+Placement, 2026-12-20, and Placement run 3.
 
 Timing comes from the flow's own reports, setup at SS and hold at FF, with
 ideal clocks and placement parasitics until the clock tree is built. The SRAM
@@ -23,8 +23,9 @@ Sizing, 4 lanes   1_synth    -         -         -          -         -    14,34
 Sizing, 5 lanes   1_synth    -         -         -          -         -    15,440     d92289c
 Placement, run 1  3_3_place  -71.0     -18.08    -10.1      -         -    16,111     5053996
 Placement, run 2  3_3_place  -12.8     -0.029    -10.3      -         -    16,306     eea59d3, edited
+Placement, run 3  3_3_place  -0.7      -0.0007   -10.3      -         -    16,140     5dcfe82
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
-committed later, and its record says which. The flow scripts of both
-placement runs were not committed yet.
+committed later, and its record says which. The flow scripts of runs 1 and 2
+were not committed yet. Run 3 is the committed RTL and flow of 5dcfe82.
