@@ -4,8 +4,9 @@ Runs
 
 Every run that decided something has a record in this folder, and the table
 below gives its figures at the last stage it reached. The sizing runs are
-recorded in Lane count at the first synthesis, and the placement runs in
-Placement, 2026-12-20, and Placement run 3.
+recorded in Lane count at the first synthesis, the placement runs in
+Placement, 2026-12-20, and Placement run 3, and the first sign-off checks of
+the netlist in Sign-off of the synthesized netlist.
 
 Timing comes from the flow's own reports, setup at SS and hold at FF, with
 ideal clocks and placement parasitics until the clock tree is built. The SRAM
