@@ -1,0 +1,69 @@
+# Clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+load_stage 4_1_scan_stitch
+
+# Take the SRAM clock pins off the clock nets
+disconnect_sram_clocks
+
+# Build the tree of both clocks
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+
+# Hang the SRAM clock pins on the register tree
+reconnect_sram_clocks
+
+# Reorder the chains by clock leaf
+set chains {}
+foreach chain [read_chains $flow_dir/4_1_scan_chains.txt] {
+  set ordered [order_by_leaf $chain]
+  restitch_chain $chain $ordered
+  lappend chains $ordered
+}
+write_chains $chains $flow_dir/4_2_scan_chains.txt
+
+# Read the constraints again with propagated clocks
+# The port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints
+
+# Legalize the tree
+estimate_parasitics -placement
+detailed_placement
+
+# Report the tree before repair
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1 > $report_dir/cts_latency.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold with a margin, then legalize
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+save_stage 4_2_cts
+
+# Report the tree and timing at both corners
+estimate_parasitics -placement
+check_constraints
+report_clock_skew -setup -digits 1 > $report_dir/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.rpt
+report_clock_latency -digits 1 > $report_dir/cts_latency.rpt
+puts [exec cat $report_dir/cts_skew.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,26 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage 5_1_global_route
+
+# Route signals and clocks on M2 to M7, below the power-only M8 and M9
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# Check antennas and open nets
+set antenna_nets [check_antennas -report_file $report_dir/5_2_antennas.rpt]
+if {![string is integer -strict $antenna_nets] || $antenna_nets > 0} {
+  error "$antenna_nets nets break antenna rules"
+}
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+save_stage 5_2_detail_route
+
+# Count the router's violations
+set report [exec cat $report_dir/5_2_route_drc.rpt]
+puts "Router violations: [llength [regexp -all -inline {violation type:} $report]]"
+report_design_area

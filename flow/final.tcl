@@ -1,0 +1,67 @@
+# Final database and views
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] macro_clocks.tcl]
+set ::clock_tree_built 1
+load_stage 5_2_detail_route
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+check_supplies
+
+# Write the database, DEF, netlist and constraints
+# The DEF is written before extraction, which drops the router's patches. The netlist leaves out
+# the cells without signal pins (taps, fillers and decaps).
+save_stage 6_final
+write_def $flow_dir/6_final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? 1 : [continue]}}]
+    if {[llength $signals] == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $flow_dir/6_final.v
+write_sdc -no_timestamp $flow_dir/6_final.sdc
+
+# Extract, and read the parasitics into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
+
+# Report timing at both corners
+check_constraints
+report_clock_skew -setup -digits 1 > $report_dir/final_skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/final_skew.rpt
+report_clock_latency -digits 1 > $report_dir/final_latency.rpt
+puts [exec cat $report_dir/final_skew.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/final_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_cell_usage
+
+# Estimate the static drop at the slow corner
+# The platform gives M8 and M9 no resistance, which stops the grid analysis, so both get the
+# extraction rules' values first. The SRAM power is the specification's.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [sram_instances] {
+  set power [expr {[[$inst getMaster] getName] eq "fakeram7_256x32" ? 1e-3 : 3e-3}]
+  set_pdnsim_inst_power -inst [$inst getName] -power $power -corner slow
+}
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -voltage_file $report_dir/final_ir_$net.csv
+}
