@@ -13,8 +13,8 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 ![Placed block, cells colored by unit](runs/place.png)
 
 **The block is not signed off.** It is placed at full size on its floorplan.
-The clock tree, routing, GDS and the whole `signoff` run are not done yet, so
-there is no SIGNOFF PASS.
+The clock tree and routing of the current RTL, the GDS and the whole
+`signoff` run are not done yet, so there is no SIGNOFF PASS.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ estimates. Bench figures come from `signoff run --only bench`.
 | Coverage | 90% of lines and branches | passed | `signoff` coverage, 5dcfe82 |
 | Signal layers, power | signals M1 to M7, power on M8 and M9 | settings and placed pins only; not routed | floorplan check, 5dcfe82 |
 | Static IR drop | 3% per rail | not run | |
-| Scan | 16 chains, full scan | 14,927 scan flip-flops, chains not stitched in the committed flow | floorplan check, 5dcfe82 |
+| Scan | 16 chains, full scan | 14,927 scan flip-flops at 5dcfe82; 16 chains stitched and shifted on the older run 1 database | floorplan check, 5dcfe82; runs/2026-12-20-cts.rst |
 | Sign-off | SIGNOFF PASS | not run whole | |
 
 ## Status
@@ -65,10 +65,15 @@ Closed:
 
 Open:
 
-- Scan stitching, the clock tree, hold repair, routing, GDS and the whole
-  `signoff` run in both modes. These stages are being written and are not in
-  the committed flow yet, so there is no `signoff/pending` file: no check
-  that `make ci` runs is failing.
+- Scan stitching, the clock tree, routing, GDS and the whole `signoff` run
+  in both modes. The stage scripts are committed (`make stitch`, `cts`,
+  `global-route`, `route`, `final`, `gds`, `check-scan`) and were brought up
+  through the clock tree and global routing on placement run 1's older
+  database only (runs/2026-12-20-cts.rst): 16 chains, a clock skew of 222 ps,
+  setup -58.6 ps after the tree, no routing overflow. Detailed routing, the
+  final stage and the GDS have not run. There is no `signoff/pending` file,
+  because no check that `make ci` runs is failing, and the whole `signoff`
+  run has not been made.
 - The block is flat, so flat timing across a hierarchy does not apply.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
@@ -107,6 +112,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check-floorplan` | the floorplan and scan-target check on the placed database, and its run on a damaged copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | the layout picture of the placed database |
+| `make stitch`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the stages after placement, brought up through global routing only |
+| `make check-scan` | the scan shift simulation through every chain of the final netlist |
 
 `build/` holds every result and is never committed. A stage is rebuilt when
 the hash of its inputs changes, not their dates. All runs use 8 threads
