@@ -71,9 +71,19 @@ layer, 24.7% of the resources used and 1,240,123 um of wire::
     M7              957596         28739            3.00%             0 /  0 /  0
     Total          7111685       1754770           24.67%             0 /  0 /  0
 
-At global route, repair_timing started from -121.9 ps of setup slack, and the
-hold repair that followed was still running when this record was written,
-so the stage had not written its database.
+At global route, repair_timing started from -121.9 ps of setup slack. After
+the setup and hold repairs, which added 2,001 hold buffers, the stage saved
+its database with these figures at global-route parasitics:
+
+=====================================  ==================
+Figure at 5_1_global_route             Value
+=====================================  ==================
+Worst setup slack at SS                -68.8 ps
+Total negative setup slack             -22.42 ns
+Worst hold slack at FF                 +8.5 ps
+Design area, macros included           30,048 um2 (53%)
+Antenna violations                     0
+=====================================  ==================
 
 Next
 ----
