@@ -524,6 +524,50 @@ During implementation it is bounded to 6 ns, the part of the shift period
 that its 4 ns budget leaves, so that the flow buffers it and repairs hold on
 the shift paths.
 
+Status age
+----------
+
+STATUS, CLUSTER_COUNT and TRIANGLE_COUNT are read from a snapshot that the
+status crossing carries to ``cfg_clk``, so a read shows the core as it was
+some time before the ``cfg_clk`` edge that acknowledges it. The age of a
+count is measured from the ``clk`` edge of the event that it counts to that
+edge. For CLUSTER_COUNT the event is the edge that takes the last beat of a
+cluster, and for TRIANGLE_COUNT it is the edge at which triangle setup hands
+a triangle's record to block gather. Both counters register the event and
+count it one edge later, so that the 32-bit carry starts from a flip-flop. In
+the derivation below Tc is the ``clk`` period (0.909 ns), Tf the ``cfg_clk``
+period (4 ns), and every synchronizer may resolve one cycle late.
+
+===============================================================  =======  ===========
+Step                                                             Longest  With a late
+                                                                          resolution
+===============================================================  =======  ===========
+from the event to the ``clk`` edge of a snapshot that misses it  1 Tc     1 Tc
+from the snapshot edge to the ``cfg_clk`` edge that captures it  3 Tf     4 Tf
+from that capture to the next one                                6 Tf     8 Tf
+===============================================================  =======  ===========
+
+The request rises at the snapshot edge, the first synchronizer stage samples
+it at most one ``cfg_clk`` cycle later, and the capture follows two edges
+after that. Between two captures the acknowledge crosses to ``clk``, the
+request falls and crosses back, the acknowledge falls and crosses to ``clk``,
+and the next request crosses again. A crossing to ``clk`` takes at most 4 Tc
+(3.6 ns) even when it resolves late, which is less than Tf, so only the two
+crossings to ``cfg_clk`` add whole cycles. A read acknowledged at the edge of
+the next capture still returns the old snapshot. The largest age is therefore
+12 Tf + Tc (48.9 ns), within the 13 ``cfg_clk`` cycles (52 ns) that the
+interface description gives.
+
+A capture comes more than two ``cfg_clk`` cycles after its snapshot edge, the
+first read that returns it is acknowledged one cycle after the capture or
+later, and a counted event is at least 2 Tc older than the snapshot edge. A
+count therefore never holds an event younger than 3 Tf + 2 Tc (13.8 ns), and
+the testbench checks it against 3 ``cfg_clk`` cycles (12 ns). A count that
+shows a younger event means that the held snapshot changed while its request
+was up. Triangle setup is not seen at the ports, so the testbench bounds
+TRIANGLE_COUNT from the descriptors taken and from the batches whose last
+cluster has left.
+
 Floorplan
 =========
 
@@ -616,3 +660,14 @@ sums of the four lanes, the block register with its per-lane selection, and
 the setup arithmetic. The size is corrected here to about 110,000 cells and
 14,500 um2 of cells after synthesis. The synthesized netlist may hold at most
 150,000 cells, which is 1.5 times the 100,000 cells that the limits name.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5dcfe82, the RTL of placement run 3 that the
+back-end stages take to GDS. The frozen floorplan is the one in the table
+above: a die of 306.018 x 191.160 um (1.6:1), a core of 303.858 x 189.000 um,
+and a starting utilization of 47% of the core, from which the 47% rule sized
+the core. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, and the change and its reason are recorded in
+runs/.

@@ -129,6 +129,7 @@ module mtp_tb;
   bit segment_saturated [$];
   int segment_triangles = 0;
   int segment_level_starts [$];
+  int segment_batch_triangles [$];
   int case_clusters = 0;
   int clusters_since_reset = 0;
   int triangles_since_reset = 0;
@@ -139,11 +140,31 @@ module mtp_tb;
   int edges_since_rise = 0;
   bit reset_pending = 1'b0;
 
+  // Status watch state. triangle_marks holds, for each batch end since
+  // rst_n, the number of triangles set up by then.
+  bit status_watch = 1'b0;
+  bit watch_reading = 1'b0;
+  int watch_epoch = 0;
+  int cluster_reads = 0;
+  int triangle_reads = 0;
+  real oldest_uncounted_ns = 0.0;
+  real youngest_counted_ns = 1.0e9;
+  int triangle_marks [$];
+
   // Stop the run with a verdict
   task automatic finish_run();
     if (!u_sink.complete()) begin
       report_error($sformatf("case %s: %0d of %0d output beats received", u_sink.case_name,
                              u_sink.next_expected, u_sink.expected_count));
+    end
+    report($sformatf("status watch: %0d reads of CLUSTER_COUNT and %0d of TRIANGLE_COUNT during traffic", cluster_reads, triangle_reads));
+    if (youngest_counted_ns < 1.0e9) begin
+      report($sformatf("status watch: oldest cluster not yet counted %0.3f ns, youngest counted %0.3f ns, bounds %0.1f and %0.1f ns",
+                       oldest_uncounted_ns, youngest_counted_ns, STATUS_AGE_MAX_NS, STATUS_AGE_MIN_NS));
+    end
+    if (cluster_reads + triangle_reads < STATUS_READS_MIN) begin
+      report_error($sformatf("only %0d status counts were read during traffic, so their age went unchecked",
+                             cluster_reads + triangle_reads));
     end
     report($sformatf("run %s: %0d input beats and %0d output beats moved, %0d register accesses, %0d errors",
                      test_name, u_source.total_accepted, u_sink.total_accepted, u_registers.access_count, error_count));
@@ -204,7 +225,118 @@ module mtp_tb;
   function automatic void clear_counts();
     clusters_since_reset = 0;
     triangles_since_reset = 0;
+    triangle_marks.delete();
+    u_source.descriptor_times.delete();
   endfunction
+
+  // Check a CLUSTER_COUNT read against the clusters that have left
+  function automatic void check_cluster_age(logic [31:0] value, realtime acknowledged);
+    int settled;
+    int counted_max;
+    real age;
+    settled = 0;
+    counted_max = 0;
+    foreach (u_sink.cluster_end_times[index]) begin
+      age = acknowledged - u_sink.cluster_end_times[index];
+      settled += (age >= STATUS_AGE_MAX_NS) ? 1 : 0;
+      counted_max += (age > STATUS_AGE_MIN_NS) ? 1 : 0;
+    end
+    cluster_reads++;
+    if (int'(value) < settled) begin
+      report_error($sformatf("CLUSTER_COUNT read %0d, acknowledged at %0.3f ns, but %0d clusters had left at least %0.1f ns before",
+                             value, acknowledged, settled, STATUS_AGE_MAX_NS));
+    end
+    if (int'(value) > counted_max) begin
+      report_error($sformatf("CLUSTER_COUNT read %0d, acknowledged at %0.3f ns, but only %0d clusters had left more than %0.1f ns before",
+                             value, acknowledged, counted_max, STATUS_AGE_MIN_NS));
+    end
+
+    // Keep the extremes for the run's report
+    if (int'(value) < u_sink.cluster_end_times.size() && u_sink.cluster_end_times[value] < acknowledged) begin
+      age = acknowledged - u_sink.cluster_end_times[value];
+      oldest_uncounted_ns = (age > oldest_uncounted_ns) ? age : oldest_uncounted_ns;
+    end
+    if (value > 0 && int'(value) <= u_sink.cluster_end_times.size()) begin
+      age = acknowledged - u_sink.cluster_end_times[value - 1];
+      youngest_counted_ns = (age < youngest_counted_ns) ? age : youngest_counted_ns;
+    end
+  endfunction
+
+  // Check a TRIANGLE_COUNT read: every triangle of a batch whose last
+  // cluster left long enough before is counted, and no triangle whose
+  // descriptor was taken too recently
+  function automatic void check_triangle_age(logic [31:0] value, realtime acknowledged);
+    int settled;
+    int counted_max;
+    settled = 0;
+    counted_max = 0;
+    foreach (u_sink.batch_end_times[index]) begin
+      if (index < triangle_marks.size() && acknowledged - u_sink.batch_end_times[index] >= STATUS_AGE_MAX_NS) begin
+        settled = triangle_marks[index];
+      end
+    end
+    foreach (u_source.descriptor_times[index]) begin
+      counted_max += (acknowledged - u_source.descriptor_times[index] > STATUS_AGE_MIN_NS) ? 1 : 0;
+    end
+    triangle_reads++;
+    if (int'(value) < settled) begin
+      report_error($sformatf("TRIANGLE_COUNT read %0d, acknowledged at %0.3f ns, but batches that ended %0.1f ns before held %0d triangles",
+                             value, acknowledged, STATUS_AGE_MAX_NS, settled));
+    end
+    if (int'(value) > counted_max) begin
+      report_error($sformatf("TRIANGLE_COUNT read %0d, acknowledged at %0.3f ns, but only %0d descriptors had been taken more than %0.1f ns before",
+                             value, acknowledged, counted_max, STATUS_AGE_MIN_NS));
+    end
+  endfunction
+
+  // Read the status counts while traffic flows, one after the other
+  task automatic watch_status();
+    logic [31:0] value;
+    logic [31:0] random_state;
+    bit triangles_next;
+    random_state = 32'h2545_F491;
+    triangles_next = 1'b0;
+    forever begin
+      @(posedge cfg_clk);
+      if (status_watch) begin
+        watch_reading = 1'b1;
+        if (triangles_next) begin
+          u_registers.read(ADDRESS_TRIANGLE_COUNT, value);
+          check_triangle_age(value, u_registers.ack_time);
+        end else begin
+          u_registers.read(ADDRESS_CLUSTER_COUNT, value);
+          check_cluster_age(value, u_registers.ack_time);
+        end
+        watch_reading = 1'b0;
+        triangles_next = !triangles_next;
+        repeat (random_below(random_state, STATUS_READ_GAP_CYCLES)) @(posedge cfg_clk);
+      end
+    end
+  endtask
+
+  // Stop the status watch and let its access finish
+  task automatic stop_watch();
+    status_watch = 1'b0;
+    watch_epoch++;
+    while (watch_reading) begin
+      @(posedge cfg_clk);
+    end
+  endtask
+
+  // Read again once a snapshot taken after the reset has crossed, unless
+  // the watch was stopped again meanwhile
+  task automatic resume_watch();
+    int epoch;
+    epoch = watch_epoch;
+    fork
+      begin
+        repeat (STATUS_RESUME_CYCLES) @(posedge cfg_clk);
+        if (watch_epoch == epoch) begin
+          status_watch = 1'b1;
+        end
+      end
+    join_none
+  endtask
 
   // Reset both domains together at power-up
   task automatic reset_both();
@@ -281,6 +413,16 @@ module mtp_tb;
     current_limits = limits;
   endtask
 
+  // Extend the triangle marks by the batches of the case just loaded
+  function automatic void mark_triangles();
+    int total;
+    total = triangles_since_reset;
+    foreach (segment_batch_triangles[batch]) begin
+      total += segment_batch_triangles[batch];
+      triangle_marks.push_back(total);
+    end
+  endfunction
+
   // Load a case into the source and the sink
   function automatic void load_case(string name, bit restart);
     int input_beats;
@@ -293,7 +435,8 @@ module mtp_tb;
     end
     output_beats = u_sink.staged_count;
     case_clusters = u_sink.staged_clusters();
-    u_source.analyse(segment_small, segment_saturated, segment_triangles, segment_level_starts);
+    u_source.analyse(segment_small, segment_saturated, segment_triangles, segment_level_starts, segment_batch_triangles);
+    mark_triangles();
     check_meta(name, "in_beats", input_beats);
     check_meta(name, "out_beats", output_beats);
     check_meta(name, "clusters", u_sink.staged_clusters());
@@ -308,6 +451,7 @@ module mtp_tb;
     load_case(name, 1'b0);
     u_source.start(1'b0);
     busy = 1'b1;
+    status_watch = 1'b1;
   endtask
 
   // Wait until every beat has moved, then check that nothing follows
@@ -317,6 +461,7 @@ module mtp_tb;
     while (!(u_sink.complete() && u_source.done())) begin
       @(posedge clk);
     end
+    stop_watch();
     report($sformatf("case %s: %0d output beats received, %0d errors so far", u_sink.case_name, u_sink.expected_count, error_count));
     busy = 1'b0;
     u_sink.hold = 1'b0;
@@ -392,6 +537,7 @@ module mtp_tb;
   // beat in the first cycle after the reset, and start a register access
   // in the first cfg_clk cycle after it
   task automatic core_reset(int width, string next_case, bit hold_output);
+    stop_watch();
     if (hold_output) begin
       u_sink.hold = 1'b1;
       repeat (OUTPUT_HOLD_CYCLES) @(posedge clk);
@@ -407,6 +553,7 @@ module mtp_tb;
     fork
       u_registers.read_expect(ADDRESS_ID, ID_VALUE, "ID in the first cfg_clk cycle after rst_n");
     join_none
+    resume_watch();
     if (hold_output) begin
       repeat (OUTPUT_HOLD_CYCLES) @(posedge clk);
       u_sink.hold = 1'b0;
@@ -562,6 +709,7 @@ module mtp_tb;
   task automatic run_reset_cfg();
     start_case("workload");
     wait_output_share(1, 3);
+    stop_watch();
     @(posedge cfg_clk);
     #1.3;
     cfg_rst_n = 1'b0;
@@ -572,6 +720,7 @@ module mtp_tb;
     cfg_rst_n = 1'b1;
     current_limits = LIMITS_RESET;
     u_registers.read_expect(ADDRESS_CLUSTER_LIMITS, LIMITS_RESET, "CLUSTER_LIMITS in the first cfg_clk cycle after cfg_rst_n");
+    resume_watch();
     finish_case();
     print_figures();
   endtask
@@ -637,6 +786,9 @@ module mtp_tb;
       test_name = "";
     end
     report($sformatf("run %s, clk period %0.3f ns", test_name, period_ns));
+    fork
+      watch_status();
+    join_none
     reset_both();
     case (test_name)
       "workload": run_workload();

@@ -67,6 +67,18 @@ package mtp_tb_pkg;
   // fresh status snapshot after a core reset
   localparam int CROSSING_CYCLES = 200;
 
+  // Age of a status count at the cfg_clk edge that acknowledges its read,
+  // from the clk edge of the event it counts. The count must hold every
+  // event older than the largest age and no event younger than the least.
+  localparam real STATUS_AGE_MAX_NS = 52.0;
+  localparam real STATUS_AGE_MIN_NS = 12.0;
+
+  // Status watch: cfg_clk cycles between reads at most, cycles to wait after
+  // a reset before reading again, and the least number of reads in a run
+  localparam int STATUS_READ_GAP_CYCLES = 4;
+  localparam int STATUS_RESUME_CYCLES = 40;
+  localparam int STATUS_READS_MIN = 4;
+
   // Quiet clock cycles after the last expected beat
   localparam int TRAILING_CYCLES = 200;
 

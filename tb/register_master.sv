@@ -23,6 +23,8 @@ module register_master
   localparam real DRIVE_DELAY_NS = 0.2;
 
   int access_count = 0;
+  realtime ack_time = 0.0;
+  realtime ack_rise_time = 0.0;
   int edges_since_fall = 0;
   int edges_since_rise = 0;
   bit in_access = 0;
@@ -68,6 +70,7 @@ module register_master
                              address));
     end
     read_data = cfg_rdata;
+    ack_time = ack_rise_time;
     #(DRIVE_DELAY_NS);
     cfg_req = 1'b0;
 
@@ -104,6 +107,11 @@ module register_master
       report($sformatf("%s: 0x%08h at 0x%03h", what, data, address));
     end
   endtask
+
+  // Note the edge that acknowledges each access
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+  end
 
   // Check the handshake: no acknowledge without a request, and none while
   // the register side is in reset

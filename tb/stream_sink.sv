@@ -37,6 +37,11 @@ module stream_sink
   int header_level [$];
   bit header_batch_end [$];
 
+  // Times at which the last beat of each cluster, and of each cluster that
+  // ends a batch, was taken since the core reset
+  realtime cluster_end_times [$];
+  realtime batch_end_times [$];
+
   // Ready patterns
   ready_mode_t ready_mode = READY_ALWAYS;
   int burst_percent = 0;
@@ -211,6 +216,10 @@ module stream_sink
     beat = {tuser, tlast, tdata};
 
     count_reset_edges(rst_n, edges_since_fall, edges_since_rise);
+    if (in_reset(edges_since_fall, edges_since_rise)) begin
+      cluster_end_times.delete();
+      batch_end_times.delete();
+    end
     if (restart_pending && in_reset(edges_since_fall, edges_since_rise)) begin
       restart_pending = 1'b0;
       begin_expectation();
@@ -227,6 +236,14 @@ module stream_sink
     end
     previous_stalled = tvalid && !tready;
     previous_beat = beat;
+
+    // Note every cluster that leaves, as the block counts it
+    if (tvalid && tready && tlast) begin
+      cluster_end_times.push_back($realtime);
+      if (tuser[1]) begin
+        batch_end_times.push_back($realtime);
+      end
+    end
 
     // Judge nothing before the first case, while the initial reset acts
     if (armed && tvalid && tready) begin

@@ -12,6 +12,7 @@ module stream_source
 );
 
   logic [INPUT_LINE_BITS-1:0] beats [MAX_INPUT_BEATS];
+  bit descriptor_end [MAX_INPUT_BEATS];
   int beat_count = 0;
   int next_beat = 0;
   int accepted_count = 0;
@@ -19,6 +20,7 @@ module stream_source
   int gap_left = 0;
   int gap_loaded_for = -1;
   bit running = 0;
+  realtime descriptor_times [$];
   bit restart_pending = 0;
   string case_name = "";
 
@@ -43,6 +45,7 @@ module stream_source
     path = {CASE_FOLDER, "/", name, ".in.hex"};
     for (int index = 0; index < MAX_INPUT_BEATS; index++) begin
       beats[index] = '1;
+      descriptor_end[index] = 1'b0;
     end
     $readmemh(path, beats);
     count = 0;
@@ -61,16 +64,19 @@ module stream_source
   function automatic void load_beat(logic [INPUT_LINE_BITS-1:0] beat);
     beats[0] = beat;
     beats[1] = '1;
+    descriptor_end[0] = 1'b0;
     case_name = "single beat";
     beat_count = 1;
   endfunction
 
   // Walk the records as the block takes them. For each batch that holds a
   // descriptor, level_small tells whether all its triangles are of level 2
-  // or less, and saturated whether the source sends it without gaps.
-  // level_starts lists the level records that follow other records.
+  // or less, saturated whether the source sends it without gaps, and
+  // triangles_per_batch how many triangles it has. level_starts lists the
+  // level records that follow other records. The last beat of every
+  // descriptor that the block takes is marked in descriptor_end.
   function automatic void analyse(output bit level_small [$], output bit saturated [$], output int triangles,
-                                  output int level_starts [$]);
+                                  output int level_starts [$], output int triangles_per_batch [$]);
     logic [2:0] level_table [256];
     logic [1:0] kind;
     logic [1:0] previous_kind;
@@ -85,6 +91,7 @@ module stream_source
     level_small.delete();
     saturated.delete();
     level_starts.delete();
+    triangles_per_batch.delete();
     triangles = 0;
     for (int slot = 0; slot < 256; slot++) begin
       level_table[slot] = 3'd0;
@@ -126,6 +133,7 @@ module stream_source
         end
         KIND_DESCRIPTOR: begin
           address = beats[index + 1][167:160];
+          descriptor_end[index + 1] = 1'b1;
           triangles++;
           batch_triangles++;
           if (level_table[address] > 3'd2) begin
@@ -136,6 +144,7 @@ module stream_source
           if (batch_triangles > 0) begin
             level_small.push_back(batch_small);
             saturated.push_back(batch_saturated);
+            triangles_per_batch.push_back(batch_triangles);
           end
           batch_small = 1'b1;
           batch_saturated = gap_percent == 0;
@@ -175,11 +184,14 @@ module stream_source
     return gap;
   endfunction
 
-  // Drive beats
+  // Drive beats, noting when each descriptor has been taken
   always @(posedge clk) begin
     bit replace;
     replace = 1'b0;
     if (tvalid && tready) begin
+      if (descriptor_end[next_beat]) begin
+        descriptor_times.push_back($realtime);
+      end
       accepted_count++;
       total_accepted++;
       next_beat++;
