@@ -9,7 +9,7 @@ export HOLD_SLACK_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
 
-.PHONY: stitch cts global-route route final gds check-scan
+.PHONY: stitch cts global-route route final gds check-scan signoff
 stitch: $(FLOW_DIR)/4_1_scan_stitch.stamp
 cts: $(FLOW_DIR)/4_2_cts.stamp
 global-route: $(FLOW_DIR)/5_1_global_route.stamp
@@ -35,3 +35,31 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.stamp
 # Scan shift simulation
 check-scan: $(FLOW_DIR)/6_final.stamp
 	FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh
+
+# Sign-off
+# Every stage is rebuilt when its inputs changed, then the whole signoff run and the project's own
+# checks run one after another. A failing step doesn't stop the next, and the closing line counts
+# them. signoff exits 0 on SIGNOFF OPEN, when every miss stands in signoff/pending.
+signoff:
+	@passed=0; failed=0; \
+	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	echo "== make gds"; \
+	$(MAKE) --no-print-directory gds; count $$?; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "== signoff run signoff/mtp.toml"; \
+	  signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES); count $$?; \
+	  for step in check-floorplan check-scan; do \
+	    echo "== make $$step"; \
+	    $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final; count $$?; \
+	  done; \
+	  echo "== make check-scan, on a broken chain"; \
+	  FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=build/scan_swap tests/scan/run.sh --swap \
+	    | tee build/scan_swap.log; \
+	  grep -Eq '^SCAN FAIL: [0-9]+ errors' build/scan_swap.log; count $$?; \
+	fi; \
+	for step in check-latency check-reset-x; do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step; count $$?; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -5,9 +5,10 @@ set ::clock_tree_built 1
 load_stage 5_1_global_route
 
 # Route signals and clocks on M2 to M7, below the power-only M8 and M9
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
 
 # Check antennas and open nets
 set antenna_nets [check_antennas -report_file $report_dir/5_2_antennas.rpt]

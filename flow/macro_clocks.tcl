@@ -29,7 +29,8 @@ proc disconnect_sram_clocks {} {
 }
 
 # Collect the nets below a clock net that drive register clock pins, through buffers and
-# inverters only, so that no gated branch is chosen
+# inverters only, so that no gated branch is chosen. Nets that drive only clock gates or SRAMs
+# are not register leaves, because the gates sit well ahead of the registers in the tree.
 proc register_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -41,7 +42,7 @@ proc register_leaves {root} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isSequential]} {
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         dict set leaves [$net getName] $net
       } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
@@ -56,9 +57,10 @@ proc register_leaves {root} {
 }
 
 # Hang each SRAM clock pin on a copy of the nearest register leaf buffer
-# The copy takes the same input as the leaf buffer and stands beside the SRAM, so the SRAM is
-# clocked at the level of the leaf registers. Hung on the leaf net itself, a far SRAM added its
-# wire to every register of the leaf and was clocked up to 90 ps after them.
+# The copy takes the same input as the leaf buffer and stands beside it, so the SRAM is clocked
+# at the level of the leaf registers and the wire to the SRAM loads the copy alone. Hung on the
+# leaf net itself, a far SRAM added its wire to every register of the leaf and was clocked up to
+# 90 ps after them, and a copy placed at the SRAM pin added the same wire to the leaf's parent.
 proc reconnect_sram_clocks {} {
   set block [ord::get_db_block]
   foreach inst [sram_instances] {
@@ -91,7 +93,8 @@ proc reconnect_sram_clocks {} {
     set leaf_buffer [$best getInst]
     set name [string map {/ _} [$inst getName]]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setOrient [$leaf_buffer getOrient]
     $buffer setPlacementStatus PLACED
     set input [lindex [lmap iterm [$leaf_buffer getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Scan input swap
-
-Writes a copy of a netlist in which two flops of different chains, at the
-same position, trade their scan inputs. Both chains keep their lengths but
-exchange their tails, so only a check that tells the chains apart sees it.
-"""
+"""Scan input swap"""
 
 import argparse
 import re
@@ -37,6 +32,8 @@ def main():
     parser.add_argument("--position", type=int, default=10)
     arguments = parser.parse_args()
 
+    # Pick two flops at the same position of two chains. Both chains keep their lengths and trade
+    # their tails, so only a check that tells the chains apart can see the swap.
     chains = read_chains(arguments.chains)
     names = []
     for chain in (arguments.first, arguments.second):
