@@ -133,7 +133,7 @@ Event                                                                   Bound
 ======================================================================  ================================
 ``cfg_ack`` after ``cfg_req`` is first sampled high                     1 ``cfg_clk`` cycle
 a CLUSTER_LIMITS write in use on ``clk``, after its acknowledge         10 ``cfg_clk`` cycles (40 ns)
-age of a status value at the edge that acknowledges its read            13 ``cfg_clk`` cycles (52 ns)
+age of a count from its event, at the edge that acknowledges its read   13 ``cfg_clk`` cycles (52 ns)
 internal reset applied, after its pin falls                             4th edge of the domain's clock
                                                                         (5th if the synchronizer
                                                                         resolves late)

@@ -9,7 +9,7 @@ export HOLD_SLACK_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
 
-.PHONY: stitch cts global-route route final gds check-scan signoff
+.PHONY: stitch cts global-route route final gds check-scan signoff picture-final
 stitch: $(FLOW_DIR)/4_1_scan_stitch.stamp
 cts: $(FLOW_DIR)/4_2_cts.stamp
 global-route: $(FLOW_DIR)/5_1_global_route.stamp
@@ -21,7 +21,7 @@ $(eval $(call flow_stage,4_1_scan_stitch,scan_stitch,3_3_place,flow/scan_chains.
 $(eval $(call flow_stage,4_2_cts,cts,4_1_scan_stitch,flow/macro_clocks.tcl flow/scan_chains.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts,))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,5_1_global_route,))
-$(eval $(call flow_stage,6_final,final,5_2_detail_route,flow/macro_clocks.tcl))
+$(eval $(call flow_stage,6_final,final,5_2_detail_route,flow/macro_clocks.tcl flow/netlist.tcl))
 
 # Stream out through the platform's merge
 # The merge finds its LEF files from the DEF's folder, so the DEF is copied to the folder for
@@ -63,3 +63,7 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Layout picture of the final database
+picture-final: $(FLOW_DIR)/6_final.stamp
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.png

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 set ::clock_tree_built 1
 load_stage 5_2_detail_route
 
@@ -11,20 +12,10 @@ check_placement -verbose
 check_supplies
 
 # Write the database, DEF, netlist and constraints
-# The DEF is written before extraction, which drops the router's patches. The netlist leaves out
-# the cells without signal pins (taps, fillers and decaps).
+# The DEF is written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $flow_dir/6_final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? 1 : [continue]}}]
-    if {[llength $signals] == 0} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $flow_dir/6_final.v
+write_netlist $flow_dir/6_final.v
 write_sdc -no_timestamp $flow_dir/6_final.sdc
 
 # Extract, and read the parasitics into each corner

@@ -93,7 +93,7 @@ def main(def_file, png_file, pixels=900):
             text.halign = kdb.HAlign.HAlignCenter
             text.valign = kdb.VAlign.VAlignCenter
             canvas.shapes(label_layer).insert(text)
-        elif not master.startswith("TAPCELL"):
+        elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             unit = unit_of(name)
             unit = "other" if unit in small or unit == "top" else unit
             if unit not in layers:
