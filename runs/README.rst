@@ -26,11 +26,13 @@ Placement, run 1  3_3_place  -71.0     -18.08    -10.1      -         -    16,11
 Placement, run 2  3_3_place  -12.8     -0.029    -10.3      -         -    16,306     eea59d3, edited
 Placement, run 3  3_3_place  -0.7      -0.0007   -10.3      -         -    16,140     5dcfe82
 Back end, run 1   5_1_grt    -68.8     -22.42    +8.5       0         -    17,551     5053996
+Back end, run 2   5_1_grt    +1.8      0         +2.3       0         -    17,559     5dcfe82
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
 committed later, and its record says which. The flow scripts of runs 1 and 2
 were not committed yet. Run 3 is the committed RTL and flow of 5dcfe82.
-The back-end row is the bring-up of the stages after placement on run 1's
+Back-end run 1 is the bring-up of the stages after placement on run 1's
 database, with the scripts of b70c7ac (Scan stitching, clock tree and global
-route bring-up).
+route bring-up). Back-end run 2 takes the RTL of 5dcfe82 from synthesis on,
+with the scripts of c02087e (Back-end run 2).

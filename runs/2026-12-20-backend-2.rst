@@ -1,0 +1,107 @@
+Back-end run 2, 2026-12-20
+==========================
+
+Back-end run 2 took the committed RTL and flow of 5dcfe82 from synthesis to
+GDS on a new machine, at 8 threads, with the clock-tree and SRAM-clock changes
+described below. Synthesis, the floorplan and placement repeated placement
+run 3 exactly (worst setup slack -0.7 ps, 111,764 cells, 20.7% SLVT). Every
+figure rests on the typical-only SRAM views, so the timing figures are
+estimates.
+
+Clock tree
+----------
+
+The skew of 222 ps that back-end run 1 reported was not a skew between
+registers. ``report_clock_latency`` takes its least latency from the fast
+corner and its greatest from the slow one, and ``report_clock_skew`` pairs a
+register with a clock gate's CLK pin, which the tree drives about 200 ps
+ahead of the gate's own registers. The latencies were therefore read at
+each clock pin and grouped by clock gate (probe on the built tree, not
+committed):
+
+=====================================  ============  ============
+Register clock pins of ``clk``          SS            FF
+=====================================  ============  ============
+Least latency                          401.0 ps      222.9 ps
+Greatest latency                       490.9 ps      278.8 ps
+Means of the 34 groups                 414 to 480    231 to 266
+SRAM clock pins                        458 to 488    258 to 278
+=====================================  ============  ============
+
+The tree builder already balances the gated branches: it puts the 33 clock
+gates on a tree of their own and delays the root of the ungated registers by
+seven buffers (``delaybuf_30_clk`` to ``delaybuf_36_clk``). The largest gates
+(``u_cluster_packer/u_stage_gate`` with 2,088 registers, ``u_block_gather/u_vector_gate``
+with 1,020) are clocked about 160 ps before their registers, and that is
+the time their enable paths lose. ``-balance_levels`` is obsolete in this
+OpenROAD and changed nothing.
+
+The SRAM clock pins were hung on copies of the nearest register leaf buffer
+as before, but each copy now stands beside its leaf buffer, so the wire to
+the SRAM loads the copy alone. The SRAMs are clocked 458 to 488 ps at SS,
+inside the registers' range. In run 1 an SRAM pin was the latest clock pin of
+the block.
+
+=================================  ============  ============
+Figure at 4_2_cts                   Before repair After repair
+=================================  ============  ============
+Worst setup slack at SS             -161.6 ps     +1.7 ps
+Worst hold slack at FF              -99.4 ps      +7.3 ps
+Hold buffers inserted               -             11,614
+Cells                               114,107       125,873
+Design area, macros included        -             29,983 um2 (52%)
+=================================  ============  ============
+
+The worst setup path before repair was the enable of
+``u_block_gather/u_vector_gate`` (-161.6 ps), driven through an INVx1 of 200
+ps. The 2,732 hold misses before repair were
+mostly scan inputs (the worst ``u_record_decoder/block_written[3]/SI``) and
+SRAM write data, which is why the hold repair added 11,614 buffers.
+
+Global route
+------------
+
+Global routing finished with no overflow on any layer, 20.4% of the
+resources used and 1,065,897 um of wire, against 24.7% and 1,240,123 um in
+run 1::
+
+    M2             1163970        429339           36.89%             0 /  0 /  0
+    M3             1564837        494087           31.57%             0 /  0 /  0
+    M4             1203174        230773           19.18%             0 /  0 /  0
+    M5             1305015        153209           11.74%             0 /  0 /  0
+    M6              950339        118263           12.44%             0 /  0 /  0
+    M7              961526         32524            3.38%             0 /  0 /  0
+    Total          7148861       1458195           20.40%             0 /  0 /  0
+
+On the routed wires, repair_design buffered 60 nets for slew, setup repair
+started from -48.7 ps (``u_triangle_setup/levels_done[3]``, the core reset's
+distribution again) and reached +10.0 ps, and hold repair added 544 buffers
+for 477 endpoints.
+
+=================================  ============  ============
+Figure at 5_1_global_route          Run 1         Run 2
+=================================  ============  ============
+Worst setup slack at SS             -68.8 ps      +1.8 ps
+Total negative setup slack          -22.42 ns     0
+Worst hold slack at FF              +8.5 ps       +2.3 ps
+Design area, macros included        30,048 um2    30,056 um2 (52%)
+Antenna violations                  0             0
+Stage time                          -             55 min
+=================================  ============  ============
+
+Detailed route
+--------------
+
+Detailed routing on M2 to M7 started from the global route's guides. Its
+first pass took 58 minutes at 8 threads and a peak of 41.2 GB, and left
+42,813 violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    403      0    253      0    111      0      7      0
+    EOL                  0      0   2771      0    541      0    215      0     44      0      2      0      0
+    Metal Spacing      115      0   1126      0   2092      0    267      0    167      0      9      0      0
+    Recheck             21      0   6003      0   3784      0    956      0    162      0     24      0      1
+    Short                0      2   3956    109    935     28    384     43    339     21     85      0      3
+    eolKeepOut           0      0  14247      0   1864      0   1012      0    701      0      9      0      0
+
+The wire was 863,146 um with 1,409,008 vias.
