@@ -626,6 +626,32 @@ supply pins, M7 straps (0.544 um, 10.8 um pitch), and M8 and M9 straps
 pins are on them. The static drop limit is 3% per rail, fed at the block
 pins. The macros use 3 mW each, the level table 1 mW.
 
+Clock tree
+----------
+
+Each clock has one tree of BUFx12f buffers, with its wires estimated on M5.
+The 33 clock gates of ``clk`` hang on a tree of their own, and each gate
+drives a subtree to its registers; the root of the ungated registers is
+delayed so that both kinds of branch end together. The SRAM clock pins are
+taken off the clock net while the tree is built, because the tree builder
+would otherwise clock them on a macro tree well ahead of the registers. Each
+is then driven by a copy of the nearest ungated leaf buffer, placed beside
+that buffer. The scan chains are reordered by clock leaf after the tree, and
+the port budgets count from the mean clock arrival at the registers.
+
+==========================================  ===============  ===============
+Clock arrival at register and SRAM pins     SS               FF
+==========================================  ===============  ===============
+``clk``, registers                          401 to 491 ps    223 to 279 ps
+``clk``, SRAMs                              458 to 488 ps    258 to 278 ps
+``cfg_clk``, registers                      82 to 86 ps      39 to 42 ps
+==========================================  ===============  ===============
+
+These figures come from the clock-tree database of back-end run 2, with
+placement parasitics, so they are estimates for the routed block. A clock
+gate is clocked ahead of its own registers by its subtree's delay, about
+160 ps for the largest gates, and its enable path loses that time.
+
 Derived sizes
 -------------
 
