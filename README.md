@@ -14,8 +14,9 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 
 **The block is not signed off.** It has been taken from synthesis through
 scan stitching, the clock tree and global routing at full size (back-end run
-2, RTL of 5dcfe82, scripts of c02087e). Detailed routing, the final views, the
-GDS and the whole `signoff` run have not finished, so there is no SIGNOFF PASS.
+2, RTL of 5dcfe82, scripts of c02087e). Detailed routing did not finish, and
+the final views, the GDS and the whole `signoff` run have not been made, so
+there is no SIGNOFF PASS.
 
 ## Targets and results
 
@@ -74,13 +75,15 @@ Closed:
 
 Open:
 
-- Detailed routing of back-end run 2 was in its second iteration when these
-  figures were taken (42,813 router violations after the first, mostly M2
-  end-of-line keep-out), so fill, the final views, the GDS, the whole
-  `signoff` run, the scan shift simulation of the final netlist and the floorplan
-  check of the final database have not run on it. There is no
-  `signoff/pending` file, because no check that `make ci` runs is failing and
-  the whole `signoff` run has not been made.
+- Detailed routing of back-end run 2 did not finish. It was left after 3 h
+  20 min, in its fourth pass (42,813, 7,310 and 5,617 violations after the
+  first three, mostly on M2), so no routed database exists yet. Fill, the
+  final views, the GDS, the whole `signoff` run, the scan shift simulation of
+  the final netlist and the floorplan check of the final database have not
+  run. The global route's layer adjustment of 0.25, half the flow's default,
+  is the likely cause; the next run raises it on M2 and M3 and judges it at
+  global route. There is no `signoff/pending` file, because no check that
+  `make ci` runs is failing and the whole `signoff` run has not been made.
 - `signoff`'s rtl check fails on the clock-tree netlist: 244 registers of the
   RTL and 205 of the netlist find no partner, and the next states of 2,440
   registers that depend on them stay unproved. The equivalence of the final
@@ -108,7 +111,7 @@ Known weaknesses, found by the checks and by reading:
 - The clock gates of the largest groups are clocked about 160 ps ahead of
   their registers, which their enable paths lose. Hold repair added 11,614
   buffers after the tree, mostly on scan inputs and SRAM write data.
-- Detailed routing of the 126,000-cell block needs about 41 GB at 8 threads,
+- Detailed routing of the 126,000-cell block needed 44 GB at 8 threads,
   close to the machine's 47 GB.
 - CI takes 27 to 38 minutes against the 20 aimed at. Global placement alone
   takes 13 minutes.
@@ -139,8 +142,9 @@ the hash of its inputs changes, not their dates. All runs use 8 threads
 unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
 The stages took, at 8 threads: synthesis 9 minutes, floorplan and global
 placement 17, detailed placement 8, scan stitching 7, the clock tree 18,
-global routing 55, and detailed routing over 85 (back-end run 2, not yet
-finished). The time of a whole `make signoff` is therefore not known yet.
+global routing 55 (back-end run 2). Detailed routing had not finished after
+3 h 20 min and needed 44 GB, so the time of a whole `make signoff` is not
+known yet.
 
 The project needs these tools, all installed on the machine and checked by
 `.ci/run`: `signoff`, the sign-off command, whose verdict is the project's
