@@ -130,3 +130,54 @@ adjustment on M2 and M3, and judges it at global route by the layer usage and
 overflow before detailed routing starts. Detailed routing should not take more
 threads, because 8 threads already needed 44 GB of the machine's 47, and a 16
 GB swap file was added by hand while it ran.
+
+Checks on the global-route database
+-----------------------------------
+
+With detailed routing unfinished, the project's own checks ran on the
+global-route database and its netlist. ``make check-floorplan
+CHECK_STAGE=5_1_global_route`` passed every item and failed on the damaged
+copy, as it must::
+
+    PASS slvt_share: 23965 of 126670 cells SLVT, 18.9%
+    PASS scan_flops: 14927 scan flip-flops, 0 other registers
+    PASS scan_enable: 0 SE pins not on scan_en
+    PASS chains: 14927 flops in 16 chains
+
+The scan shift simulation (tests/scan/run.sh, with ``NETLIST`` set to the
+netlist written from 5_1_global_route and the chains of 4_2_cts) shifted 256
+bits through each of the 16 chains, of 985, 986 and 141 flip-flops, and
+passed. The keep-out wire item saw only the global route's pins and grid, not
+detailed wires.
+
+Sign-off of the netlist before routing
+--------------------------------------
+
+The sign-off configuration names its database as ``build/flow/$stage.odb``,
+so the logic checks could run on earlier stages with ``-D stage=NAME``:
+
+=====================  ==================  ========  =============================================
+Checks                 Stage               Verdict   Tool's line
+=====================  ==================  ========  =============================================
+structure              4_1_scan_stitch     PASS      7 of 7 items passed (18 unread inputs listed)
+crossings              4_1_scan_stitch     PASS      7 of 7 items passed
+equiv                  4_2_cts             PASS      6 of 6 items passed, 215 s
+gatesim                4_2_cts             PASS      24 of 24 items passed, 877 s
+rtl                    4_2_cts             FAIL      4 of 6 items passed, 1210 s
+=====================  ==================  ========  =============================================
+
+The first crossings run failed with 88 unlisted crossings and gave drafts,
+from which the two handshakes, the two resets and the held data were listed.
+The rtl check failed on registers and macro inputs::
+
+    fail registers: 2442 of 14997 registers' next states differ from the RTL
+    fail macros: 428 of 1911 macro inputs differ from the RTL
+    note: 244 registers of the RTL have no partner
+    note: 205 registers of the final netlist have no partner
+
+The final netlist equals the synthesized one (equiv), and gatesim passes on
+both, so the unpaired registers most likely come from synthesis and the
+check's own reading of the RTL merging equal registers and recoding state
+registers differently (``u_block_gather.lead`` and ``u_cluster_packer.stage[1][100]``
+exist only in the netlist, ``u_cluster_packer.stage[5][84]`` only in the
+RTL). Synthesis that keeps register names is the next step.

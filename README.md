@@ -29,10 +29,10 @@ on the typical-only SRAM views, so they are estimates. Bench figures come from
 | Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +1.8 ps at global route, propagated clocks | back-end run 2, 5_1_global_route |
 | Hold at FF | 8 ps uncertainty | worst slack +2.3 ps at global route | back-end run 2, 5_1_global_route |
 | Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 109,635 after synthesis (100,420 without buffers and ties, as `signoff` counts them); 125,873 after the clock tree and hold repair | synthesis and 4_2_cts, back-end run 2 |
-| SLVT share | at most 25% of cells | 20.7% at placement | placement run 3, 5dcfe82 |
-| Outline | 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (1.601:1), 47.00% | floorplan check, 5dcfe82 |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 shape inside | floorplan check, 5dcfe82 |
-| Pins, macros | pins by edge, macros turned as planned | 894 pins on their edges, 9 macros as planned | floorplan check, 5dcfe82 |
+| SLVT share | at most 25% of cells | 18.9% (23,965 of 126,670 cells) at global route | floorplan check, back-end run 2, 5_1_global_route |
+| Outline | 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (1.601:1), 47.00% | floorplan check, back-end run 2, 5_1_global_route |
+| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside (global route; detailed wires not yet) | floorplan check, back-end run 2, 5_1_global_route |
+| Pins, macros | pins by edge, macros turned as planned | 894 pins on their edges, 9 macros as planned | floorplan check, back-end run 2, 5_1_global_route |
 | Level-3 block rate | at most 12 cycles a block | 12.000 | `signoff` bench, f05397e |
 | Small-triangle rate | at most 4 cycles a triangle | 3.929 | `signoff` bench, f05397e |
 | Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | `signoff` bench, f05397e |
@@ -45,7 +45,7 @@ on the typical-only SRAM views, so they are estimates. Bench figures come from
 | Netlist | equal to the synthesized one; structure and crossings clean | equiv, gatesim (24 of 24), structure and crossings pass on the clock-tree and stitched databases; rtl fails (see Open) | `signoff --only`, back-end run 2 |
 | Routing | no overflow; signals M1 to M7, power on M8 and M9 | no overflow at global route, 20.4% used, M2 to M7 | back-end run 2, 5_1_global_route |
 | Static IR drop | 3% per rail | not run | |
-| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains (15 of 985 or 986 on `clk`, one of 141 on `cfg_clk`), stitched at 4_1 and reordered by clock leaf at 4_2 | back-end run 2 |
+| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains (15 of 985 or 986 on `clk`, one of 141 on `cfg_clk`); the shift simulation passed 256 bits through every chain of the global-route netlist (not yet the final one) | scan check and floorplan check, back-end run 2, 5_1_global_route |
 | Sign-off | SIGNOFF PASS | not run whole | |
 
 ## Status
