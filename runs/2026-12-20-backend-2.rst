@@ -147,7 +147,9 @@ copy, as it must::
 The scan shift simulation (tests/scan/run.sh, with ``NETLIST`` set to the
 netlist written from 5_1_global_route and the chains of 4_2_cts) shifted 256
 bits through each of the 16 chains, of 985, 986 and 141 flip-flops, and
-passed. The keep-out wire item saw only the global route's pins and grid, not
+passed. With ``--swap``, which trades the scan inputs of two flip-flops of
+chains 1 and 2 in a copy of that netlist, it failed (``SCAN FAIL: 260
+errors``). The keep-out wire item saw only the global route's pins and grid, not
 detailed wires.
 
 Sign-off of the netlist before routing
