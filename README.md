@@ -70,6 +70,10 @@ Closed:
   scan swap and stitching into 16 chains, a clock tree whose registers are
   clocked 401 to 491 ps at SS with the SRAMs inside that range, setup and hold
   repaired at SS and FF, and global routing with no overflow.
+- On the global-route database, the floorplan check passes every item and
+  the scan shift simulation passes through all 16 chains; both fail on their
+  damaged inputs. `signoff` structure, crossings, equiv and gatesim pass on
+  the stitched and clock-tree databases.
 - CI: `make ci` passed on a clean clone of f05397e (38 minutes on 8 threads,
   beside detailed routing; 27 minutes alone at 5dcfe82).
 
@@ -86,10 +90,10 @@ Open:
   `make ci` runs is failing and the whole `signoff` run has not been made.
 - `signoff`'s rtl check fails on the clock-tree netlist: 244 registers of the
   RTL and 205 of the netlist find no partner, and the next states of 2,440
-  registers that depend on them stay unproved. The equivalence of the final
-  and synthesized netlists passes, so the difference lies between how
-  synthesis and the check's own reading of the RTL name, merge and recode
-  registers. Synthesis that keeps register names is the next step.
+  registers that depend on them stay unproved. The equivalence of the
+  clock-tree and synthesized netlists passes, so the difference most likely
+  lies between how synthesis and the check's own reading of the RTL name,
+  merge and recode registers. Synthesis that keeps register names is the next step.
 - The block is flat, so flat timing across a hierarchy does not apply.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
