@@ -104,32 +104,37 @@ first pass took 58 minutes at 8 threads and a peak of 41.2 GB, and left
     Short                0      2   3956    109    935     28    384     43    339     21     85      0      3
     eolKeepOut           0      0  14247      0   1864      0   1012      0    701      0      9      0      0
 
-The wire was 863,146 um with 1,409,008 vias. The later passes converged
-slowly:
+The wire was 863,146 um with 1,409,008 vias. The next two passes were
+slow, and the router then converged:
 
 =========  ==========  ============  ===========
 Pass       Violations  Time          Peak memory
 =========  ==========  ============  ===========
-First      42,813      58 min        41.2 GB
-Second     7,310       65 min        44.0 GB
-Third      5,617       42 min        44.0 GB
+1          42,813      58 min        41.2 GB
+2          7,310       65 min        44.0 GB
+3          5,617       42 min        44.0 GB
+4          379         25 min        44.0 GB
+5          48          3 min         44.0 GB
+6 to 11    5, then 4   8 min         44.0 GB
 =========  ==========  ============  ===========
 
-The fourth pass was under way (4,168 violations at 30% of it) when the run
-was left, about 3 h 20 min after it began, so detailed routing did not
-finish and no routed database was written. Fill, the final views, the GDS,
-the whole sign-off run, the scan simulation of the final netlist and the
-floorplan check of the final database did not run.
+Four violations stayed through the stubborn-tile passes, and the router was
+still repeating them, with up to 64 passes allowed, when the run was left at
+about 3 h 40 min, to land within the session. No routed database was
+written, so fill, the final views, the GDS, the whole sign-off run, the scan
+simulation of the final netlist and the floorplan check of the final
+database did not run. The next run limits the passes and clears the last
+violations by an ECO stage on the routed database.
 
 The global route used a layer adjustment of 0.25, half the flow's default of
 0.5, so it planned each gcell with three quarters of its tracks where the
 flow's default plans with half. The router met most of its violations on M2
 (end-of-line keep-out, shorts and spacing), where the cell pins crowd. This is
-the likely cause of the slow passes, not a proven one. The next run raises the
-adjustment on M2 and M3, and judges it at global route by the layer usage and
-overflow before detailed routing starts. Detailed routing should not take more
-threads, because 8 threads already needed 44 GB of the machine's 47, and a 16
-GB swap file was added by hand while it ran.
+the likely cause of the slow first passes, not a proven one. The next run
+raises the adjustment on M2 and M3, and judges it at global route by the layer
+usage and overflow before detailed routing starts. Detailed routing should not
+take more threads, because 8 threads already needed 44 GB of the machine's 47,
+and a 16 GB swap file was added by hand while it ran.
 
 Checks on the global-route database
 -----------------------------------

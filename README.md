@@ -79,15 +79,17 @@ Closed:
 
 Open:
 
-- Detailed routing of back-end run 2 did not finish. It was left after 3 h
-  20 min, in its fourth pass (42,813, 7,310 and 5,617 violations after the
-  first three, mostly on M2), so no routed database exists yet. Fill, the
-  final views, the GDS, the whole `signoff` run, the scan shift simulation of
-  the final netlist and the floorplan check of the final database have not
-  run. The global route's layer adjustment of 0.25, half the flow's default,
-  is the likely cause; the next run raises it on M2 and M3 and judges it at
-  global route. There is no `signoff/pending` file, because no check that
-  `make ci` runs is failing and the whole `signoff` run has not been made.
+- Detailed routing of back-end run 2 did not finish. It fell from 42,813
+  violations after its first pass to 4 after its eleventh, mostly M2 at
+  first, but was left at about 3 h 40 min while it repeated those 4, so no
+  routed database was written. Fill, the final views, the GDS, the whole
+  `signoff` run, the scan shift simulation of the final netlist and the
+  floorplan check of the final database have not run. The next run limits
+  the router's passes, clears the last violations by an ECO stage, and tries
+  a larger global-route layer adjustment on M2 and M3 (0.25 now, half the
+  flow's default), the likely cause of the slow first passes. There is no
+  `signoff/pending` file, because no check that `make ci` runs is failing and
+  the whole `signoff` run has not been made.
 - `signoff`'s rtl check fails on the clock-tree netlist: 244 registers of the
   RTL and 205 of the netlist find no partner, and the next states of 2,440
   registers that depend on them stay unproved. The equivalence of the
@@ -146,9 +148,9 @@ the hash of its inputs changes, not their dates. All runs use 8 threads
 unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
 The stages took, at 8 threads: synthesis 9 minutes, floorplan and global
 placement 17, detailed placement 8, scan stitching 7, the clock tree 18,
-global routing 55 (back-end run 2). Detailed routing had not finished after
-3 h 20 min and needed 44 GB, so the time of a whole `make signoff` is not
-known yet.
+global routing 55 (back-end run 2). Detailed routing reached 4 violations
+after about 3 h 30 min and 44 GB and had not ended, so the time of a whole
+`make signoff` is not known yet.
 
 The project needs these tools, all installed on the machine and checked by
 `.ci/run`: `signoff`, the sign-off command, whose verdict is the project's
