@@ -7,13 +7,13 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export ROUTE_ITERATIONS = 64
 
-.PHONY: stitch cts global-route route final gds check-scan signoff picture-final
+.PHONY: stitch cts global-route route eco final gds views check-scan signoff picture-final
 stitch: $(FLOW_DIR)/4_1_scan_stitch.stamp
 cts: $(FLOW_DIR)/4_2_cts.stamp
 global-route: $(FLOW_DIR)/5_1_global_route.stamp
 route: $(FLOW_DIR)/5_2_detail_route.stamp
+eco: $(FLOW_DIR)/5_3_eco.stamp
 final: $(FLOW_DIR)/6_final.stamp
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -21,7 +21,8 @@ $(eval $(call flow_stage,4_1_scan_stitch,scan_stitch,3_3_place,flow/scan_chains.
 $(eval $(call flow_stage,4_2_cts,cts,4_1_scan_stitch,flow/macro_clocks.tcl flow/scan_chains.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts,))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,5_1_global_route,))
-$(eval $(call flow_stage,6_final,final,5_2_detail_route,flow/macro_clocks.tcl flow/netlist.tcl))
+$(eval $(call flow_stage,5_3_eco,eco,5_2_detail_route,))
+$(eval $(call flow_stage,6_final,final,5_3_eco,flow/macro_clocks.tcl flow/netlist.tcl))
 
 # Stream out through the platform's merge
 # The merge finds its LEF files from the DEF's folder, so the DEF is copied to the folder for
@@ -31,6 +32,13 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.stamp
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off views
+# Each timing model is written in a session of its own, with only its corner's Liberty loaded.
+views: $(FLOW_DIR)/6_final.stamp
+	env VIEW=lef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef
+	env VIEW=slow $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow
+	env VIEW=fast $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast
 
 # Scan shift simulation
 check-scan: $(FLOW_DIR)/6_final.stamp
@@ -43,8 +51,8 @@ check-scan: $(FLOW_DIR)/6_final.stamp
 signoff:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
-	echo "== make gds"; \
-	$(MAKE) --no-print-directory gds; count $$?; \
+	echo "== make gds views"; \
+	$(MAKE) --no-print-directory gds views; count $$?; \
 	if [ $$failed -eq 0 ]; then \
 	  echo "== signoff run signoff/mtp.toml"; \
 	  signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES); count $$?; \

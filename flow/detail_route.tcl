@@ -7,8 +7,10 @@ load_stage 5_1_global_route
 # Route signals and clocks on M2 to M7, below the power-only M8 and M9
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
+
+# Stop after eight passes and leave what is left to the ECO stage
+# Back-end run 2 reached 4 violations by its eighth pass and kept them for the next three.
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 8 -verbose 1
 
 # Check antennas and open nets
 set antenna_nets [check_antennas -report_file $report_dir/5_2_antennas.rpt]

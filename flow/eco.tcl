@@ -1,0 +1,84 @@
+# Routing and timing ECO
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage 5_2_detail_route
+
+# Extract the routed wires, and read them into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/5_3_eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $flow_dir/5_3_eco_start.spef
+}
+puts "Before the ECO:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair slew, setup and hold on the extracted wires
+# Cells that these add or move get new wires below. The hold margin is smaller than the flow's
+# 10 ps, because these are extracted wires, and a larger one would touch thousands of nets that
+# the global-route repair left between 2 and 10 ps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement -verbose
+
+# Collect every net of a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Take the wires off those nets and route them again
+if {[dict size $touched] > 0} {
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Rerouting [dict size $touched] nets"
+  global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+  detailed_route -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 8 -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/5_3_antennas.rpt]
+  if {![string is integer -strict $antenna_nets] || $antenna_nets > 0} {
+    error "$antenna_nets nets break antenna rules"
+  }
+} else {
+  puts "No cell changed, so no net is rerouted"
+  file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
+}
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+save_stage 5_3_eco
+
+# Count the router's violations
+set report [exec cat $report_dir/5_3_route_drc.rpt]
+puts "Router violations after the ECO: [llength [regexp -all -inline {violation type:} $report]]"
+report_design_area

@@ -1,0 +1,85 @@
+Back-end run 3, 2026-12-20
+==========================
+
+Back-end run 3 continued back-end run 2 from its global-route database (RTL
+of 5dcfe82), which the build cache still held, at 8 threads. Detailed
+routing now stops after its ninth pass (``-droute_end_iter 8``), and a new
+ECO stage (``make eco``, flow/eco.tcl) repairs slew, setup and hold on the
+extracted wires and routes again every net that it touched. Every figure
+rests on the typical-only SRAM views, so the timing figures are estimates.
+
+Detailed route
+--------------
+
+The router repeated run 2 pass for pass, with the same violation counts, and
+wrote 5_2_detail_route after 3 h 23 min at a peak of 44.0 GB:
+
+=========  ==========  ==========
+Pass       Violations  Time
+=========  ==========  ==========
+Pin access -           13 min
+0          42,813      65 min
+1          7,310       71 min
+2          5,617       38 min
+3          379         21 min
+4          48          3 min
+5 to 8     5, then 4   5 min
+=========  ==========  ==========
+
+The passes took about 10% longer than in run 2 while two other jobs of 4
+threads shared the machine. Antennas and open nets were clean. The wire is
+859,289 um with 1,381,502 vias.
+
+The four violations left are M4 spacing between an SRAM's lowest output pin
+and the M4 obstruction of the SRAM below it::
+
+    violation type: Metal Spacing
+        srcs: net:descriptor_rdata\[256\] inst:u_descriptor_ram0/u_macro
+        bbox = (34.2940, 47.9040) - (34.3300, 47.9520) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:level_rdata\[0\] inst:u_descriptor_ram1/u_macro
+    violation type: Metal Spacing
+        srcs: net:index_ram1_rdata\[0\] inst:u_index_ram0/u_macro
+    violation type: Metal Spacing
+        srcs: net:vertex_ram1_rdata\[0\] inst:u_vertex_ram0/u_macro
+
+The floorplan stacks the SRAMs of each column edge to edge
+(``u_descriptor_ram0`` ends at y = 47.904 um, where ``u_descriptor_ram1``
+starts). The pin ``rd_out[0]`` of the upper SRAM lies 48 nm above that edge,
+and the lower SRAM's obstruction covers all of M4 up to it. Every access to
+these pins is planar on M4 (the router found no via access on any macro
+pin), and the wire that leaves the pin runs parallel to the obstruction
+closer than the wide-metal spacing allows. Routing cannot move the pin, so
+the ECO stage does not reroute these nets. The fix is a gap between stacked
+SRAMs in the floorplan, which needs a new floorplan and a full back-end run.
+
+Timing on the routed wires
+--------------------------
+
+``signoff run signoff/mtp.toml --only routing,slack,electrical,... -D
+stage=5_2_detail_route`` judged the routed database before the ECO. Its
+slack equals the flow's own after extraction to the tenth of a picosecond
+(setup -22.6 ps, hold -14.8 ps)::
+
+    fail setup/func/SS: -0.022599 ns, u_block_gather/slot[5].lane_span[25]$_DFF_P_/QN to
+         g_lane[1].u_vertex_lane/axis[2].direction[32]$_DFF_P_/D; 6 of 31542 endpoints miss
+    fail hold/func/TT: -0.00309 ns, u_cluster_packer/vertex_rows[855]$_DFF_P_/QN to
+         u_vertex_ram0/u_macro/wd_in[100]; 2 of 31536 endpoints miss
+    fail hold/func/FF: -0.014806 ns, same path; 110 of 31536 endpoints miss
+    fail slew/func/SS: 141 pins over; worst u_block_gather/_39245_/A 0.4411 ns (at most 0.32)
+    fail slew/func/FF: 4 pins over; worst u_record_decoder/_09763_/A 0.3214 ns (at most 0.32)
+
+Setup came out 24 ps worse than at global route (+1.8 ps), not better, and
+the global route's hold of +2.3 ps fell to -14.8 ps, mostly on SRAM write
+data. The slew misses are long nets of ``u_block_gather`` that global
+routing underestimated.
+
+ECO
+---
+
+The ECO stage extracted the routed wires, read them into both corners, and
+repaired on them. ``repair_design`` inserted 93 buffers in 48 nets for slew,
+setup repair resized 7 cells (worst -18.3 ps to +1.1 ps), and hold repair
+inserted 289 buffers for 209 endpoints (-14.8 ps to +3.0 ps, with a margin of
+3 ps). Legalizing the new cells moved some neighbours, by 20.5 um at most, so
+4,327 nets lost their wires and were routed again.

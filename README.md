@@ -13,10 +13,11 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 ![Placed block, cells colored by unit](runs/place.png)
 
 **The block is not signed off.** It has been taken from synthesis through
-scan stitching, the clock tree and global routing at full size (back-end run
-2, RTL of 5dcfe82, scripts of c02087e). Detailed routing did not finish, and
-the final views, the GDS and the whole `signoff` run have not been made, so
-there is no SIGNOFF PASS.
+detailed routing at full size (back-end runs 2 and 3, RTL of 5dcfe82).
+Routing left four M4 spacing violations at stacked SRAMs, and the routed
+wires missed setup by 22.6 ps and hold by 14.8 ps before the ECO stage. The
+final database, the GDS and the whole `signoff` run have not been made at
+this commit, so there is no SIGNOFF PASS.
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ on the typical-only SRAM views, so they are estimates. Bench figures come from
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +1.8 ps at global route, propagated clocks | back-end run 2, 5_1_global_route |
-| Hold at FF | 8 ps uncertainty | worst slack +2.3 ps at global route | back-end run 2, 5_1_global_route |
+| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack -22.6 ps on the routed wires before the ECO (6 endpoints, -0.048 ns in all); +1.8 ps at global route | `signoff --only slack`, back-end run 3, 5_2_detail_route |
+| Hold at FF | 8 ps uncertainty | worst slack -14.8 ps on the routed wires before the ECO (110 endpoints); -3.1 ps at TT | `signoff --only slack`, back-end run 3, 5_2_detail_route |
 | Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 109,635 after synthesis (100,420 without buffers and ties, as `signoff` counts them); 125,873 after the clock tree and hold repair | synthesis and 4_2_cts, back-end run 2 |
 | SLVT share | at most 25% of cells | 18.9% (23,965 of 126,670 cells) at global route | floorplan check, back-end run 2, 5_1_global_route |
 | Outline | 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (1.601:1), 47.00% | floorplan check, back-end run 2, 5_1_global_route |
@@ -43,7 +44,7 @@ on the typical-only SRAM views, so they are estimates. Bench figures come from
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | `signoff` mutants, f05397e |
 | Coverage | 90% of lines and branches | 99.2% of lines (1,317 of 1,327), 98.3% of branches (624 of 635), no exclusion | `signoff` coverage, f05397e |
 | Netlist | equal to the synthesized one; structure and crossings clean | equiv, gatesim (24 of 24), structure and crossings pass on the clock-tree and stitched databases; rtl fails (see Open) | `signoff --only`, back-end run 2 |
-| Routing | no overflow; signals M1 to M7, power on M8 and M9 | no overflow at global route, 20.4% used, M2 to M7 | back-end run 2, 5_1_global_route |
+| Routing | no overflow; signals M1 to M7, power on M8 and M9 | no overflow at global route, 20.4% used; detailed routing on M2 to M7 left 4 M4 spacing violations at stacked SRAMs | back-end run 2, 5_1_global_route; back-end run 3, 5_2_detail_route |
 | Static IR drop | 3% per rail | not run | |
 | Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains (15 of 985 or 986 on `clk`, one of 141 on `cfg_clk`); the shift simulation passed 256 bits through every chain of the global-route netlist (not yet the final one) | scan check and floorplan check, back-end run 2, 5_1_global_route |
 | Sign-off | SIGNOFF PASS | not run whole | |
@@ -51,7 +52,9 @@ on the typical-only SRAM views, so they are estimates. Bench figures come from
 ## Status
 
 Figures come from back-end run 2 (RTL of 5dcfe82, flow scripts of c02087e,
-recorded in runs/2026-12-20-backend-2.rst) and from the clean-clone CI
+recorded in runs/2026-12-20-backend-2.rst), from back-end run 3, which
+continued it from global routing with the routing and ECO scripts of this
+commit (runs/2026-12-20-backend-3.rst), and from the clean-clone CI
 rehearsal of f05397e, unless a row names another.
 
 Closed:
@@ -79,23 +82,28 @@ Closed:
 
 Open:
 
-- Detailed routing of back-end run 2 did not finish. It fell from 42,813
-  violations after its first pass to 4 after its eleventh, mostly M2 at
-  first, but was left at about 3 h 40 min while it repeated those 4, so no
-  routed database was written. Fill, the final views, the GDS, the whole
-  `signoff` run, the scan shift simulation of the final netlist and the
-  floorplan check of the final database have not run. The next run limits
-  the router's passes, clears the last violations by an ECO stage, and tries
-  a larger global-route layer adjustment on M2 and M3 (0.25 now, half the
-  flow's default), the likely cause of the slow first passes. There is no
-  `signoff/pending` file, because no check that `make ci` runs is failing and
-  the whole `signoff` run has not been made.
-- `signoff`'s rtl check fails on the clock-tree netlist: 244 registers of the
-  RTL and 205 of the netlist find no partner, and the next states of 2,440
-  registers that depend on them stay unproved. The equivalence of the
-  clock-tree and synthesized netlists passes, so the difference most likely
-  lies between how synthesis and the check's own reading of the RTL name,
-  merge and recode registers. Synthesis that keeps register names is the next step.
+- Detailed routing (back-end run 3) now stops after nine passes and wrote
+  its database after 3 h 23 min with 4 violations. All four are M4 spacing
+  between the lowest output pin of an SRAM and the obstruction of the SRAM
+  stacked directly below it. Routing cannot clear them, because the SRAMs of
+  each column abut. A gap between stacked SRAMs needs a new floorplan and a
+  full back-end run.
+- On the routed wires, `signoff` finds setup at -22.6 ps (6 endpoints), hold
+  at -14.8 ps at FF (110 endpoints) and -3.1 ps at TT, and 141 pins over the
+  slew limit at SS. The ECO stage repairs these on the extracted wires and
+  routes the touched nets again. Its result, fill, the final database, the
+  GDS, the hand-off views, the whole `signoff` run, the scan shift simulation
+  of the final netlist and the floorplan check of the final database are not
+  part of this commit.
+- `signoff`'s rtl check fails on the clock-tree netlist (it stands in
+  `signoff/pending`). Synthesis renames registers in three places: the
+  unpacked array `stage` of `cluster_packer` is regrouped as a memory,
+  `origin_phase` of `block_gather` is recoded one-hot, and `plan_read` of
+  `triangle_setup` is folded into a memory read port. A synthesis hook that
+  maps the arrays to flip-flops first and keeps state encodings passed rtl on
+  a probe netlist, for 716 more cells (runs/2026-12-20-rtl-check.rst). It
+  changes the netlist from synthesis on, so it waits for the next full
+  back-end run.
 - The block is flat, so flat timing across a hierarchy does not apply.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
@@ -118,7 +126,12 @@ Known weaknesses, found by the checks and by reading:
   their registers, which their enable paths lose. Hold repair added 11,614
   buffers after the tree, mostly on scan inputs and SRAM write data.
 - Detailed routing of the 126,000-cell block needed 44 GB at 8 threads,
-  close to the machine's 47 GB.
+  close to the machine's 47 GB, and its first two passes take over an hour
+  each, with 42,813 violations after the first, mostly on M2. The global
+  route's layer adjustment of 0.25 (half the flow's default) is the likely
+  cause, not a proven one.
+- Setup lost 24 ps and hold 17 ps from global route to the extracted wires,
+  so the global-route repair's margins were too small for this block.
 - CI takes 27 to 38 minutes against the 20 aimed at. Global placement alone
   takes 13 minutes.
 - The unit benches in tests/unit are development benches that `make` does
@@ -131,13 +144,14 @@ The test command is `make ci`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make ci` | the model checks; `signoff` on lock, design, bench, coverage and mutants, with the latency and four-state checks, beside synthesis; the flow through global placement; the floorplan check and `signoff --early` on the global-placed database |
-| `make signoff` | every stage from synthesis to GDS, the whole `signoff` run, the floorplan check and the scan shift simulation on the final database and netlist (and the scan simulation on a broken chain, which must fail), and the latency and four-state checks |
+| `make signoff` | every stage from synthesis to GDS and the hand-off views, the whole `signoff` run, the floorplan check and the scan shift simulation on the final database and netlist (and the scan simulation on a broken chain, which must fail), and the latency and four-state checks |
 | `make model` | the reference model's self-test, and the check that the committed vectors are current |
 | `make bench` | builds the testbench with Verilator and runs its 12 runs |
 | `make signoff-fn` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make check-latency`, `make check-reset-x` | the 12-cycle latency of every lane group, and the four-state reset simulation (Icarus) |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
-| `make stitch`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, fill and the final views, and the GDS |
+| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, the routing and timing ECO, fill and the final database, and the GDS |
+| `make views` | the hand-off views: the abstract LEF and the SS and FF Liberty models in `build/flow/views/` (the netlist, DEF, SDC and SPEF come from `make final`) |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database (`CHECK_STAGE=6_final` for the final one), and its run on a damaged copy, which must fail |
 | `make check-scan` | the scan shift simulation through every chain of the final netlist |
 | `make early` | `signoff run --early` on the placed database |
@@ -148,9 +162,9 @@ the hash of its inputs changes, not their dates. All runs use 8 threads
 unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
 The stages took, at 8 threads: synthesis 9 minutes, floorplan and global
 placement 17, detailed placement 8, scan stitching 7, the clock tree 18,
-global routing 55 (back-end run 2). Detailed routing reached 4 violations
-after about 3 h 30 min and 44 GB and had not ended, so the time of a whole
-`make signoff` is not known yet.
+global routing 55 (back-end run 2), detailed routing 3 h 23 min at a peak
+of 44 GB (back-end run 3). The time of a whole `make signoff` is not known
+yet.
 
 The project needs these tools, all installed on the machine and checked by
 `.ci/run`: `signoff`, the sign-off command, whose verdict is the project's
