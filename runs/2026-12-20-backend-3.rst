@@ -83,3 +83,17 @@ setup repair resized 7 cells (worst -18.3 ps to +1.1 ps), and hold repair
 inserted 289 buffers for 209 endpoints (-14.8 ps to +3.0 ps, with a margin of
 3 ps). Legalizing the new cells moved some neighbours, by 20.5 um at most, so
 4,327 nets lost their wires and were routed again.
+
+That detailed route did not finish. Its first pass worked over the whole
+die, not only near the touched nets, and grew to 36 GB by 20% of the pass
+(16 minutes), while a ``signoff`` run of 4 threads shared the machine. The
+kernel then stopped it for lack of memory::
+
+    Out of memory: Killed process 30536 (openroad.bin) total-vm:50002748kB, anon-rss:36376456kB
+
+A complete ECO route would have taken about as long as a first routing
+pass, and there was no time left for it and a whole ``signoff`` run after
+it. The final stage therefore starts from 5_2_detail_route again, and
+``make eco`` stays out of the chain until it has run to the end alone. The
+next ECO should lock the unchanged cells around ``detailed_placement``, so
+that only new and resized cells move and far fewer nets lose their wires.

@@ -90,11 +90,11 @@ Open:
   full back-end run.
 - On the routed wires, `signoff` finds setup at -22.6 ps (6 endpoints), hold
   at -14.8 ps at FF (110 endpoints) and -3.1 ps at TT, and 141 pins over the
-  slew limit at SS. The ECO stage repairs these on the extracted wires and
-  routes the touched nets again. Its result, fill, the final database, the
-  GDS, the hand-off views, the whole `signoff` run, the scan shift simulation
-  of the final netlist and the floorplan check of the final database are not
-  part of this commit.
+  slew limit at SS. The ECO stage (`make eco`) repairs these on the extracted wires
+  (setup +1.1 ps and hold +3.0 ps by the flow's own count), but its detailed
+  route of 4,327 touched nets ran out of memory beside a `signoff` run, so
+  it is not in the chain yet and the final stage starts from the routed
+  database. The whole `signoff` run is not part of this commit.
 - `signoff`'s rtl check fails on the clock-tree netlist (it stands in
   `signoff/pending`). Synthesis renames registers in three places: the
   unpacked array `stage` of `cluster_packer` is regrouped as a memory,
@@ -150,7 +150,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make signoff-fn` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make check-latency`, `make check-reset-x` | the 12-cycle latency of every lane group, and the four-state reset simulation (Icarus) |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
-| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, the routing and timing ECO, fill and the final database, and the GDS |
+| `make stitch`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, fill and the final database, and the GDS |
+| `make eco` | the timing ECO on the routed database (not yet in the chain to `make final`) |
 | `make views` | the hand-off views: the abstract LEF and the SS and FF Liberty models in `build/flow/views/` (the netlist, DEF, SDC and SPEF come from `make final`) |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database (`CHECK_STAGE=6_final` for the final one), and its run on a damaged copy, which must fail |
 | `make check-scan` | the scan shift simulation through every chain of the final netlist |
