@@ -97,3 +97,98 @@ it. The final stage therefore starts from 5_2_detail_route again, and
 ``make eco`` stays out of the chain until it has run to the end alone. The
 next ECO should lock the unchanged cells around ``detailed_placement``, so
 that only new and resized cells move and far fewer nets lose their wires.
+
+Final stage, GDS and views
+--------------------------
+
+The final stage filled the rows of 5_2_detail_route with 174,800 filler
+cells, wrote the database, DEF, netlist, SDC and SPEF, and reported the
+same timing as ``signoff`` (setup -22.6 ps, hold -14.8 ps). It took 12
+minutes, the GDS half a minute, and the three hand-off views 6 minutes:
+
+.. code-block:: text
+
+   Wrote build/flow/views/mtp.lef from 6_final: 306.018 x 191.160 um, 896 pins
+   Wrote build/flow/views/mtp_SS.lib from 6_final: clock to output 169.5 to 615.0 ps at 1.44 fF
+         (m_axis_tdata[503]), setup 2171.5 ps (scan_en), hold 252.8 ps (m_axis_tready)
+   Wrote build/flow/views/mtp_FF.lib from 6_final: clock to output 96.7 to 368.7 ps at 1.44 fF
+         (m_axis_tdata[77]), setup 1561.4 ps (scan_en), hold 187.9 ps (s_axis_tdata[25])
+
+The worst setup arc of both models is ``scan_en``, because the flow's SDC
+leaves it free with a 6 ns budget. The flow's own static drop estimate, at
+its default activity and the specification's SRAM powers, was 4.95% on VDD
+and 5.24% on VSS (its grid is fed over every top strap).
+
+The project's own checks on the final database and netlist:
+
+- ``make check-floorplan CHECK_STAGE=6_final`` passed every item (SLVT
+  18.9%, 23,965 of 126,670 cells, no M1 to M4 wire in the keep-out, 894 pins
+  on their edges, 9 macros as planned, 14,927 flip-flops in 16 chains). The
+  damaged copy failed on its 6 items, as it must, once the damaged-case
+  script removed the port net's existing wire before drawing its own (on the
+  routed database it crashed in ``dbWireEncoder::begin`` first).
+- ``make check-scan`` shifted 256 bits through each of the 16 chains of
+  6_final.v and passed, in 9.5 minutes.
+- The same simulation on a copy of 6_final.v with the scan inputs of two
+  flip-flops of chains 1 and 2 swapped (``--swap``) failed, as it must
+  (``SCAN FAIL: 260 errors``).
+
+Sign-off
+--------
+
+``signoff run signoff/mtp.toml --record --out build/signoff/mtp -j 8`` ran
+every check on the GDS and database of 6_final in 68 minutes, beside the
+scan simulations and a CI rehearsal. Its last line::
+
+    SIGNOFF FAIL mtp (not signed off): 22 passed; failed: routing, slack, clocks, electrical, sdc;
+    open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The failing items, in the tool's words (shortened):
+
+.. code-block:: text
+
+   FAIL  routing   rules/Metal_Spacing/M4: 4 in .../routing/violations.txt: descriptor_rdata[256] and
+                   inst:u_descriptor_ram0/u_macro at 34.312 47.928 um, index_ram1_rdata[0] and
+                   inst:u_index_ram0/u_macro at 271.706 95.640 um, ... and 1 more
+   FAIL  slack     setup/func/SS: -0.022599 ns; 6 of 31542 endpoints miss, by 0.04813 ns in all
+                   hold/func/TT: -0.00309 ns; 2 of 31536 endpoints miss
+                   hold/func/FF: -0.014806 ns; 110 of 31536 endpoints miss, by 0.3644 ns in all
+                   (and the same two hold items in mode shift)
+   FAIL  electrical  slew/func/SS: 141 pins over; worst u_block_gather/_39245_/A 0.4411 ns (at most 0.32)
+                   slew/func/FF: 4 pins over; worst u_record_decoder/_09763_/A 0.3214 ns
+   FAIL  clocks    port_skew/func/SS/clk: 0.045615 ns (at most 0.04545),
+                   u_record_decoder/block_rows[5]$_SDFFE_PP0P_/CLK at 0.4151, mean 0.3694
+                   slew/func/TT: 159.47 ps (at most 60), u_block_gather/hold[0].place[1].entry[82]$_DFF_P_/CLK;
+                   42 of 14927 pins over
+   FAIL  sdc       input_delay/func: scan_in[0], ... no [[timing.port]] gives input_ns
+                   (the SDC has [0, 0.3636] ns against the mean clock arrival at SS)
+   OPEN  rtl       2442 of 14997 registers' next states differ from the RTL (see the rtl record)
+
+The routing check confirms the router's own four violations and finds
+nothing else. The DRC deck ran 258 rules on the GDS and found nothing, and
+LVS matched every port and net, but the SRAMs are empty in the GDS, so
+neither deck sees the abutment.
+
+=====================  ==========================================
+Figure                 Run 3, 6_final
+=====================  ==========================================
+Setup slack at SS      -22.6 ps (6 endpoints)
+Hold slack at FF, TT   -14.8 ps (110 endpoints), -3.1 ps (2)
+Power at TT            102.4 mW on the sustained workload
+Static drop            1.03% on VDD, 0.90% on VSS (limit 3%)
+Placed cells           126,677, 52.3% of the core
+Wire                   859,289 um
+Routing violations     4
+=====================  ==========================================
+
+The static drop was fed over the 28 M9 pin shapes of each rail, as no
+power sources are configured, so it is a lower bound. Every timing, power
+and drop figure rests on the typical-only SRAM views.
+
+The sdc item failed because the configuration gave the scan ports budgets
+in mode shift only. signoff/mtp.toml now gives them 0.3636 ns in mode func,
+40% of the clk period, which the 1.6 ns of the cfg_clk chain's ports also
+meets.
+
+Not run: the ECO route to its end (see ECO above), and ``make signoff`` as
+one command. Its parts ran one by one as above.

@@ -27,7 +27,7 @@ Placement, run 2  3_3_place  -12.8     -0.029    -10.3      -         -    16,30
 Placement, run 3  3_3_place  -0.7      -0.0007   -10.3      -         -    16,140     5dcfe82
 Back end, run 1   5_1_grt    -68.8     -22.42    +8.5       0         -    17,551     5053996
 Back end, run 2   5_1_grt    +1.8      0         +2.3       0         -    17,559     5dcfe82
-Back end, run 3   5_2_drt    -22.6     -0.048    -14.8      0         4    17,559     5dcfe82
+Back end, run 3   6_final    -22.6     -0.048    -14.8      0         4    17,559     5dcfe82
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
@@ -38,6 +38,6 @@ database, with the scripts of b70c7ac (Scan stitching, clock tree and global
 route bring-up). Back-end run 2 takes the RTL of 5dcfe82 from synthesis on,
 with the scripts of c02087e (Back-end run 2). Back-end run 3 continues run 2 from
 its global-route database with the detailed-route and ECO scripts of the
-commit that records it, and its timing at 5_2_drt is ``signoff``'s on the
-extracted wires, before the ECO. The rtl check of the clock-tree netlist is
+commit that records it, and its figures at 6_final are those of the whole
+``signoff`` run on its GDS (runs/signoff.csv), without the ECO. The rtl check of the clock-tree netlist is
 recorded in Sign-off rtl check on the clock-tree netlist.

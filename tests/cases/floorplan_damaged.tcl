@@ -44,7 +44,12 @@ odb::dbBox_create $pin [$tech findLayer M6] [expr {[$die xMax] - 100}] [expr {$y
 $pin setPlacementStatus PLACED
 
 # Route that port's net on M3 and M4 through the keep-out and on M8 over it
-set wire [odb::dbWire_create [$port getNet]]
+# A routed database already has a wire on the net, which must go first.
+set net [$port getNet]
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
+set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath [$tech findLayer M3] ROUTED

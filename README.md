@@ -10,52 +10,58 @@ neighbor so that no crack opens, and packs the result into clusters of at most
 one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 0.63 V, 100 C.
 
-![Placed block, cells colored by unit](runs/place.png)
+![Final layout, cells colored by unit](runs/final.png)
 
-**The block is not signed off.** It has been taken from synthesis through
-detailed routing at full size (back-end runs 2 and 3, RTL of 5dcfe82).
-Routing left four M4 spacing violations at stacked SRAMs, and the routed
-wires missed setup by 22.6 ps and hold by 14.8 ps before the ECO stage. The
-final database, the GDS and the whole `signoff` run have not been made at
-this commit, so there is no SIGNOFF PASS.
+**The block is not signed off.** It has been taken from synthesis to GDS at
+full size, and the whole `signoff` run on that GDS ends in SIGNOFF FAIL
+(back-end runs 2 and 3, RTL of 5dcfe82). Routing, slack, slew, the clock
+slew at TT and one port register's skew fail, the scan ports' func-mode
+budgets were missing from the configuration, and rtl is open. Each miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Timing figures come from the flow's own reports at the stage named, and rest
-on the typical-only SRAM views, so they are estimates. Bench figures come from
-`signoff run --only bench`.
+Timing figures rest on the typical-only SRAM views, so they are estimates.
+"signoff, run 3" is the whole `signoff` run on the GDS of back-end run 3
+(runs/2026-12-20-backend-3.rst).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack -22.6 ps on the routed wires before the ECO (6 endpoints, -0.048 ns in all); +1.8 ps at global route | `signoff --only slack`, back-end run 3, 5_2_detail_route |
-| Hold at FF | 8 ps uncertainty | worst slack -14.8 ps on the routed wires before the ECO (110 endpoints); -3.1 ps at TT | `signoff --only slack`, back-end run 3, 5_2_detail_route |
-| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 109,635 after synthesis (100,420 without buffers and ties, as `signoff` counts them); 125,873 after the clock tree and hold repair | synthesis and 4_2_cts, back-end run 2 |
-| SLVT share | at most 25% of cells | 18.9% (23,965 of 126,670 cells) at global route | floorplan check, back-end run 2, 5_1_global_route |
-| Outline | 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (1.601:1), 47.00% | floorplan check, back-end run 2, 5_1_global_route |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside (global route; detailed wires not yet) | floorplan check, back-end run 2, 5_1_global_route |
-| Pins, macros | pins by edge, macros turned as planned | 894 pins on their edges, 9 macros as planned | floorplan check, back-end run 2, 5_1_global_route |
-| Level-3 block rate | at most 12 cycles a block | 12.000 | `signoff` bench, f05397e |
-| Small-triangle rate | at most 4 cycles a triangle | 3.929 | `signoff` bench, f05397e |
-| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | `signoff` bench, f05397e |
+| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack -22.6 ps (6 endpoints, -0.048 ns in all) | signoff, run 3 |
+| Hold at FF and TT | 8 ps uncertainty | worst slack -14.8 ps at FF (110 endpoints), -3.1 ps at TT (2) | signoff, run 3 |
+| Slew | Liberty's limits | 141 pins over 320 ps at SS (worst 441 ps), 4 at FF | signoff, run 3 |
+| Clock tree | clock slew, port registers near the mean arrival | 42 clock pins at 159.5 ps at TT (60 ps allowed); one port register 45.6 ps from the mean at SS (45.45 ps allowed); 14,936 clock pins | signoff, run 3 |
+| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 109,635 after synthesis (100,418 without buffers and ties); 126,677 placed in the final database | signoff, run 3 |
+| SLVT share | at most 25% of cells | 18.9% (23,965 of 126,670 cells) | floorplan check, run 3, 6_final |
+| Outline | 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (1.601:1), 47.00%; 52.3% at the end | floorplan check and signoff, run 3 |
+| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | floorplan check, run 3, 6_final |
+| Pins, macros | pins by edge, macros turned as planned | 894 pins on their edges, 9 macros as planned | floorplan check, run 3, 6_final |
+| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 859,289 um; 4 M4 spacing violations at stacked SRAMs; LVS clean, DRC deck clean (258 rules) | signoff, run 3 |
+| Static IR drop | 3% per rail | 1.03% on VDD, 0.90% on VSS, fed over every M9 pin shape | signoff, run 3 |
+| Power | estimate on the sustained workload | 102.4 mW at TT | signoff, run 3 |
+| Level-3 block rate | at most 12 cycles a block | 12.000 | signoff, run 3 |
+| Small-triangle rate | at most 4 cycles a triangle | 3.929 | signoff, run 3 |
+| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | signoff, run 3 |
 | Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | latency check, f05397e |
-| Bit-exact clusters | every beat equal to the model's | 12 of 12 bench runs, sustained workload included | `signoff` bench, f05397e |
+| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included (bench check, 16 of 16 items) | signoff, run 3 |
 | Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | specification, Status age; bench, f05397e |
 | Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | four-state check, f05397e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | `signoff` mutants, f05397e |
-| Coverage | 90% of lines and branches | 99.2% of lines (1,317 of 1,327), 98.3% of branches (624 of 635), no exclusion | `signoff` coverage, f05397e |
-| Netlist | equal to the synthesized one; structure and crossings clean | equiv, gatesim (24 of 24), structure and crossings pass on the clock-tree and stitched databases; rtl fails (see Open) | `signoff --only`, back-end run 2 |
-| Routing | no overflow; signals M1 to M7, power on M8 and M9 | no overflow at global route, 20.4% used; detailed routing on M2 to M7 left 4 M4 spacing violations at stacked SRAMs | back-end run 2, 5_1_global_route; back-end run 3, 5_2_detail_route |
-| Static IR drop | 3% per rail | not run | |
-| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains (15 of 985 or 986 on `clk`, one of 141 on `cfg_clk`); the shift simulation passed 256 bits through every chain of the global-route netlist (not yet the final one) | scan check and floorplan check, back-end run 2, 5_1_global_route |
-| Sign-off | SIGNOFF PASS | not run whole | |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff, run 3 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | signoff, run 3 |
+| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim (24 of 24), structure and crossings pass; rtl open | signoff, run 3 |
+| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist | scan check, run 3, 6_final |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written by `make gds views` and `make final` | run 3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; routing, slack, clocks, electrical, sdc failed; rtl open | signoff, run 3 |
 
 ## Status
 
-Figures come from back-end run 2 (RTL of 5dcfe82, flow scripts of c02087e,
-recorded in runs/2026-12-20-backend-2.rst), from back-end run 3, which
-continued it from global routing with the routing and ECO scripts of this
-commit (runs/2026-12-20-backend-3.rst), and from the clean-clone CI
-rehearsal of f05397e, unless a row names another.
+Figures come from back-end run 3 (runs/2026-12-20-backend-3.rst), which
+continued back-end run 2 (RTL of 5dcfe82, runs/2026-12-20-backend-2.rst)
+from its global route with the scripts of this commit, and from the whole
+`signoff` run on its GDS, whose figures are in runs/signoff.csv. Rows that
+name f05397e come from the clean-clone CI rehearsal of that commit. The
+scan ports' func-mode budgets were added to signoff/mtp.toml after the
+whole run (see Open).
 
 Closed:
 
@@ -67,43 +73,54 @@ Closed:
 - The reference model, the bench vectors and the RTL of every unit at full
   size (`LANES` = 4), with the nine macros under their planned names.
 - The testbench: 12 runs, all passing, with both throughput figures and the
-  status age checks; the latency and four-state checks; `signoff` lock,
-  design, bench, coverage and mutants passing.
-- Constraints by mode (`func`, `shift`), and the flow through global routing:
-  scan swap and stitching into 16 chains, a clock tree whose registers are
-  clocked 401 to 491 ps at SS with the SRAMs inside that range, setup and hold
-  repaired at SS and FF, and global routing with no overflow.
-- On the global-route database, the floorplan check passes every item and
-  the scan shift simulation passes through all 16 chains; both fail on their
-  damaged inputs. `signoff` structure, crossings, equiv and gatesim pass on
-  the stitched and clock-tree databases.
-- CI: `make ci` passed on a clean clone of f05397e (38 minutes on 8 threads,
-  beside detailed routing; 27 minutes alone at 5dcfe82).
+  status age checks; the latency and four-state checks.
+- The flow from synthesis to GDS: scan swap and stitching into 16 chains, a
+  clock tree with the SRAMs on the register tree, repair at SS and FF,
+  global routing with no overflow, detailed routing on M2 to M7, fill, the
+  final database, the GDS and the hand-off views (LEF, Liberty at SS and FF,
+  each written in a session with its corner alone and without the SDC's
+  driving cells).
+- The whole `signoff` run on that GDS (68 minutes at `-j 8`). It passes lock,
+  design, bench, coverage, mutants, gatesim, size, equiv, structure,
+  crossings, placement, macros, grid, power, ir, drc, lvs, corners,
+  parasitics, constrained, exceptions and goals. Frozen, antenna, rebuilt,
+  levels and faults have nothing to judge, and record wrote
+  runs/signoff.csv for the first time.
+- On the final database and netlist, the floorplan check passes every item
+  and the scan shift simulation passes through all 16 chains. Both fail on
+  their damaged inputs.
+- CI: `make ci` passed on a clean clone of b6780a8 in 37 minutes on 8
+  threads, beside the final stage and the `signoff` run.
 
-Open:
+Open (each failing `signoff` item stands in `signoff/pending`):
 
-- Detailed routing (back-end run 3) now stops after nine passes and wrote
-  its database after 3 h 23 min with 4 violations. All four are M4 spacing
-  between the lowest output pin of an SRAM and the obstruction of the SRAM
-  stacked directly below it. Routing cannot clear them, because the SRAMs of
-  each column abut. A gap between stacked SRAMs needs a new floorplan and a
-  full back-end run.
-- On the routed wires, `signoff` finds setup at -22.6 ps (6 endpoints), hold
-  at -14.8 ps at FF (110 endpoints) and -3.1 ps at TT, and 141 pins over the
-  slew limit at SS. The ECO stage (`make eco`) repairs these on the extracted wires
-  (setup +1.1 ps and hold +3.0 ps by the flow's own count), but its detailed
-  route of 4,327 touched nets ran out of memory beside a `signoff` run, so
-  it is not in the chain yet and the final stage starts from the routed
-  database. The whole `signoff` run is not part of this commit.
-- `signoff`'s rtl check fails on the clock-tree netlist (it stands in
-  `signoff/pending`). Synthesis renames registers in three places: the
-  unpacked array `stage` of `cluster_packer` is regrouped as a memory,
-  `origin_phase` of `block_gather` is recoded one-hot, and `plan_read` of
-  `triangle_setup` is folded into a memory read port. A synthesis hook that
-  maps the arrays to flip-flops first and keeps state encodings passed rtl on
-  a probe netlist, for 716 more cells (runs/2026-12-20-rtl-check.rst). It
-  changes the netlist from synthesis on, so it waits for the next full
-  back-end run.
+- routing: 4 M4 spacing violations between the lowest output pin of an SRAM
+  and the obstruction of the SRAM stacked directly below it. The SRAMs of
+  each column abut, and every access to their pins is planar on M4, so no
+  routing can clear them. A gap between stacked SRAMs needs a new floorplan
+  and a full back-end run.
+- slack and electrical: setup -22.6 ps at SS, hold -14.8 ps at FF and -3.1
+  ps at TT, and 141 pins over the slew limit at SS. The global-route repair
+  left too little margin (+1.8 and +2.3 ps there). The ECO stage (`make
+  eco`) repairs all of these on the extracted wires (+1.1 and +3.0 ps by the
+  flow's count), but its detailed route of 4,327 touched nets ran out of
+  memory beside a `signoff` run, so it is not yet in the chain and the final
+  stage starts from the routed database.
+- clocks: 42 register clock pins in `u_block_gather` reach 159.5 ps of slew
+  at TT against 60 ps, and one port register of `u_record_decoder` is 45.6
+  ps from the mean arrival at SS against 45.45 ps. Neither has been traced
+  yet.
+- sdc: the whole run failed it because signoff/mtp.toml gave the scan ports
+  budgets in mode shift only, while the SDC also delays them in mode func.
+  The configuration now gives them 0.3636 ns in mode func, and sdc has not
+  been judged again with it at this commit.
+- rtl: synthesis renames registers in three places, so 244 registers of the
+  RTL find no partner (runs/2026-12-20-rtl-check.rst). A synthesis hook that
+  maps the arrays to flip-flops first and keeps state encodings passed rtl
+  on a probe netlist, for 716 more cells. It changes the netlist from
+  synthesis on, so it waits for the next full back-end run.
+- `make signoff` has not run as one command. Its parts took, at 8 threads,
+  about 7 h 10 min in all (see Using the repository).
 - The block is flat, so flat timing across a hierarchy does not apply.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
@@ -132,6 +149,14 @@ Known weaknesses, found by the checks and by reading:
   cause, not a proven one.
 - Setup lost 24 ps and hold 17 ps from global route to the extracted wires,
   so the global-route repair's margins were too small for this block.
+- The static drop is fed over every M9 pin shape, because the configuration
+  names no bump or pad positions as power sources, so 1.03% is a lower
+  bound. The flow's own estimate at its default activity was 4.95%.
+- The SRAMs are empty in the GDS (their views are abstracts), so the DRC
+  deck cannot see their insides or the abutment that `signoff` routing
+  finds.
+- The Liberty models are written from the flow's SDC, which leaves
+  `scan_en` free, so their worst setup arc is `scan_en` (2.17 ns at SS).
 - CI takes 27 to 38 minutes against the 20 aimed at. Global placement alone
   takes 13 minutes.
 - The unit benches in tests/unit are development benches that `make` does
@@ -164,8 +189,11 @@ unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
 The stages took, at 8 threads: synthesis 9 minutes, floorplan and global
 placement 17, detailed placement 8, scan stitching 7, the clock tree 18,
 global routing 55 (back-end run 2), detailed routing 3 h 23 min at a peak
-of 44 GB (back-end run 3). The time of a whole `make signoff` is not known
-yet.
+of 44 GB, the final stage 12, the GDS under 1, the views 6, the whole
+`signoff` run 68 (`-j 8`), the scan shift simulation of the final netlist
+10 and its run on a broken chain 10 (back-end run 3). A whole `make
+signoff` from a clean checkout therefore takes about 7 h 10 min, but it has
+not been run as one command.
 
 The project needs these tools, all installed on the machine and checked by
 `.ci/run`: `signoff`, the sign-off command, whose verdict is the project's
