@@ -188,7 +188,12 @@ and drop figure rests on the typical-only SRAM views.
 The sdc item failed because the configuration gave the scan ports budgets
 in mode shift only. signoff/mtp.toml now gives them 0.3636 ns in mode func,
 40% of the clk period, which the 1.6 ns of the cfg_clk chain's ports also
-meets.
+meets. ``signoff run signoff/mtp.toml --only sdc`` on 6_final then passed::
+
+    PASS  sdc          21 of 21 items passed, 1981 s
+
+and so did ``signoff run --early`` on 3_2_global_place (lock, placement,
+exceptions, constrained and sdc).
 
 Not run: the ECO route to its end (see ECO above), and ``make signoff`` as
 one command. Its parts ran one by one as above.

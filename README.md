@@ -112,8 +112,10 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   yet.
 - sdc: the whole run failed it because signoff/mtp.toml gave the scan ports
   budgets in mode shift only, while the SDC also delays them in mode func.
-  The configuration now gives them 0.3636 ns in mode func, and sdc has not
-  been judged again with it at this commit.
+  The configuration now gives them 0.3636 ns in mode func, and `signoff
+  run --only sdc` then passed on the same database (21 of 21 items), as did
+  `signoff run --early` on the global-placed database that CI judges. No
+  pending row is needed for sdc.
 - rtl: synthesis renames registers in three places, so 244 registers of the
   RTL find no partner (runs/2026-12-20-rtl-check.rst). A synthesis hook that
   maps the arrays to flip-flops first and keeps state encodings passed rtl
