@@ -98,6 +98,15 @@ it. The final stage therefore starts from 5_2_detail_route again, and
 next ECO should lock the unchanged cells around ``detailed_placement``, so
 that only new and resized cells move and far fewer nets lose their wires.
 
+A second ECO run, with the unchanged cells locked around
+``detailed_placement``, made the same repairs and left only 738 nets to
+route again. Its detailed route still worked over the whole die, and
+reached 45 GB at 20% of its first pass (10 minutes) while the function
+checks of ``signoff`` ran beside it. It was stopped by hand before the
+kernel stopped it, so the memory of an ECO route does not follow the
+number of touched nets. The next attempt needs the machine to itself, or
+fewer threads.
+
 Final stage, GDS and views
 --------------------------
 

@@ -103,9 +103,10 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   ps at TT, and 141 pins over the slew limit at SS. The global-route repair
   left too little margin (+1.8 and +2.3 ps there). The ECO stage (`make
   eco`) repairs all of these on the extracted wires (+1.1 and +3.0 ps by the
-  flow's count), but its detailed route of 4,327 touched nets ran out of
-  memory beside a `signoff` run, so it is not yet in the chain and the final
-  stage starts from the routed database.
+  flow's count), but its detailed route ran out of memory beside a
+  `signoff` run, and again reached 45 GB in a tenth of its time with only
+  738 touched nets, so it was stopped. It is not yet in the chain, and the
+  final stage starts from the routed database.
 - clocks: 42 register clock pins in `u_block_gather` reach 159.5 ps of slew
   at TT against 60 ps, and one port register of `u_record_decoder` is 45.6
   ps from the mean arrival at SS against 45.45 ps. Neither has been traced
