@@ -15,9 +15,10 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 **The block is not signed off.** It has been taken from synthesis to GDS at
 full size, and the whole `signoff` run on that GDS ends in SIGNOFF FAIL
 (back-end runs 2 and 3, RTL of 5dcfe82). Routing, slack, slew, the clock
-slew at TT and one port register's skew fail, the scan ports' func-mode
-budgets were missing from the configuration, and rtl is open. Each miss
-stands in `signoff/pending` with its figure.
+slew at TT and one port register's skew fail, and rtl is open. Each of
+these stands in `signoff/pending` with its figure. The run's sdc miss came
+from the configuration, which now gives the scan ports their func-mode
+budgets, and sdc passes alone.
 
 ## Targets and results
 
@@ -57,7 +58,7 @@ Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 Figures come from back-end run 3 (runs/2026-12-20-backend-3.rst), which
 continued back-end run 2 (RTL of 5dcfe82, runs/2026-12-20-backend-2.rst)
-from its global route with the scripts of this commit, and from the whole
+from its global route with the flow scripts of b6780a8, and from the whole
 `signoff` run on its GDS, whose figures are in runs/signoff.csv. Rows that
 name f05397e come from the clean-clone CI rehearsal of that commit. The
 scan ports' func-mode budgets were added to signoff/mtp.toml after the
