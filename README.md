@@ -90,8 +90,8 @@ Closed:
 - On the final database and netlist, the floorplan check passes every item
   and the scan shift simulation passes through all 16 chains. Both fail on
   their damaged inputs.
-- CI: `make ci` passed on a clean clone of b6780a8 in 37 minutes on 8
-  threads, beside the final stage and the `signoff` run.
+- CI: `make ci` passed on a clean clone of 1d2becd in 34 minutes on 8
+  threads, alone on the machine.
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
@@ -161,7 +161,7 @@ Known weaknesses, found by the checks and by reading:
   finds.
 - The Liberty models are written from the flow's SDC, which leaves
   `scan_en` free, so their worst setup arc is `scan_en` (2.17 ns at SS).
-- CI takes 27 to 38 minutes against the 20 aimed at. Global placement alone
+- CI takes 27 to 38 minutes against the 20 aimed at (34 alone at 1d2becd). Global placement alone
   takes 13 minutes.
 - The unit benches in tests/unit are development benches that `make` does
   not run.
