@@ -77,7 +77,7 @@ floorplan: $(FLOW_DIR)/2_3_pdn.stamp
 global-place: $(FLOW_DIR)/3_2_global_place.stamp
 place: $(FLOW_DIR)/3_3_place.stamp
 
-SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/mtp.sdc flow/config.mk
+SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/mtp.sdc flow/config.mk flow/synth_canonicalize.tcl
 SYNTH = $(ORFS) clean_synth synth \
 	&& cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v \
 	&& cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
@@ -115,31 +115,22 @@ early: $(FLOW_DIR)/$(CHECK_STAGE).stamp
 picture: $(FLOW_DIR)/3_3_place.stamp
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/3_3_place.def $(FLOW_DIR)/3_3_place.png
 
+# Step lists
+STEPS = LIST=$@ MAKE="$(MAKE)" SIGNOFF_DIR=$(SIGNOFF_DIR); source flow/steps.sh
+
 # Continuous integration
-# The function sign-off and the latency and four-state checks run beside synthesis, which takes one thread, on the other threads.
-# The steps stop at the first that fails, and the closing line counts them.
+# Synthesis, the flow through global placement and the early sign-off form the longest chain, and
+# they leave most threads idle. The function checks run beside the whole chain and the floorplan
+# check beside the early sign-off.
 CI_STAGE := 3_2_global_place
 ci:
-	@passed=0; failed=0; \
-	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
-	finish() { echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]; exit; }; \
-	echo "== make model"; \
-	$(MAKE) --no-print-directory model; count $$?; \
-	[ $$failed -eq 0 ] || finish; \
-	mkdir -p $(SIGNOFF_DIR); \
-	echo "== make function-checks, beside make synth, log in $(SIGNOFF_DIR)/fn.log"; \
-	$(MAKE) --no-print-directory function-checks SIGNOFF_THREADS=$$(($(NUM_CORES) - 1)) > $(SIGNOFF_DIR)/fn.log 2>&1 & \
-	function_job=$$!; \
-	echo "== make synth"; \
-	$(MAKE) --no-print-directory synth; count $$?; \
-	wait $$function_job; function_status=$$?; \
-	echo "== make function-checks"; \
-	cat $(SIGNOFF_DIR)/fn.log; count $$function_status; \
-	for step in global-place check-floorplan early; do \
-	  [ $$failed -eq 0 ] || finish; \
-	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step CHECK_STAGE=$(CI_STAGE); count $$?; \
-	done; \
+	@$(STEPS); \
+	step model; \
+	start function-checks SIGNOFF_THREADS=$$(($(NUM_CORES) - 1)); \
+	step synth; \
+	step global-place; \
+	start check-floorplan CHECK_STAGE=$(CI_STAGE); \
+	step early CHECK_STAGE=$(CI_STAGE); \
 	finish
 
 FORCE:

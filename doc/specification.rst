@@ -593,6 +593,13 @@ Macros                                         Orientation  Position
                                                             vertex column across the packer channel
 =============================================  ===========  ================================================
 
+Stacked SRAMs stand 0.048 um apart. The lowest signal pin of each SRAM
+(``rd_out[0]``) lies 0.048 um above its south edge, and the SRAM below blocks
+M4 up to its north edge with a shape that counts as wide metal, from which M4
+must keep 0.072 um. The gap must therefore be at least 0.024 um, and one M4
+pitch (0.048 um) keeps the pins of both SRAMs on the M4 tracks. With the SRAMs
+abutting, the router left one spacing violation at each such pin.
+
 The lane buses leave the hold channel eastward across ``u_block_ram1`` on M6.
 The lanes run west to east across the middle, north of the keep-out, and the
 crack fixer and triangle assembler, whose bus is narrower, pass south of it.
@@ -630,34 +637,43 @@ Clock tree
 ----------
 
 Each clock has one tree of BUFx12f buffers, with its wires estimated on M5.
-The 33 clock gates of ``clk`` hang on a tree of their own, and each gate
+The 34 clock gates of ``clk`` hang on a tree of their own, and each gate
 drives a subtree to its registers; the root of the ungated registers is
 delayed so that both kinds of branch end together. The SRAM clock pins are
 taken off the clock net while the tree is built, because the tree builder
 would otherwise clock them on a macro tree well ahead of the registers. Each
-is then driven by a copy of the nearest ungated leaf buffer, placed beside
-that buffer. The scan chains are reordered by clock leaf after the tree, and
-the port budgets count from the mean clock arrival at the registers.
+is then driven by a copy of the buffer three stages above the nearest
+ungated leaf, placed beside that buffer. The SRAMs are therefore clocked
+about 40 ps ahead of the registers' mean at SS, because the fakeram views
+hold every input 50 ps after the clock at every corner, which a register
+writing an SRAM misses when both are clocked alike. A leaf buffer that
+stands more than 10 um from the middle of its registers is moved there. The
+scan chains are reordered by clock leaf after the tree, and the port
+budgets count from the mean clock arrival at the registers.
 
 ==========================================  ===============  ===============
 Clock arrival at register and SRAM pins     SS               FF
 ==========================================  ===============  ===============
-``clk``, registers                          401 to 491 ps    223 to 279 ps
-``clk``, SRAMs                              458 to 488 ps    258 to 278 ps
-``cfg_clk``, registers                      82 to 86 ps      39 to 42 ps
+``clk``, registers                          382 to 472 ps    243 to 315 ps
+``clk``, SRAMs                              367 to 419 ps    246 to 297 ps
+``clk``, clock gates                        224 to 380 ps    151 to 243 ps
+``cfg_clk``, registers                      84 to 89 ps      49 to 53 ps
 ==========================================  ===============  ===============
 
-These figures come from the clock-tree database of back-end run 2, with
-placement parasitics, so they are estimates for the routed block. A clock
-gate is clocked ahead of its own registers by its subtree's delay, about
-160 ps for the largest gates, and its enable path loses that time.
+These figures come from the clock-tree database of back-end run 4
+(``make clock-report``), with placement parasitics, so they are estimates
+for the routed block. A clock gate is clocked ahead of its own registers by
+its subtree's delay, up to 196 ps for the largest gates, and its enable path
+loses that time.
 
 Derived sizes
 -------------
 
-The core is sized from the synthesized netlist: cell area and macro area
-together fill 47% of it, the die is 1.6 times as wide as it is tall, and a
-margin of four rows (1.08 um) surrounds the core. Each channel holds the
+The core was sized from the synthesized netlist at RTL freeze: cell area and
+macro area together filled 47% of it, the die is 1.6 times as wide as it is
+tall, and a margin of four rows (1.08 um) surrounds the core. Since the freeze
+the floorplan takes the die and core below as fixed figures, so that a change
+of synthesis moves neither. Each channel holds the
 registers beside its macro pins and five hold buffers for every macro input
 that faces it, at a third of the channel's area, and the macros keep their
 halo from the rows.

@@ -8,7 +8,15 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
-.PHONY: stitch cts global-route route eco final gds views check-scan signoff picture-final
+# Route with jemalloc
+# On the global route of back-end run 3 at 8 threads, the first fifth of detailed routing's first
+# pass took 8 min 26 s with it against 10 min 40 s with the C library's allocator, at the same
+# memory.
+JEMALLOC = /lib/x86_64-linux-gnu/libjemalloc.so.2
+$(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_DIR)/5_3_eco.stamp: private export LD_PRELOAD = $(JEMALLOC)
+$(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_DIR)/5_3_eco.stamp: $(JEMALLOC)
+
+.PHONY: stitch cts global-route route eco final gds views check-scan check-scan-broken clock-report signoff signoff-run picture-final
 stitch: $(FLOW_DIR)/4_1_scan_stitch.stamp
 cts: $(FLOW_DIR)/4_2_cts.stamp
 global-route: $(FLOW_DIR)/5_1_global_route.stamp
@@ -21,8 +29,8 @@ $(eval $(call flow_stage,4_1_scan_stitch,scan_stitch,3_3_place,flow/scan_chains.
 $(eval $(call flow_stage,4_2_cts,cts,4_1_scan_stitch,flow/macro_clocks.tcl flow/scan_chains.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts,))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,5_1_global_route,))
-$(eval $(call flow_stage,5_3_eco,eco,5_2_detail_route,))
-$(eval $(call flow_stage,6_final,final,5_2_detail_route,flow/macro_clocks.tcl flow/netlist.tcl))
+$(eval $(call flow_stage,5_3_eco,eco,5_2_detail_route,flow/clock_leaves.tcl))
+$(eval $(call flow_stage,6_final,final,5_3_eco,flow/macro_clocks.tcl flow/netlist.tcl))
 
 # Stream out through the platform's merge
 # The merge finds its LEF files from the DEF's folder, so the DEF is copied to the folder for
@@ -34,43 +42,52 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.stamp
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Hand-off views
-# Each timing model is written in a session of its own, with only its corner's Liberty loaded.
-views: $(FLOW_DIR)/6_final.stamp
-	env VIEW=lef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef
+# Every view goes to $(FLOW_DIR)/views. Each timing model is written in a session of its own,
+# with only its corner's Liberty loaded, and so are the constraints of each mode. The check then
+# reads the views back as the chip's integrator would.
+views: $(FLOW_DIR)/6_final.gds
+	env VIEW=layout $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_layout
 	env VIEW=slow $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow
 	env VIEW=fast $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast
+	env VIEW=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_func
+	env VIEW=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift
+	env VIEW_CHECK=model $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_model
+	env VIEW_CHECK=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_func
+	env VIEW_CHECK=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_shift
+
+# Clock structure report of a stage database, with its SPEF where the stage wrote one
+clock-report: $(FLOW_DIR)/$(CHECK_STAGE).stamp
+	env CHECK_DB=$(FLOW_PATH)/$(CHECK_STAGE).odb \
+	  $(if $(wildcard $(FLOW_DIR)/$(CHECK_STAGE).spef),CHECK_SPEF=$(FLOW_PATH)/$(CHECK_STAGE).spef) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CHECK_STAGE)
 
 # Scan shift simulation
 check-scan: $(FLOW_DIR)/6_final.stamp
 	FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh
 
 # Sign-off
-# Every stage is rebuilt when its inputs changed, then the whole signoff run and the project's own
-# checks run one after another. A failing step doesn't stop the next, and the closing line counts
-# them. signoff exits 0 on SIGNOFF OPEN, when every miss stands in signoff/pending.
+# Every stage is rebuilt when its inputs changed. The whole signoff run then goes beside the views
+# and the project's own checks, which need few threads. signoff exits 0 on SIGNOFF OPEN, when every
+# miss stands in signoff/pending.
 signoff:
-	@passed=0; failed=0; \
-	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
-	echo "== make gds views"; \
-	$(MAKE) --no-print-directory gds views; count $$?; \
-	if [ $$failed -eq 0 ]; then \
-	  echo "== signoff run signoff/mtp.toml"; \
-	  signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES); count $$?; \
-	  for step in check-floorplan check-scan; do \
-	    echo "== make $$step"; \
-	    $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final; count $$?; \
-	  done; \
-	  echo "== make check-scan, on a broken chain"; \
-	  FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=build/scan_swap tests/scan/run.sh --swap \
-	    | tee build/scan_swap.log; \
-	  grep -Eq '^SCAN FAIL: [0-9]+ errors' build/scan_swap.log; count $$?; \
-	fi; \
-	for step in check-latency check-reset-x; do \
-	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step; count $$?; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(STEPS); \
+	step gds; \
+	start views; \
+	start check-floorplan CHECK_STAGE=6_final; \
+	start check-scan; \
+	start check-scan-broken; \
+	start check-latency; \
+	start check-reset-x; \
+	step signoff-run; \
+	finish
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES)
+
+# Scan shift simulation on a broken chain, which must fail
+check-scan-broken: $(FLOW_DIR)/6_final.stamp
+	FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=build/scan_swap tests/scan/run.sh --swap \
+	  | tee build/scan_swap.log; grep -Eq '^SCAN FAIL: [0-9]+ errors' build/scan_swap.log
 
 # Layout picture of the final database
 picture-final: $(FLOW_DIR)/6_final.stamp

@@ -105,15 +105,17 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Hold the settings to the targets
-check outline_setting [expr {$::env(OUTLINE_RATIO) == 1.6}] "OUTLINE_RATIO is $::env(OUTLINE_RATIO)"
-check utilization_setting [expr {$::env(START_UTILIZATION) == 47}] "START_UTILIZATION is $::env(START_UTILIZATION)"
+check outline_setting [expr {$::env(DIE_WIDTH) == 306.018 && $::env(DIE_HEIGHT) == 191.160}] \
+  "DIE_WIDTH is $::env(DIE_WIDTH), DIE_HEIGHT $::env(DIE_HEIGHT)"
 check keepout_setting [expr {$::env(KEEPOUT_SIZE) == 24}] "KEEPOUT_SIZE is $::env(KEEPOUT_SIZE)"
 check routing_setting [expr {$::env(MIN_ROUTING_LAYER) in {M1 M2} && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
 # Check the outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
-check outline [expr {abs($ratio - 1.6) <= 0.01}] [format "die %.3f x %.3f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check outline [expr {abs($ratio - 1.6) <= 0.01 && $die_area >= 58380 && $die_area <= 58620}] \
+  [format "die %.3f x %.3f um, %.1f um2, ratio %.3f" [um [$die dx]] [um [$die dy]] $die_area $ratio]
 
 # Check the starting utilization
 set used 0.0
@@ -297,6 +299,48 @@ foreach inst [$block getInsts] {
   }
 }
 check macro_count [expr {$count == [dict size $plan]}] "$count macros, [dict size $plan] planned"
+
+# Check the gaps between stacked SRAMs
+# M4 keeps 0.072 um from the wide blockage of the SRAM below, so the gap and the height of the
+# upper SRAM's lowest signal pin must add up to that.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set stacks 0
+foreach upper $macros {
+  set upper_box [$upper getBBox]
+  set lowest ""
+  foreach iterm [$upper getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set offset [expr {[[$iterm getBBox] yMin] - [$upper_box yMin]}]
+      if {$lowest eq "" || $offset < $lowest} {
+        set lowest $offset
+      }
+    }
+  }
+  set nearest ""
+  foreach lower $macros {
+    set lower_box [$lower getBBox]
+    if {$lower eq $upper || [$lower_box yMax] > [$upper_box yMin]
+        || [$lower_box xMax] <= [$upper_box xMin] || [$lower_box xMin] >= [$upper_box xMax]} {
+      continue
+    }
+    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+    if {[um $gap] <= 10 && ($nearest eq "" || $gap < [lindex $nearest 0])} {
+      set nearest [list $gap [$lower getName]]
+    }
+  }
+  if {$nearest ne ""} {
+    lassign $nearest gap lower
+    incr stacks
+    check sram_gap_[$upper getName] [expr {[um [expr {$gap + $lowest}]] >= 0.072 - 1e-6}] \
+      [format "%.3f um above $lower, lowest pin %.3f um above its edge" [um $gap] [um $lowest]]
+  }
+}
+check sram_stacks [expr {$stacks == 4}] "$stacks SRAMs stacked on another, 4 planned"
 
 # Check the power pins
 set power_layers {}

@@ -29,6 +29,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The triangle assembler's constant table reads as a 38,912-bit ROM, which maps to gates, not flops.
 export SYNTH_MEMORY_MAX_BITS = 65536
+# Register arrays and state encodings keep their RTL names, so that the RTL equivalence check can
+# pair every register.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # Corners
 export CORNERS = slow fast
@@ -36,8 +39,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export OUTLINE_RATIO = 1.6
-export START_UTILIZATION = 47
+# The outline was frozen with the RTL, at a ratio of 1.6 and 47% starting utilization.
+export DIE_WIDTH = 306.018
+export DIE_HEIGHT = 191.160
 export KEEPOUT_SIZE = 24
 export HOLD_BUFFERS_PER_INPUT = 5
 

@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 load_stage 4_1_scan_stitch
 
+# Let the repairs size the scan flip-flops
+# Synthesis may not use them, but the block register's outputs cross the block to the lanes.
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
 # Take the SRAM clock pins off the clock nets
 disconnect_sram_clocks
 
@@ -13,8 +17,8 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 
-# Hang the SRAM clock pins on the register tree
-reconnect_sram_clocks
+# Hang the SRAM clock pins on the register tree, three buffer stages ahead of the registers
+reconnect_sram_clocks 3
 
 # Reorder the chains by clock leaf
 set chains {}

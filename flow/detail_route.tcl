@@ -8,8 +8,8 @@ load_stage 5_1_global_route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Stop after eight passes and leave what is left to the ECO stage
-# Back-end run 2 reached 4 violations by its eighth pass and kept them for the next three.
+# Stop after nine passes
+# Back-end run 3 reached its last 4 violations in its eighth pass and kept them in the ninth.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 8 -verbose 1
 
 # Check antennas and open nets

@@ -1,8 +1,10 @@
 # Routing and timing ECO
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 set ::clock_tree_built 1
 load_stage 5_2_detail_route
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # Extract the routed wires, and read them into each corner
 define_process_corner -ext_model_index 0 X
@@ -30,12 +32,15 @@ foreach inst [$block getInsts] {
 # the global-route repair left between 2 and 10 ps.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTING_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 3
+
+# Move the clock leaf buffers that stand far from their registers
+move_far_leaves 10
 
 # Legalize the new and resized cells around the others
 # Unchanged cells are locked for this, so that only the new and resized cells move and few

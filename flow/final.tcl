@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 set ::clock_tree_built 1
-load_stage 5_2_detail_route
+load_stage 5_3_eco
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)

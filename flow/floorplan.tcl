@@ -35,22 +35,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cells %.1f um2, macros %.1f um2 in %d instances" $cell_area $macro_area [dict size $macros]]
 
-# Size the outline
-# The die is OUTLINE_RATIO times as wide as it is tall, and the core inside a margin of four rows
-# holds cells and macros at START_UTILIZATION.
+# Take the frozen outline
+# The core stands inside a margin of four rows.
 set row_height 0.27
 set site_width 0.054
 set margin [expr {4 * $row_height}]
-set ratio $::env(OUTLINE_RATIO)
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(START_UTILIZATION)}]
-set b [expr {-2 * $margin * (1 + $ratio)}]
-set c [expr {4 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $ratio * $c)) / (2 * $ratio)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% used" $die_width $die_height \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -92,8 +87,12 @@ proc size {name} {
 lassign [size u_descriptor_ram0/u_macro] descriptor_width descriptor_height
 lassign [size u_level_ram/u_macro] level_width level_height
 lassign [size u_block_ram0/u_macro] block_width block_height
-set west_column_height [expr {2 * $descriptor_height + $level_height}]
-set east_column_height [expr {2 * $descriptor_height}]
+# Leave a gap between stacked SRAMs
+# The lowest output pin lies 0.048 um above the macro's edge, and M4 keeps 0.072 um from the wide
+# blockage of the SRAM below, so the gap is one M4 pitch.
+set sram_gap 0.048
+set west_column_height [expr {2 * $descriptor_height + $level_height + 2 * $sram_gap}]
+set east_column_height [expr {2 * $descriptor_height + $sram_gap}]
 
 # The decoder channel takes the 256-bit input beat and the 256-bit word to write.
 set decoder_channel [channel_width {u_descriptor_ram0/u_macro u_descriptor_ram1/u_macro u_level_ram/u_macro} 512 $west_column_height]
@@ -110,9 +109,11 @@ set right [expr {$margin + $core_width}]
 set bottom $margin
 set top [expr {$margin + $core_height}]
 place_macro -macro_name u_descriptor_ram0/u_macro -location [list $left $bottom] -orientation MY
-place_macro -macro_name u_descriptor_ram1/u_macro -location [list $left [expr {$bottom + $descriptor_height}]] -orientation MY
+place_macro -macro_name u_descriptor_ram1/u_macro \
+  -location [list $left [expr {$bottom + $descriptor_height + $sram_gap}]] -orientation MY
 place_macro -macro_name u_level_ram/u_macro \
-  -location [list [expr {$left + $descriptor_width - $level_width}] [expr {$bottom + 2 * $descriptor_height}]] -orientation MY
+  -location [list [expr {$left + $descriptor_width - $level_width}] [expr {$bottom + 2 * ($descriptor_height + $sram_gap)}]] \
+  -orientation MY
 set block_x [expr {$left + $descriptor_width + $decoder_channel}]
 # Lower the pair by one M4 pitch because place_macro rounds its pins up onto the tracks.
 set block_y [expr {$top - $block_height - 0.048}]
@@ -126,9 +127,11 @@ set index_x [expr {$right - $descriptor_width}]
 set vertex_x [expr {$index_x - $packer_channel - $descriptor_width}]
 set east_y [expr {$bottom + ($core_height - $east_column_height) / 2}]
 place_macro -macro_name u_vertex_ram0/u_macro -location [list $vertex_x $east_y] -orientation MY
-place_macro -macro_name u_vertex_ram1/u_macro -location [list $vertex_x [expr {$east_y + $descriptor_height}]] -orientation MY
+place_macro -macro_name u_vertex_ram1/u_macro \
+  -location [list $vertex_x [expr {$east_y + $descriptor_height + $sram_gap}]] -orientation MY
 place_macro -macro_name u_index_ram0/u_macro -location [list $index_x $east_y] -orientation R0
-place_macro -macro_name u_index_ram1/u_macro -location [list $index_x [expr {$east_y + $descriptor_height}]] -orientation R0
+place_macro -macro_name u_index_ram1/u_macro \
+  -location [list $index_x [expr {$east_y + $descriptor_height + $sram_gap}]] -orientation R0
 foreach inst [dict values $macros] {
   $inst setPlacementStatus FIRM
 }

@@ -56,12 +56,13 @@ proc register_leaves {root} {
   return [dict values $leaves]
 }
 
-# Hang each SRAM clock pin on a copy of the nearest register leaf buffer
-# The copy takes the same input as the leaf buffer and stands beside it, so the SRAM is clocked
-# at the level of the leaf registers and the wire to the SRAM loads the copy alone. Hung on the
-# leaf net itself, a far SRAM added its wire to every register of the leaf and was clocked up to
-# 90 ps after them, and a copy placed at the SRAM pin added the same wire to the leaf's parent.
-proc reconnect_sram_clocks {} {
+# Hang each SRAM clock pin on a copy of a buffer above the nearest register leaf
+# The copy takes the same input as the buffer it copies and stands beside it, so the wire to the
+# SRAM loads the copy alone. The fakeram models hold their inputs 50 ps after the clock at every
+# corner, which 1,028 write-data pins missed by 42 ps on average at FF with the SRAMs clocked like
+# the registers. Three stages up they miss by 28 ps; five stages up, the copy's wire from the
+# middle of the block made them later than the registers.
+proc reconnect_sram_clocks {levels} {
   set block [ord::get_db_block]
   foreach inst [sram_instances] {
     set property [odb::dbStringProperty_find $inst clock_net]
@@ -89,23 +90,41 @@ proc reconnect_sram_clocks {} {
       error "no register leaf found below [$root getName] for [$inst getName]"
     }
 
-    # Copy the leaf buffer next to the clock pin
-    set leaf_buffer [$best getInst]
+    # Climb from the leaf buffer to the buffer to copy
+    set source $best
+    for {set level 0} {$level < $levels} {incr level} {
+      set input [buffer_input [$source getInst]]
+      set source [[$input getNet] getFirstOutput]
+      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+        error "no buffer stands $levels levels above [[$best getInst] getName]"
+      }
+    }
+
+    # Copy the buffer next to itself and hang the clock pin on the copy
+    set original [$source getInst]
     set name [string map {/ _} [$inst getName]]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
-    $buffer setLocation {*}[$leaf_buffer getLocation]
-    $buffer setOrient [$leaf_buffer getOrient]
+    set buffer [odb::dbInst_create $block [$original getMaster] ${name}_clock_buffer]
+    $buffer setLocation {*}[$original getLocation]
+    $buffer setOrient [$original getOrient]
     $buffer setPlacementStatus PLACED
-    set input [lindex [lmap iterm [$leaf_buffer getITerms] {
-      expr {[$iterm isInputSignal] ? $iterm : [continue]}
-    }] 0]
+    set input [buffer_input $original]
     [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm [[$best getMTerm] getName]] connect $net
+    [$buffer findITerm [[$source getMTerm] getName]] connect $net
     $pin connect $net
     odb::dbProperty_destroy $property
-    puts [format "Hung %s/clk on a copy of %s, whose leaf buffer is %.1f um away" [$inst getName] \
-      [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "Hung %s/clk on a copy of %s, %d levels above the leaf buffer %.1f um away" \
+      [$inst getName] [$original getName] $levels [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
+}
+
+# Return the input pin of a buffer
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input"
 }

@@ -1,125 +1,278 @@
 # Hand-off views
 
-# Check the inputs
-# A trial view of an earlier stage can name it in VIEW_SOURCE and estimate its parasitics
-# instead, with VIEW_PARASITICS set to placement or global_routing.
 set flow_dir $::env(FLOW_DIR)
+set view_dir $flow_dir/views
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
-set stage [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
-set parasitics [expr {[info exists ::env(VIEW_PARASITICS)] ? $::env(VIEW_PARASITICS) : "spef"}]
 set corner_labels {slow SS fast FF}
-if {$view ne "lef" && !([dict exists $corner_labels $view] && $view in $::env(CORNERS))} {
-  error "VIEW is '$view', but must be lef or one of the corners $::env(CORNERS)"
+if {$view ni {layout slow fast func shift}} {
+  error "VIEW is '$view', but must be layout, slow, fast, func or shift"
 }
-if {$parasitics ni {spef placement global_routing}} {
-  error "VIEW_PARASITICS is '$parasitics', but must be spef, placement or global_routing"
+if {$view in {slow fast} && $view ni $::env(CORNERS)} {
+  error "VIEW is $view, but the corners are $::env(CORNERS)"
 }
-set inputs [list $flow_dir/$stage.odb]
-if {$view ne "lef"} {
-  lappend inputs $::env(SDC_FILE)
-  if {$parasitics eq "spef"} {
-    lappend inputs $flow_dir/$stage.spef
-  }
+
+# Check the inputs
+set inputs [list $flow_dir/6_final.odb]
+if {$view eq "layout"} {
+  lappend inputs $flow_dir/6_final.gds $flow_dir/6_final.spef
+} else {
+  lappend inputs $flow_dir/6_final.spef
+}
+if {$view in {slow fast func}} {
+  lappend inputs $constraints_dir/mtp_func.sdc
+} elseif {$view eq "shift"} {
+  lappend inputs $constraints_dir/mtp_shift.sdc
 }
 foreach file $inputs {
   if {![file readable $file]} {
     error "$file is missing"
   }
 }
-set view_dir $flow_dir/views
 file mkdir $view_dir
+source [file join [file dirname [info script]] boxes.tcl]
 
-if {$view eq "lef"} {
-  # Write the abstract with every layer that the block uses blocked over its whole area
-  read_db $flow_dir/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $view_dir/mtp.lef
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set unit [expr {double([$block getDbUnitsPerMicron])}]
-  puts [format "Wrote %s/mtp.lef from %s: %.3f x %.3f um, %d pins" $view_dir $stage \
-    [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}] [llength [$block getBTerms]]]
-} else {
-  # Load this corner alone
-  # With both corners in one session, the fast model took the slow corner's clock-to-output,
-  # which hides hold misses at the top.
-  set ::env(CORNERS) $view
-  source [file join [file dirname [info script]] setup.tcl]
+switch $view {
+  layout {
+    read_db $flow_dir/6_final.odb
+    source [file join [file dirname [info script]] netlist.tcl]
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    proc microns {value} {
+      return [string trimright [string trimright [format %.4f [expr {$value / double($::dbu)}]] 0] .]
+    }
 
-  # Read the database and the constraints without their input drivers
-  # write_timing_model adds the driving cell's delay to every arc, through the clock port too, so
-  # set_driving_cell is skipped while the constraints are read.
-  set ::clock_tree_built 1
-  set ::skipped_drivers 0
-  rename set_driving_cell set_driving_cell_kept
-  proc set_driving_cell {args} {
-    incr ::skipped_drivers
-  }
-  load_stage $stage
-  rename set_driving_cell {}
-  rename set_driving_cell_kept set_driving_cell
-  puts "Skipped $::skipped_drivers set_driving_cell commands"
+    # Find the keep-out from its routing obstructions
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getRoutingLevel] <= 4} {
+        lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set keepout [lsort -unique $keepout]
+    if {[llength $keepout] != 1} {
+      error "expected one keep-out box on M1 to M4, found [llength $keepout]: $keepout"
+    }
+    set keepout [lindex $keepout 0]
+    lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
 
-  # Read the parasitics
-  if {$parasitics eq "spef"} {
-    read_spef -corner $view $flow_dir/$stage.spef
-  } else {
-    puts "Estimating parasitics from $parasitics for a trial view"
-    estimate_parasitics -$parasitics
-  }
-
-  # Write the model
-  set label [dict get $corner_labels $view]
-  set liberty $view_dir/mtp_$label.lib
-  write_timing_model -scene $view -library_name mtp_$label -cell_name mtp $liberty
-
-  # Report the worst arcs of each kind in the written model
-  # Delays are taken at the first load point of their tables, and checks are scalar.
-  set channel [open $liberty]
-  set text [read $channel]
-  close $channel
-  array set worst {}
-  foreach {match group argument type} [regexp -all -inline \
-      {(\w+)\s*\(([^)]*)\)|timing_type\s*:\s*(\w+)\s*;} $text] {
-    switch -- $group {
-      pin {
-        set pin [string trim $argument {" }]
+    # Stop on any cell or supply shape below M5 inside the keep-out
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] < $keep_x1 && [$box xMax] > $keep_x0 && [$box yMin] < $keep_y1 && [$box yMax] > $keep_y0} {
+        error "[$inst getName] lies in the keep-out"
       }
-      timing {
-        set arc combinational
-      }
-      "" {
-        set arc $type
-      }
-      cell_rise - cell_fall - rise_constraint - fall_constraint {
-        set table $group
-      }
-      rise_transition - fall_transition {
-        set table ""
-      }
-      index_1 {
-        set load [lindex [regexp -all -inline {[-+0-9.eE]+} $argument] 0]
-      }
-      values {
-        if {$table eq ""} {
-          continue
-        }
-        set value [lindex [regexp -all -inline {[-+0-9.eE]+} $argument] 0]
-        if {![info exists worst($arc)] || $value > [lindex $worst($arc) 0]} {
-          set worst($arc) [list $value $pin]
-        }
-        if {$arc eq "rising_edge" && (![info exists fastest] || $value < $fastest)} {
-          set fastest $value
-          set fastest_load $load
+    }
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} {
+            set level [[$box getTechLayer] getRoutingLevel]
+          } elseif {[$box getTechVia] ne "NULL"} {
+            set level [[[$box getTechVia] getBottomLayer] getRoutingLevel]
+          } else {
+            set level [[[$box getBlockVia] getBottomLayer] getRoutingLevel]
+          }
+          if {$level <= 4 && [$box xMin] < $keep_x1 && [$box xMax] > $keep_x0
+              && [$box yMin] < $keep_y1 && [$box yMax] > $keep_y0} {
+            error "[$net getName] has a shape below M5 in the keep-out"
+          }
         }
       }
     }
-  }
-  foreach arc {rising_edge setup_rising hold_rising} {
-    if {![info exists worst($arc)]} {
-      error "$liberty has no $arc arc"
+    set rows_cut {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] <= $keep_x0 && [$box xMax] >= $keep_x1 && [$box yMin] <= $keep_y0 && [$box yMax] >= $keep_y1} {
+        set rows_cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
+    puts "Keep-out [lmap value $keepout {expr {$value / double($dbu)}}] um, rows cut at [lmap value $rows_cut {expr {$value / double($dbu)}}] um"
+
+    # Collect the supply pin shapes by layer
+    set supply_pins {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict lappend supply_pins [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    puts "Supply pin shapes: [dict map {layer shapes} $supply_pins {llength $shapes}]"
+
+    # Write the abstract
+    # write_abstract_lef blocks every used layer over the whole outline, the keep-out and the
+    # supply pins included. The obstructions are therefore rewritten to leave M1 to M4 and the
+    # implant layers open over the keep-out for the monitor, and M8 and M9 open over the supply
+    # pins for the chip's grid.
+    set lef $view_dir/mtp.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text section body]} {
+      error "$lef has no obstruction section"
+    }
+    set obstructions {}
+    foreach line [split [string range $text {*}$body] \n] {
+      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        continue
+      }
+      if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        error "unexpected line in the obstructions of $lef: $line"
+      }
+      dict lappend obstructions $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+    set section_text "\n  OBS\n"
+    dict for {layer boxes} $obstructions {
+      set tech_layer [$tech findLayer $layer]
+      if {[$tech_layer getType] ne "ROUTING" || [$tech_layer getRoutingLevel] <= 4} {
+        set holes [list $keepout]
+      } elseif {[dict exists $supply_pins $layer]} {
+        set holes [dict get $supply_pins $layer]
+      } else {
+        set holes {}
+      }
+      append section_text "    LAYER $layer ;\n"
+      foreach box $boxes {
+        foreach rect [subtract_boxes $box $holes] {
+          append section_text "     RECT  [join [lmap value $rect {microns $value}] { }] ;\n"
+        }
+      }
+    }
+    append section_text "  END\n"
+    set text [string replace $text {*}$section $section_text]
+    # Allow the mirrored orientations, which keep every layer's direction.
+    if {![regsub {(\n\s*SIZE [^\n]*;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+      error "$lef has no SIZE line"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts [format "Wrote %s: %.3f x %.3f um, %d pins" $lef [expr {[$die dx] / double($dbu)}] \
+      [expr {[$die dy] / double($dbu)}] [llength [$block getBTerms]]]
+
+    # Write the netlists
+    # The simulation netlist leaves out the cells without signal pins (taps, fillers and
+    # decaps). The LVS netlist keeps every cell and its supply pins.
+    write_netlist $view_dir/mtp.v
+    write_verilog -include_pwr_gnd $view_dir/mtp_lvs.v
+    puts "Wrote $view_dir/mtp.v and $view_dir/mtp_lvs.v"
+
+    # Copy the layout and the parasitics
+    file copy -force $flow_dir/6_final.gds $view_dir/mtp.gds
+    file copy -force $flow_dir/6_final.spef $view_dir/mtp.spef
+    puts "Copied 6_final.gds and 6_final.spef to $view_dir"
   }
-  puts [format "Wrote %s from %s: clock to output %.1f to %.1f ps at %g fF (%s), setup %.1f ps (%s), hold %.1f ps (%s)" \
-    $liberty $stage $fastest [lindex $worst(rising_edge) 0] $fastest_load [lindex $worst(rising_edge) 1] \
-    {*}$worst(setup_rising) {*}$worst(hold_rising)]
+
+  slow -
+  fast {
+    # Load this corner alone
+    # With both corners in one session, the fast model took the slow corner's clock-to-output,
+    # which hides hold misses at the top.
+    set ::env(CORNERS) $view
+    source [file join [file dirname [info script]] setup.tcl]
+    set ::clock_tree_built 1
+    read_db $flow_dir/6_final.odb
+    read_spef -corner $view $flow_dir/6_final.spef
+
+    # Read the func constraints without their input drivers
+    # The flow's constraints leave scan_en free, so the model would carry scan_en's 6 ns bound
+    # as its worst setup arc. write_timing_model adds the driving cell's delay to every arc,
+    # through the clock port too, so set_driving_cell is skipped while the constraints are read.
+    set ::env(SDC_FILE) $constraints_dir/mtp_func.sdc
+    set ::skipped_drivers 0
+    rename set_driving_cell set_driving_cell_kept
+    proc set_driving_cell {args} {
+      incr ::skipped_drivers
+    }
+    read_constraints
+    rename set_driving_cell {}
+    rename set_driving_cell_kept set_driving_cell
+    puts "Skipped $::skipped_drivers set_driving_cell commands"
+
+    # Write the model
+    set label [dict get $corner_labels $view]
+    set liberty $view_dir/mtp_$label.lib
+    write_timing_model -scene $view -library_name mtp_$label -cell_name mtp $liberty
+
+    # Give the model the outline's area and the clocks' mean arrival
+    # write_timing_model gives the cells' area. The port budgets count from the mean clock
+    # arrival at the registers, which the model can't show, so it goes in the library comment.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
+    set arrival {}
+    foreach clock {clk cfg_clk} {
+      lappend arrival [format "%s %.1f ps" $clock [mean_clock_arrival $clock]]
+    }
+    set comment "mode func, scan_en low; port budgets count from the mean clock arrival at the registers: [join $arrival {, }]"
+    set channel [open $liberty]
+    set text [read $channel]
+    close $channel
+    if {![regsub {\n(\s*)comment\s*:\s*"[^"]*"\s*;} $text "\n\\1comment : \"$comment\";" text]} {
+      error "$liberty has no comment line"
+    }
+    if {![regsub {(\n\s*cell\s*\(\s*"?mtp"?\s*\)\s*\{\s*\n\s*area\s*:\s*)[0-9.eE+-]+} $text "\\1[format %.3f $area]" text]} {
+      error "$liberty has no area for mtp"
+    }
+
+    # Turn the supply ports into supply pins
+    # write_timing_model writes VDD and VSS as signal inputs, which a netlist would then have to
+    # connect.
+    if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+      error "$liberty has no nominal voltage"
+    }
+    set voltage_maps ""
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set type [dict get {POWER primary_power GROUND primary_ground} [$bterm getSigType]]
+      set name [$bterm getName]
+      set level [expr {$type eq "primary_power" ? $voltage : 0.0}]
+      append voltage_maps "  voltage_map ($name, $level);\n"
+      set pattern [string map [list NAME $name] {\n(\s*)pin\("NAME"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}}]
+      set replacement "\n\\1pg_pin(\"$name\") \{\n\\1  voltage_name : \"$name\";\n\\1  pg_type : $type;\n\\1\}"
+      if {![regsub $pattern $text $replacement text]} {
+        error "$liberty has no input pin $name to turn into a supply pin"
+      }
+    }
+    regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+\s*;\n)} $text "\\1$voltage_maps" text
+    set channel [open $liberty w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "Wrote $liberty: $comment"
+  }
+
+  func -
+  shift {
+    # Read both corners, the parasitics and the mode's constraints
+    # The parasitics come first, because the budgets' reference register is chosen when the
+    # constraints are read.
+    source [file join [file dirname [info script]] setup.tcl]
+    set ::clock_tree_built 1
+    read_db $flow_dir/6_final.odb
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $flow_dir/6_final.spef
+    }
+    set ::env(SDC_FILE) $constraints_dir/mtp_$view.sdc
+    read_constraints
+
+    # Write the constraints with every budget resolved
+    set sdc $view_dir/mtp_$view.sdc
+    write_sdc -no_timestamp $sdc
+    foreach corner $::env(CORNERS) {
+      puts [format "Mean clock arrival at the registers, mode %s, %s: clk %.1f ps, cfg_clk %.1f ps" $view \
+        $corner [mean_clock_arrival clk $corner] [mean_clock_arrival cfg_clk $corner]]
+    }
+    puts "Wrote $sdc"
+  }
 }

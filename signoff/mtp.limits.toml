@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000 cells
+cells = 100000                       # twice the first estimate of 50,000 cells; synthesis may hold 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0                    # static drop per rail
@@ -82,3 +82,9 @@ max = 12.0
 [[goal]]
 figure = "bench_max_small_triangle_cycles"
 max = 4.0
+
+# Outline, frozen with the RTL: die 306.018 x 191.160 um (1.6:1) at 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58380.0
+max = 58620.0

@@ -204,6 +204,41 @@ module mtp_tb;
     end
   end
 
+  // Time the first s_axis_tready after each core reset from the later rise
+  // of the two reset pins. A cfg_rst_n pulse alone leaves the streams as
+  // they are, so only rst_n starts the watch.
+  bit ready_watch = 1'b0;
+  realtime core_release_time = 0.0;
+  realtime cfg_release_time = 0.0;
+
+  function automatic real release_age();
+    return $realtime - ((core_release_time > cfg_release_time) ? core_release_time : cfg_release_time);
+  endfunction
+
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+    ready_watch = 1'b1;
+  end
+
+  always @(posedge cfg_rst_n) begin
+    cfg_release_time = $realtime;
+  end
+
+  always @(posedge s_axis_tready) begin
+    if (ready_watch && rst_n && cfg_rst_n) begin
+      ready_watch = 1'b0;
+      report($sformatf("s_axis_tready rose %0.3f ns after the later reset pin, bound %0.1f ns",
+                       release_age(), READY_AFTER_RESET_NS + period_ns));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ready_watch && rst_n && cfg_rst_n && !s_axis_tready && release_age() > READY_AFTER_RESET_NS + period_ns) begin
+      ready_watch = 1'b0;
+      report_error($sformatf("s_axis_tready still low %0.1f ns after the later reset pin rose", READY_AFTER_RESET_NS + period_ns));
+    end
+  end
+
   // Watch for a hang
   always @(posedge clk) begin
     run_cycles++;

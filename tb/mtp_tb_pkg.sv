@@ -67,6 +67,10 @@ package mtp_tb_pkg;
   // fresh status snapshot after a core reset
   localparam int CROSSING_CYCLES = 200;
 
+  // Time from the later rise of rst_n and cfg_rst_n until the core holds its
+  // first configuration and s_axis_tready may rise, one clk edge later
+  localparam real READY_AFTER_RESET_NS = 68.0;
+
   // Age of a status count at the cfg_clk edge that acknowledges its read,
   // from the clk edge of the event it counts. The count must hold every
   // event older than the largest age and no event younger than the least.

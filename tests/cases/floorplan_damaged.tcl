@@ -20,6 +20,12 @@ set macro [$block findInst u_index_ram0/u_macro]
 $macro setPlacementStatus PLACED
 $macro setOrient MY
 
+# Close the gap below one vertex RAM
+set macro [$block findInst u_vertex_ram1/u_macro]
+set below [[$block findInst u_vertex_ram0/u_macro] getBBox]
+$macro setPlacementStatus PLACED
+$macro setLocation [lindex [$macro getLocation] 0] [$below yMax]
+
 # Move one scan flip-flop into the keep-out and hook its SI to scan_in[0]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -64,7 +70,7 @@ $encoder end
 write_db $damaged
 
 # Run the check, which must fail on exactly these items
-set expected {chains keepout_cells keepout_wires macro_u_index_ram0/u_macro pins signal_layers}
+set expected {chains keepout_cells keepout_wires macro_u_index_ram0/u_macro pins signal_layers sram_gap_u_vertex_ram1/u_macro sram_stacks}
 puts "Checking $damaged"
 if {![catch {exec env CHECK_DB=$damaged $::env(OPENROAD_EXE) -exit -no_init -no_splash $check 2>@1} output]} {
   puts $output

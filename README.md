@@ -56,7 +56,9 @@ Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ## Status
 
-Figures come from back-end run 3 (runs/2026-12-20-backend-3.rst), which
+The flow scripts of this commit are those of back-end run 4, which was still
+running when it was made (runs/2026-12-21-backend-4.rst). Until its figures
+replace them, the figures come from back-end run 3 (runs/2026-12-20-backend-3.rst), which
 continued back-end run 2 (RTL of 5dcfe82, runs/2026-12-20-backend-2.rst)
 from its global route with the flow scripts of b6780a8, and from the whole
 `signoff` run on its GDS, whose figures are in runs/signoff.csv. Rows that
@@ -172,18 +174,18 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the model checks; `signoff` on lock, design, bench, coverage and mutants, with the latency and four-state checks, beside synthesis; the flow through global placement; the floorplan check and `signoff --early` on the global-placed database |
-| `make signoff` | every stage from synthesis to GDS and the hand-off views, the whole `signoff` run, the floorplan check and the scan shift simulation on the final database and netlist (and the scan simulation on a broken chain, which must fail), and the latency and four-state checks |
+| `make ci` | the model checks, synthesis, the flow through global placement and `signoff --early` on the global-placed database, with the function checks (`signoff` on lock, design, bench, coverage and mutants, then the latency and four-state checks) beside the whole chain and the floorplan check beside the early sign-off |
+| `make signoff` | every stage from synthesis through the ECO to GDS, then the whole `signoff` run beside the hand-off views, the floorplan check and the scan shift simulation on the final database and netlist, the scan simulation on a broken chain (which must fail), and the latency and four-state checks |
 | `make model` | the reference model's self-test, and the check that the committed vectors are current |
 | `make bench` | builds the testbench with Verilator and runs its 12 runs |
 | `make signoff-fn` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make check-latency`, `make check-reset-x` | the 12-cycle latency of every lane group, and the four-state reset simulation (Icarus) |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
-| `make stitch`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, fill and the final database, and the GDS |
-| `make eco` | the timing ECO on the routed database (not yet in the chain to `make final`) |
-| `make views` | the hand-off views: the abstract LEF and the SS and FF Liberty models in `build/flow/views/` (the netlist, DEF, SDC and SPEF come from `make final`) |
+| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, the ECO on the extracted wires, fill and the final database, and the GDS |
+| `make views` | the hand-off views in `build/flow/views/` (GDS, abstract LEF, Liberty at SS and FF in mode func, the netlists for simulation and LVS, SPEF, the SDC of each mode), then their check as an integrator would read them (doc/integration.rst) |
+| `make clock-report CHECK_STAGE=...` | the clock arrivals, skew, gate offsets and hold buffers of a stage database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database (`CHECK_STAGE=6_final` for the final one), and its run on a damaged copy, which must fail |
-| `make check-scan` | the scan shift simulation through every chain of the final netlist |
+| `make check-scan`, `make check-scan-broken` | the scan shift simulation through every chain of the final netlist, and its run on a broken chain, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `make picture-final` | the layout pictures of the placed and the final database |
 
@@ -203,6 +205,8 @@ The project needs these tools, all installed on the machine and checked by
 `.ci/run`: `signoff`, the sign-off command, whose verdict is the project's
 sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys
 with `read_slang`; Verilator; Icarus Verilog; KLayout's Python module; Python 3.
+Detailed routing and the ECO also need Debian's jemalloc
+(`/lib/x86_64-linux-gnu/libjemalloc.so.2`), which CI does not use.
 
 ## Documents
 
