@@ -637,34 +637,35 @@ Clock tree
 ----------
 
 Each clock has one tree of BUFx12f buffers, with its wires estimated on M5.
-The 34 clock gates of ``clk`` hang on a tree of their own, and each gate
-drives a subtree to its registers; the root of the ungated registers is
-delayed so that both kinds of branch end together. The SRAM clock pins are
-taken off the clock net while the tree is built, because the tree builder
-would otherwise clock them on a macro tree well ahead of the registers. Each
-is then driven by a copy of the buffer three stages above the nearest
-ungated leaf, placed beside that buffer. The SRAMs are therefore clocked
-about 40 ps ahead of the registers' mean at SS, because the fakeram views
-hold every input 50 ps after the clock at every corner, which a register
-writing an SRAM misses when both are clocked alike. A leaf buffer that
-stands more than 10 um from the middle of its registers is moved there. The
-scan chains are reordered by clock leaf after the tree, and the port
-budgets count from the mean clock arrival at the registers.
+The 34 clock gates of ``clk`` are taken out before the tree is built, so that
+one tree reaches every register, and put back at its leaves: each leaf gets
+one copy of every gate whose registers it feeds, with that gate's enable and
+test enable, placed among those registers, and one buffer of about a gate's
+delay in front of its ungated registers. A gate copy is therefore clocked
+about 30 ps ahead of its registers. The SRAM clock pins are taken off the
+clock net while the tree is built, because the tree builder would otherwise
+clock them on a macro tree well ahead of the registers. Each is then driven
+by a copy of the buffer three stages above the nearest ungated leaf, placed
+beside that buffer. The SRAMs are therefore clocked about 75 ps ahead of the
+registers' mean at SS, because the fakeram views hold every input 50 ps after
+the clock at every corner, which a register writing an SRAM misses when both
+are clocked alike. A leaf buffer that stands more than 10 um from the middle
+of its registers is moved there. The scan chains are reordered by clock leaf
+after the tree, and the port budgets count from the mean clock arrival at the
+registers.
 
 ==========================================  ===============  ===============
 Clock arrival at register and SRAM pins     SS               FF
 ==========================================  ===============  ===============
-``clk``, registers                          382 to 472 ps    243 to 315 ps
-``clk``, SRAMs                              367 to 419 ps    246 to 297 ps
-``clk``, clock gates                        224 to 380 ps    151 to 243 ps
-``cfg_clk``, registers                      84 to 89 ps      49 to 53 ps
+``clk``, registers                          361 to 429 ps    230 to 284 ps
+``clk``, SRAMs                              304 to 369 ps    197 to 265 ps
+``clk``, clock gate copies                  342 to 393 ps    219 to 264 ps
+``cfg_clk``, registers                      104 to 113 ps    61 to 66 ps
 ==========================================  ===============  ===============
 
-These figures come from the clock-tree database of back-end run 4
+These figures come from the clock-tree database of back-end run 5
 (``make clock-report``), with placement parasitics, so they are estimates
-for the routed block. A clock gate is clocked ahead of its own registers by
-its subtree's delay, up to 196 ps for the largest gates, and its enable path
-loses that time.
+for the routed block.
 
 Derived sizes
 -------------

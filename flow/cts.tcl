@@ -3,19 +3,28 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 load_stage 4_1_scan_stitch
 
 # Let the repairs size the scan flip-flops
 # Synthesis may not use them, but the block register's outputs cross the block to the lanes.
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
-# Take the SRAM clock pins off the clock nets
+# Take the clock gates and the SRAM clock pins off the clock nets
+set gating [take_out_gates]
 disconnect_sram_clocks
 
 # Build the tree of both clocks
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+
+# Move the leaf buffers that the tree left across an SRAM from their registers
+move_far_leaves 10
+
+# Put the gates back at the leaves
+put_gates_at_leaves $gating ICGx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Hang the SRAM clock pins on the register tree, three buffer stages ahead of the registers
 reconnect_sram_clocks 3
@@ -34,8 +43,9 @@ write_chains $chains $flow_dir/4_2_scan_chains.txt
 set ::clock_tree_built 1
 read_constraints
 
-# Legalize the tree
+# Buffer the enables, which now reach every leaf of their gate, then legalize
 estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # Report the tree before repair

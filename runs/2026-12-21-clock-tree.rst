@@ -95,7 +95,8 @@ Leaf padding with BUFx2, six rounds      451 to 525   74           as run 3    n
 
 Back-end run 4 took over the SRAMs three stages ahead of the leaves, the
 scan flip-flops in every drive strength for the repairs, and the leaf move
-below, and kept the rest of the tree as it was.
+below, and kept the rest of the tree as it was. Back-end run 5 then moved the
+gates to the leaves (below).
 
 The 42 clock pins at 159.5 ps
 -----------------------------
@@ -146,11 +147,55 @@ the fewer than 3,000 aimed at. What limits both is the structure that the
 tree builder makes: gates at the top of deep subtrees, subtrees balanced by
 their means in BUFx12f steps, and large H-trees that spread their own
 leaves by 45 to 58 ps. Neither the builder's options nor padding from
-outside changed that on this block. The next step is a tree built per gate
-copy with the copies balanced leaf by leaf, which the builder does not do
-and which would be a clock-tree script of the project's own. Until then
-the hold buffers are those of the skew that is left, the SRAM hold and the
-10 ps margin, of which the margin is about a quarter.
+outside changed that on this block. Back-end run 5 therefore builds one tree
+for every register and puts the gates back at its leaves.
+
+Gates at the leaves, back-end run 5
+-----------------------------------
+
+Back-end run 5 builds the tree with the gates taken out (flow/clock_gates.tcl).
+Before the tree, every register behind a gate is hung on the gate's own clock
+net and the 34 gates are removed, so that one tree of 14,786 sinks, 7 to 8
+buffers deep, reaches every register. After the tree, each leaf net gets one
+ICGx4 copy for each gate whose registers it feeds, with that gate's enable
+and test enable, placed in the middle of those registers, and one BUFx4f in
+front of its ungated registers, whose delay is about a gate's. Run 5 starts
+from run 4's stitched database, so everything before the tree is the same.
+
+::
+
+    Took 34 clock gates out, with 12511 registers behind them
+    Put 1821 gate copies and 231 buffers at the leaves
+    clock clk SS insertion 303.8..429.4 ps skew 125.6 ps, FF insertion 197.1..284.4 ps skew 87.2 ps
+
+================================  ============  ============  ============  ============
+Figure                            Run 4         Run 5         Run 4,        Run 5,
+                                  tree          tree          global route  global route
+================================  ============  ============  ============  ============
+Registers, SS                     382 to 472    361 to 429    406 to 509    377 to 447
+Register skew, SS                 89            68            103           70
+Registers, FF                     243 to 315    230 to 284    259 to 343    242 to 298
+SRAMs, SS (mean)                  367 to 419    304 to 369    364 to 415    316 to 350
+                                  (395)         (325)         (388)         (331)
+Gates, SS                         224 to 380    342 to 393    236 to 402    358 to 409
+Gate offset, SS, most             196           about 30      -             about 30
+Setup after repair (ps)           +10.3         +10.4         +23.6         +25.0
+Hold after repair (ps)            +4.9          +3.5          +10.0         +10.0
+Hold buffers                      8,233         2,756         8,535         2,867
+Buffers and inverters off clocks  31,105        25,791        31,835        26,303
+================================  ============  ============  ============  ============
+
+The enables now reach every copy of their gate, so before repair the worst
+setup path ran from the block gather's ``advance`` through its record gate's
+enable, buffered into a chain of three BUFx16f for 100 copies, to -341 ps.
+The setup repair closed it with 310 resized cells, 22 buffers and 4 clones.
+Before the hold repair, 1,088 endpoints missed hold, against 1,878 with the
+gates at the top. The register skew of 68 ps is that of the tree builder's
+own H-tree over 14,786 sinks and the difference between a gate copy's delay
+and the buffer's. It is 8 ps over the 60 ps aimed at after the tree and 10
+ps over on the global route. The SRAMs stand 74 to 85 ps ahead of the
+registers' mean at SS, which the hold of their inputs wants and their
+address paths pay for in setup repair.
 
 Not done
 --------

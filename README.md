@@ -56,8 +56,9 @@ Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ## Status
 
-The flow scripts of this commit are those of back-end run 4, which was still
-running when it was made (runs/2026-12-21-backend-4.rst). Until its figures
+The flow scripts of this commit are those of back-end run 5, which moves
+the clock gates to the leaves of one tree (runs/2026-12-21-clock-tree.rst).
+Runs 4 and 5 were still running when it was made. Until its figures
 replace them, the figures come from back-end run 3 (runs/2026-12-20-backend-3.rst), which
 continued back-end run 2 (RTL of 5dcfe82, runs/2026-12-20-backend-2.rst)
 from its global route with the flow scripts of b6780a8, and from the whole
