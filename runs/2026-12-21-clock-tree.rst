@@ -74,7 +74,7 @@ Run 3's script                           404 to 494   90           181 most    -
 Gates split, 128 sinks a copy            355 to 470   115          94 median   -169, -9.3 ns
 ``-balance_levels``                      404 to 494   90           181 most    same tree
 SRAMs three stages ahead of the leaves   404 to 495   90           as run 3    -173, -13.0 ns
-SRAMs five stages ahead                  SRAMs up to 320 ps at FF, later than the registers
+SRAMs five stages ahead                  as run 3     -            as run 3    -180, -13.6 ns
 Leaf padding with BUFx2, six rounds      451 to 525   74           as run 3    not judged
 =======================================  ===========  ===========  ==========  ===========
 

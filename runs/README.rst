@@ -28,6 +28,8 @@ Placement, run 3  3_3_place  -0.7      -0.0007   -10.3      -         -    16,14
 Back end, run 1   5_1_grt    -68.8     -22.42    +8.5       0         -    17,551     5053996
 Back end, run 2   5_1_grt    +1.8      0         +2.3       0         -    17,559     5dcfe82
 Back end, run 3   6_final    -22.6     -0.048    -14.8      0         4    17,559     5dcfe82
+Back end, run 4   5_2_route  -10.5     -0.043    -3.6       0         0    17,199     363b6fa
+Back end, run 5   5_1_grt    +25.0     0         +10.0      0         -    -          8fdd59e
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
@@ -41,3 +43,11 @@ its global-route database with the detailed-route and ECO scripts of the
 commit that records it, and its figures at 6_final are those of the whole
 ``signoff`` run on its GDS (runs/signoff.csv), without the ECO. The rtl check of the clock-tree netlist is
 recorded in Sign-off rtl check on the clock-tree netlist.
+
+Back-end run 4 takes the frozen RTL of 5dcfe82 from synthesis with the
+scripts of 363b6fa, and its figures at 5_2_route are those of ``signoff``
+on the routed database (runs/2026-12-21-backend-4.rst), before the ECO,
+which did not run. Back-end run 5 starts from run 4's stitched database with
+the clock gates at the leaves (scripts of 8fdd59e); its figures are the
+flow's own at the global route (runs/2026-12-21-backend-5.rst). The clock
+tree trials on run 3's database are recorded in Clock tree, 2026-12-21.
