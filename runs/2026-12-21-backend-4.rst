@@ -101,6 +101,11 @@ gates at the leaves (back-end run 5), the block has 5,300 fewer buffers,
 which the next routing run will show. Detailed routing missed the 1 h 30 min
 aimed at, and its peak stayed above the 32 GB aimed at.
 
+.. image:: route4.png
+
+The routed database, cells colored by unit (make picture's script on its
+DEF).
+
 Sign-off of the routed database
 -------------------------------
 
@@ -164,13 +169,22 @@ rtl                                    244 registers unmatched     744 unmatched
 - rtl: the hook that passed on the synthesized probe netlist leaves 744
   registers unmatched on the routed one, 608 of them the cluster packer's
   index rows, and finds u_crack_fixer.running different. equiv proves the
-  routed netlist equal to the synthesized one. The difference between the
-  probe and this netlist is not diagnosed yet.
+  routed netlist equal to the synthesized one, and gatesim passes all 24
+  bench runs on both (``--only gatesim,power,ir -D stage=5_2_detail_route``).
+  The difference between the probe and this netlist is not diagnosed yet.
+
+A second run on the same database, ``--only gatesim,power,ir``, passed all
+three: gatesim 24 of 24, 102.3 mW at TT on the sustained workload, and a
+static drop of 0.67% on VDD and 0.69% on VSS (run 3: 102.4 mW, 1.03% and
+0.90%)::
+
+    ir drop/VDD pass 0.67286 % (at most 3), 4.71 mV at u_cluster_packer/_25620_ (245.673, 128.79)
+    ir drop/VSS pass 0.68943 % (at most 3), 4.83 mV at clkload927 (186.786, 69.66)
 
 Not done
 --------
 
-- The ECO stage, the final stage, the GDS, DRC, LVS, the views, power and
-  IR of run 4, and the whole ``signoff`` run. ``make signoff`` has still not
+- The ECO stage, the final stage, the GDS, DRC, LVS and the views of run 4,
+  and the whole ``signoff`` run. ``make signoff`` has still not
   run as one command.
 - The hold loss was measured on the worst endpoint only.

@@ -18,8 +18,9 @@ and back-end run 4 has since routed it with no router violation. `signoff`
 on run 4's routed database passes routing and fails slack (-10.5 ps setup,
 -3.6 ps hold), electrical (7 pins over the slew limit), clocks (clock-pin
 slew at TT, port registers off the mean arrival) and rtl. Each of these
-stands in `signoff/pending` with its figure. The ECO stage, the final stage
-and the whole `signoff` run of run 4 did not run yet. Back-end run 5 moves
+stands in `signoff/pending` with its figure; gatesim, power (102.3 mW) and
+IR (0.67% and 0.69%) pass there. The ECO stage, the final stage and the
+whole `signoff` run of run 4 did not run yet. Back-end run 5 moves
 the clock gates to the leaves of one tree and has reached the global route.
 
 ## Targets and results
@@ -44,18 +45,18 @@ the checks that need no GDS (runs/2026-12-21-backend-4.rst).
 | Pins, macros | pins by edge, macros turned as planned, stacked SRAMs apart | 894 pins on their edges, 9 macros as planned, 0.048 um between stacked SRAMs | floorplan check, run 4 |
 | Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 862,574 um, no violation | signoff, run 4 routed |
 | DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules), LVS clean | signoff, run 3 |
-| Static IR drop | 3% per rail | 1.03% on VDD, 0.90% on VSS, at the workload's power | signoff, run 3 |
-| Power | estimate on the sustained workload | 102.4 mW at TT | signoff, run 3 |
+| Static IR drop | 3% per rail | 0.67% on VDD, 0.69% on VSS, at the workload's power, fed over the M9 pins | signoff, run 4 routed |
+| Power | estimate on the sustained workload | 102.3 mW at TT | signoff, run 4 routed |
 | Level-3 block rate | at most 12 cycles a block | 12.000 | signoff bench, this commit |
 | Small-triangle rate | at most 4 cycles a triangle | 3.929 | signoff bench, this commit |
 | Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | signoff bench, this commit |
 | Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | latency check, f05397e |
-| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and final netlists (gatesim, 24 of 24) | signoff, run 3 |
+| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and routed netlists (gatesim, 24 of 24) | signoff, run 4 routed |
 | Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | specification, Status age; bench, f05397e |
 | Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | four-state check, f05397e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants, this commit's bench |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | signoff, run 3 |
-| Netlist | equal to the synthesized one and to the RTL | equiv, size and structure pass; rtl open (744 registers unmatched, 1 differs) | signoff, run 4 routed |
+| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (744 registers unmatched, 1 differs) | signoff, run 4 routed |
 | Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist | scan check, run 3, 6_final |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and checked by `make views` on run 3's final database | views check, run 3 |
 | Sign-off | SIGNOFF PASS | not reached; on run 4's routed database 11 checks pass, routing closed, and rtl, slack, clocks and electrical open | signoff, run 4 routed |
@@ -125,7 +126,8 @@ Open (each failing `signoff` item stands in `signoff/pending`):
 - rtl: with the synthesis hook, 744 registers of the RTL find no partner on
   the routed netlist, 608 of them in the cluster packer's index rows, and
   u_crack_fixer.running differs, while equiv proves the routed netlist equal
-  to the synthesized one. Not diagnosed yet.
+  to the synthesized one and gatesim passes all 24 runs on both. Not
+  diagnosed yet.
 - The ECO stage's route makes a first pass over the whole block, as long as
   the full route's, so an ECO costs about 2 h 30 min. It has not run to its
   end on this block.
@@ -161,7 +163,8 @@ Known weaknesses, found by the checks and by reading:
   two passes take most of its time.
 - At the flow's default activity the static drop is 4.95% on VDD and 5.24%
   on VSS, over the 3% limit, in the lanes' datapath; at the workload's
-  activity it is 1.03% and 0.90% (runs/2026-12-21-power-grid.rst).
+  activity it is 1.03% and 0.90% on run 3 and 0.67% and 0.69% on run 4's
+  routed database (runs/2026-12-21-power-grid.rst).
 - The SRAMs are empty in the GDS (their views are abstracts), so the DRC
   deck cannot see their insides.
 - The timing models carry no on-chip variation derate, so they are
