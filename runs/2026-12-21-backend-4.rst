@@ -96,9 +96,9 @@ cell pins::
     eolKeepOut           0      0  12057      0    652      0    744      0    962      0     33      0      3
 
 Holding M2 back moved wire off it but left these violations at the pins, so
-what is left is pin access in the densest rows, not track demand. With the
-gates at the leaves (back-end run 5), the block has 5,300 fewer buffers,
-which the next routing run will show. Detailed routing missed the 1 h 30 min
+what is left is pin access in the densest rows, not track demand. Back-end
+run 5, with the gates at the leaves and 5,300 buffers fewer, left 35,231
+violations after its first pass, so the cell count does not set it either. Detailed routing missed the 1 h 30 min
 aimed at, and its peak stayed above the 32 GB aimed at.
 
 .. image:: route4.png

@@ -70,7 +70,8 @@ back-end run 3 and the whole `signoff` run on its GDS (runs/signoff.csv).
 The clock figures of back-end run 5 (runs/2026-12-21-clock-tree.rst,
 runs/2026-12-21-backend-5.rst) come from the scripts of 8fdd59e, which this
 commit keeps. Rows that name f05397e come from the clean-clone CI rehearsal
-of that commit.
+of that commit. The commits after 99d06a8 change only the README and the
+run records.
 
 Closed:
 
@@ -108,8 +109,9 @@ Closed:
   for simulation and LVS, the SPEF and the SDC of each mode, and reads them
   back as an integrator would; doc/integration.rst is the guide, with run-3
   figures so far.
-- CI: `make ci` passed on a clean clone of 8fdd59e (ci: 6 passed, 0 failed)
-  in 49 minutes at 8 threads, beside two routing runs and a `signoff` run.
+- CI: `make ci` passed on a clean clone of 99d06a8 (ci: 6 passed, 0 failed)
+  in 36 minutes at 8 threads, alone on the machine, and on 8fdd59e in 49
+  minutes beside two routing runs and a `signoff` run.
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
@@ -131,7 +133,8 @@ Open (each failing `signoff` item stands in `signoff/pending`):
 - The ECO stage's route makes a first pass over the whole block, as long as
   the full route's, so an ECO costs about 2 h 30 min. It has not run to its
   end on this block.
-- Run 5 needs its detailed route, ECO, final stage and `signoff` run.
+- Run 5 needs its detailed route (its first pass ran: 35,231 violations in
+  45 minutes), ECO, final stage and `signoff` run.
 - Detailed routing missed the 1 h 30 min and 32 GB aimed at, and `make
   signoff` has not run as one command. By parts it would take about 8 h 30
   min at 8 threads, of which the ECO's route is about 2 h 30 min.
@@ -160,7 +163,9 @@ Known weaknesses, found by the checks and by reading:
   routed wires.
 - The detailed router's first pass leaves about 35,000 violations, two
   thirds of them end-of-line keep-outs on M2 at the cell pins, and the first
-  two passes take most of its time.
+  two passes take most of its time. Run 5, with 5,300 buffers fewer, left
+  35,231 after its first pass, so pin access in the densest rows, not the
+  cell count, sets it.
 - At the flow's default activity the static drop is 4.95% on VDD and 5.24%
   on VSS, over the 3% limit, in the lanes' datapath; at the workload's
   activity it is 1.03% and 0.90% on run 3 and 0.67% and 0.69% on run 4's
@@ -172,9 +177,11 @@ Known weaknesses, found by the checks and by reading:
 - In mode shift, OpenSTA leaves the flip-flops behind the clock gates
   unclocked when the views check reads the written SDC (19,214 endpoints),
   while `signoff`'s constrained check passes; not traced.
-- CI takes 29 to 49 minutes against the 20 aimed at: synthesis, the flow
-  through global placement and the early sign-off must run one after
-  another, and the supply checks alone take about 7 minutes of them.
+- CI takes 36 minutes alone on the machine against the 20 aimed at
+  (99d06a8): synthesis (10 minutes), the flow through global placement (22)
+  and the early sign-off (4) must run one after another, and the supply
+  checks alone take about 7 minutes of them. The function checks now run
+  beside that chain.
 - The unit benches in tests/unit are development benches that `make` does
   not run.
 
