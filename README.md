@@ -21,7 +21,8 @@ slew at TT, port registers off the mean arrival) and rtl. Each of these
 stands in `signoff/pending` with its figure; gatesim, power (102.3 mW) and
 IR (0.67% and 0.69%) pass there. The ECO stage, the final stage and the
 whole `signoff` run of run 4 did not run yet. Back-end run 5 moves
-the clock gates to the leaves of one tree and has reached the global route.
+the clock gates to the leaves of one tree and has reached the first pass
+of its detailed route.
 
 ## Targets and results
 
