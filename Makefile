@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 CHECK_STAGE := 3_3_place
 
-.PHONY: check-latency check-reset-x function-checks
+.PHONY: check-latency check-reset-x function-checks check-pdn check-global-place
 .PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci FORCE
 all: place check-floorplan picture
 
@@ -48,7 +48,8 @@ function-checks:
 # are not used, because every checkout lays the files anew.
 TOOL_VERSIONS = $(shell openroad -version 2>&1; yosys -V 2>&1)
 STAMP_SETTINGS = $(NUM_CORES) $(DONT_USE) $(FLOW_HOME) $(TOOL_VERSIONS)
-stage_output = $(FLOW_DIR)/$(1).$(if $(filter 1_synth,$(1)),v,odb)
+# A check stage writes no database and stands for the one it checks.
+stage_output = $(FLOW_DIR)/$(patsubst %_checks,%,$(1)).$(if $(filter 1_synth,$(1)),v,odb)
 # Run a stage whose hash has changed, given its name, inputs and command
 run_stage = hash=$$({ echo '$(STAMP_SETTINGS)'; sha256sum $(2); } | sha256sum | cut -c1-64) || exit 1; \
 	stamp=$(FLOW_DIR)/$(1).stamp; \
@@ -73,12 +74,13 @@ ORFS_REPORTS = $(FLOW_PATH)/orfs/reports/asap7/mtp/base
 STAGE_INPUTS = flow/setup.tcl flow/config.mk constraints/mtp.sdc
 
 synth: $(FLOW_DIR)/1_synth.stamp
-floorplan: $(FLOW_DIR)/2_3_pdn.stamp
-global-place: $(FLOW_DIR)/3_2_global_place.stamp
+floorplan: $(FLOW_DIR)/2_3_pdn_checks.stamp
+global-place: $(FLOW_DIR)/2_3_pdn_checks.stamp $(FLOW_DIR)/3_2_global_place_checks.stamp
 place: $(FLOW_DIR)/3_3_place.stamp
 
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/mtp.sdc flow/config.mk flow/synth_canonicalize.tcl
-SYNTH = $(ORFS) clean_synth synth \
+# Only Yosys's netlist is used, so the platform's database of it is not written.
+SYNTH = $(ORFS) clean_synth $(ORFS_RESULTS)/1_2_yosys.v \
 	&& cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v \
 	&& cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
 
@@ -98,6 +100,13 @@ $(eval $(call flow_stage,2_3_pdn,pdn,2_2_taps,))
 $(eval $(call flow_stage,3_1_scan,scan_swap,2_3_pdn,))
 $(eval $(call flow_stage,3_2_global_place,global_place,3_1_scan,flow/pins.tcl))
 $(eval $(call flow_stage,3_3_place,detail_place,3_2_global_place,))
+
+# Stage checks
+# The supply, constraint and macro checks of the power grid and of global placement read the saved
+# database, so that make ci can run them beside the next step. Detailed placement waits for them.
+$(eval $(call flow_stage,2_3_pdn_checks,pdn_checks,2_3_pdn,))
+$(eval $(call flow_stage,3_2_global_place_checks,global_place_checks,3_2_global_place,))
+$(FLOW_DIR)/3_3_place.stamp: $(FLOW_DIR)/2_3_pdn_checks.stamp $(FLOW_DIR)/3_2_global_place_checks.stamp
 
 # Floorplan check
 # The check must pass on the chosen stage and fail on the damaged copy that the test case makes.
@@ -120,15 +129,21 @@ STEPS = LIST=$@ MAKE="$(MAKE)" SIGNOFF_DIR=$(SIGNOFF_DIR); source flow/steps.sh
 
 # Continuous integration
 # Synthesis, the flow through global placement and the early sign-off form the longest chain, and
-# they leave most threads idle. The function checks run beside the whole chain and the floorplan
-# check beside the early sign-off.
+# they leave most threads idle. The function checks run beside the whole chain, the power grid's
+# checks beside scan swap and global placement, and the checks of global placement and the
+# floorplan beside the early sign-off.
 CI_STAGE := 3_2_global_place
+check-pdn: $(FLOW_DIR)/2_3_pdn_checks.stamp
+check-global-place: $(FLOW_DIR)/3_2_global_place_checks.stamp
 ci:
 	@$(STEPS); \
 	step model; \
 	start function-checks SIGNOFF_THREADS=$$(($(NUM_CORES) - 1)); \
 	step synth; \
-	step global-place; \
+	step $(FLOW_DIR)/2_3_pdn.stamp; \
+	start check-pdn; \
+	step $(FLOW_DIR)/$(CI_STAGE).stamp; \
+	start check-global-place; \
 	start check-floorplan CHECK_STAGE=$(CI_STAGE); \
 	step early CHECK_STAGE=$(CI_STAGE); \
 	finish

@@ -24,9 +24,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-# Check the constraints, the supplies and the macros
-check_constraints
-check_supplies
-check_macros
+# Connect the supply pins of the scan flops and the new buffers
+global_connect
 
 save_stage 3_2_global_place

@@ -46,6 +46,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-check_supplies
-
 save_stage 2_3_pdn
