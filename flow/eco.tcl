@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] vt_swaps.tcl]
 set ::clock_tree_built 1
 load_stage 5_2_detail_route
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
@@ -10,31 +11,77 @@ unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/5_3_eco_start.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $flow_dir/5_3_eco_start.spef
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::flow_dir/5_3_eco_start.spef
+  }
 }
-puts "Before the ECO:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
+read_parasitics
 
-# Note every cell's master and place
+proc report_state {title} {
+  puts $title
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "Before the ECO:"
+
+# Swap flavors for setup, slew and hold
+# Without an incremental global route open, a swap crashes in the global router's callback. The
+# resizer estimates the nets of the cells it swaps, so the extracted wires, which no swap
+# changes, are read again after each step.
+set layout [layout_signature]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental
+unset_dont_use [get_lib_cells *]
+repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+read_parasitics
+speed_slow_drivers
+slow_hold_paths fast 2 30
+read_parasitics
+repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+read_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+if {[layout_signature] ne $layout} {
+  error "a flavor swap changed a cell's layout, place or nets"
+}
+report_state "After the flavor swaps:"
+
+# Leave the wires alone when the swaps were enough
+set violations [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$violations == 0} {
+  puts "No violation is left, so no cell moves and no net is rerouted"
+  file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
+  save_stage 5_3_eco
+  puts "Router violations after the ECO: [llength [regexp -all -inline {violation type:} [exec cat $report_dir/5_3_route_drc.rpt]]]"
+  report_design_area
+  return
+}
+puts "$violations endpoints and pins still fail, so cells are added and moved"
+
+# Note every cell's layout and place
+# A flavor swap keeps the layout, so it does not count as a change below.
 set block [ord::get_db_block]
+proc cell_layout {inst} {
+  list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_layout $inst]
 }
 
 # Repair slew, setup and hold on the extracted wires
 # Cells that these add or move get new wires below. The hold margin is smaller than the flow's
 # 10 ps, because these are extracted wires, and a larger one would touch thousands of nets that
 # the global-route repair left between 2 and 10 ps.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 3
@@ -48,7 +95,7 @@ move_far_leaves 10
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_layout $inst] 0]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -63,8 +110,7 @@ check_placement -verbose
 # Collect every net of a new, resized or moved cell
 set touched {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_layout $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
