@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 CHECK_STAGE := 3_3_place
 
-.PHONY: check-latency check-reset-x function-checks check-pdn check-global-place
+.PHONY: check-latency check-reset-x check-formal function-checks check-pdn check-global-place
 .PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci FORCE
 all: place check-floorplan picture
 
@@ -36,11 +36,16 @@ check-latency:
 check-reset-x:
 	bash tests/reset_x/run.sh
 
+# Proof that mutant 23 changes no index row write, and its runs on a weakened copy that must fail
+check-formal:
+	FORMAL_BUILD=build/formal bash tests/formal/run.sh
+
 # Everything that needs only the sources, one after another
 function-checks:
 	$(MAKE) --no-print-directory signoff-fn
 	$(MAKE) --no-print-directory check-latency
 	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-formal
 
 # Content stamps
 # A stage reruns when the hash of its inputs differs from the one in its stamp. The hash covers

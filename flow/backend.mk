@@ -78,6 +78,7 @@ signoff:
 	start check-scan-broken; \
 	start check-latency; \
 	start check-reset-x; \
+	start check-formal; \
 	step signoff-run; \
 	finish
 
