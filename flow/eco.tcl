@@ -54,90 +54,92 @@ if {[layout_signature] ne $layout} {
 }
 report_state "After the flavor swaps:"
 
+# Repair on the extracted wires by new and moved cells, and reroute their nets
+proc cell_layout {inst} {
+  list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]
+}
+
+proc repair_and_reroute {} {
+  # Note every cell's layout and place
+  # A flavor swap keeps the layout, so it does not count as a change below.
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_layout $inst]
+  }
+
+  # Repair slew, setup and hold on the extracted wires
+  # Cells that these add or move get new wires below. The hold margin is smaller than the flow's
+  # 10 ps, because these are extracted wires, and a larger one would touch thousands of nets that
+  # the global-route repair left between 2 and 10 ps.
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 3
+
+  # Move the clock leaf buffers that stand far from their registers
+  move_far_leaves 10
+
+  # Legalize the new and resized cells around the others
+  # Unchanged cells are locked for this, so that only the new and resized cells move and few
+  # nets lose their wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_layout $inst] 0]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Collect every net of a new, resized or moved cell
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_layout $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Take the wires off those nets and route them again
+  if {[dict size $touched] > 0} {
+    foreach net [dict values $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Rerouting [dict size $touched] nets"
+    global_route -end_incremental -congestion_report_file $::report_dir/5_3_congestion.rpt
+    detailed_route -output_drc $::report_dir/5_3_route_drc.rpt -droute_end_iter 8 -verbose 1
+    set antenna_nets [check_antennas -report_file $::report_dir/5_3_antennas.rpt]
+    if {![string is integer -strict $antenna_nets] || $antenna_nets > 0} {
+      error "$antenna_nets nets break antenna rules"
+    }
+  } else {
+    puts "No cell changed, so no net is rerouted"
+    file copy -force $::report_dir/5_2_route_drc.rpt $::report_dir/5_3_route_drc.rpt
+  }
+}
+
 # Leave the wires alone when the swaps were enough
 set violations [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$violations == 0} {
   puts "No violation is left, so no cell moves and no net is rerouted"
   file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
-  save_stage 5_3_eco
-  puts "Router violations after the ECO: [llength [regexp -all -inline {violation type:} [exec cat $report_dir/5_3_route_drc.rpt]]]"
-  report_design_area
-  return
-}
-puts "$violations endpoints and pins still fail, so cells are added and moved"
-
-# Note every cell's layout and place
-# A flavor swap keeps the layout, so it does not count as a change below.
-set block [ord::get_db_block]
-proc cell_layout {inst} {
-  list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_layout $inst]
-}
-
-# Repair slew, setup and hold on the extracted wires
-# Cells that these add or move get new wires below. The hold margin is smaller than the flow's
-# 10 ps, because these are extracted wires, and a larger one would touch thousands of nets that
-# the global-route repair left between 2 and 10 ps.
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 3
-
-# Move the clock leaf buffers that stand far from their registers
-move_far_leaves 10
-
-# Legalize the new and resized cells around the others
-# Unchanged cells are locked for this, so that only the new and resized cells move and few
-# nets lose their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_layout $inst] 0]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Collect every net of a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [cell_layout $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-# Take the wires off those nets and route them again
-if {[dict size $touched] > 0} {
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "Rerouting [dict size $touched] nets"
-  global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
-  detailed_route -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 8 -verbose 1
-  set antenna_nets [check_antennas -report_file $report_dir/5_3_antennas.rpt]
-  if {![string is integer -strict $antenna_nets] || $antenna_nets > 0} {
-    error "$antenna_nets nets break antenna rules"
-  }
 } else {
-  puts "No cell changed, so no net is rerouted"
-  file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
+  puts "$violations endpoints and pins still fail, so cells are added and moved"
+  repair_and_reroute
 }
 if {![design_is_routed]} {
   error "some nets are not routed"
