@@ -32,6 +32,10 @@ report_state "Before the ECO:"
 # resizer estimates the nets of the cells it swaps, so the extracted wires, which no swap
 # changes, are read again after each step.
 set layout [layout_signature]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.5
@@ -135,17 +139,30 @@ proc repair_and_reroute {} {
 set violations [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$violations == 0} {
+  # Apply the swaps to the routed database in a session of its own
+  # The incremental global route takes the wires off the nets of every cell that the resizer
+  # swaps, so this session's database is not saved. A fresh one swaps the same cells, which
+  # keeps every wire.
   puts "No violation is left, so no cell moves and no net is rerouted"
+  set swaps [open $flow_dir/5_3_eco_swaps.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters [$inst getName]]} {
+      puts $swaps [list [$inst getName] $master]
+    }
+  }
+  close $swaps
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_swaps.tcl] >@ stdout 2>@ stderr
   file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
 } else {
   puts "$violations endpoints and pins still fail, so cells are added and moved"
   repair_and_reroute
+  if {![design_is_routed]} {
+    error "some nets are not routed"
+  }
+  save_stage 5_3_eco
 }
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
-
-save_stage 5_3_eco
 
 # Count the router's violations
 set report [exec cat $report_dir/5_3_route_drc.rpt]
