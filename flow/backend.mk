@@ -88,7 +88,7 @@ signoff-run: $(FLOW_DIR)/6_final.gds
 # Scan shift simulation on a broken chain, which must fail
 check-scan-broken: $(FLOW_DIR)/6_final.stamp
 	FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=build/scan_swap tests/scan/run.sh --swap \
-	  | tee build/scan_swap.log; grep -Eq '^SCAN FAIL: [0-9]+ errors' build/scan_swap.log
+	  | tee build/scan_swap.log; grep -Eq '^FAIL scan \(exit [0-9]+\): SCAN FAIL: [0-9]+ errors' build/scan_swap.log
 
 # Layout picture of the final database
 picture-final: $(FLOW_DIR)/6_final.stamp
