@@ -9,12 +9,17 @@ configured through a four-phase register port on its north edge. What the
 ports do is in the interface description. This guide covers what you need to
 place, power, clock and time the block at the chip level.
 
-The views come from the final database of back-end run 3 (RTL of 5dcfe82),
-which did not pass sign-off. A figure marked "run 3" was measured on that
-database, mostly by ``make views`` and its check, and one marked "sign-off,
-run 3" comes from the sign-off run on its GDS. Both will be replaced by the
-figures of the final run. Every timing figure rests on the typical-only SRAM
-views, so it is an estimate.
+The views come from the final database of back-end run 6 (scripts of
+aaa0bf0, RTL of 5dcfe82), which did not pass sign-off. The sign-off run on
+its GDS ended in SIGNOFF FAIL, with slack, clocks, electrical and record
+failed and rtl open. Every item of slack, clocks and electrical passed but
+the one that checks their rows in the pending list, which name misses that
+no longer occur. Record failed because four figures differ from those
+recorded for an earlier run, and rtl finds 745 registers whose next state
+differs from the RTL. A figure marked "run 6" was measured on that database,
+mostly by ``make views`` and its check, and one marked "sign-off, run 6"
+comes from the sign-off run on its GDS. Every timing figure rests on the
+typical-only SRAM views, so it is an estimate.
 
 Views
 =====
@@ -50,15 +55,15 @@ M5. Coordinates are from the lower left corner of the block in R0.
 ============================  =====  =====  ====  ====================  ===========  ======
 Interface                     Edge   Layer  Pins  Span (um)             Pitch (um)   Source
 ============================  =====  =====  ====  ====================  ===========  ======
-input stream (``s_axis_*``)   west   M6     261   y 102.928 to 181.264  0.128        run 3
-output stream (``m_axis_*``)  east   M6     517   y 46.352 to 119.184   0.128        run 3
-register port (``cfg_*``)     north  M5     79    x 216.012 to 305.196  0.096        run 3
-clocks, resets and scan       north  M5     37    x 2.172 to 272.220    0.288 least  run 3
+input stream (``s_axis_*``)   west   M6     261   y 119.184 to 179.088  0.128        run 6
+output stream (``m_axis_*``)  east   M6     517   y 42.128 to 113.808   0.128        run 6
+register port (``cfg_*``)     north  M5     79    x 165.804 to 305.196  0.096        run 6
+clocks, resets and scan       north  M5     37    x 1.980 to 274.092    0.816 least  run 6
 ============================  =====  =====  ====  ====================  ===========  ======
 
 Along the north edge, ``clk`` is at x = 266.796 um, ``cfg_clk`` at
-228.396 um, ``rst_n`` at 202.188 um, ``cfg_rst_n`` at 219.564 um and
-``scan_en`` at 66.828 um (pin centers, run 3). Every M5 pin center lies on
+189.996 um, ``rst_n`` at 199.020 um, ``cfg_rst_n`` at 187.884 um and
+``scan_en`` at 170.700 um (pin centers, run 6). Every M5 pin center lies on
 x = 0.012 + n x 0.048 um and every M6 pin center on y = 0.016 + n x 0.064 um,
 the platform's track grids, so in R0 the pins are on your tracks when the
 block's origin is on a multiple of 0.048 um in x and 0.064 um in y.
@@ -102,10 +107,10 @@ each strap.
 =====  ==========  ===  ======  ======  =======  ============================  ======
 Layer  Direction   Net  Straps  Width   Pitch    First strap, extent           Source
 =====  ==========  ===  ======  ======  =======  ============================  ======
-M9     vertical    VSS  28      1.6 um  10.8 um  x = 2.28, y 1.071 to 190.089  run 3
-M9     vertical    VDD  28      1.6 um  10.8 um  x = 4.28, y 1.071 to 190.089  run 3
-M8     horizontal  VSS  18      1.6 um  10.8 um  y = 2.28, x 1.080 to 304.938  run 3
-M8     horizontal  VDD  18      1.6 um  10.8 um  y = 4.28, x 1.080 to 304.938  run 3
+M9     vertical    VSS  28      1.6 um  10.8 um  x = 2.28, y 1.071 to 190.089  run 6
+M9     vertical    VDD  28      1.6 um  10.8 um  x = 4.28, y 1.071 to 190.089  run 6
+M8     horizontal  VSS  18      1.6 um  10.8 um  y = 2.28, x 1.080 to 304.938  run 6
+M8     horizontal  VDD  18      1.6 um  10.8 um  y = 4.28, x 1.080 to 304.938  run 6
 =====  ==========  ===  ======  ======  =======  ============================  ======
 
 The straps stop 1.08 um inside the outline, and the abstract blocks M8 and M9
@@ -115,14 +120,15 @@ through V9 from straps on the Pad layer that cross the block, with vias at
 each crossing of the same net along the whole strap. Run your M8 and M9 around
 the block, not over it.
 
-The static drop inside the block was 1.03% on VDD and 0.90% on VSS
-(sign-off, run 3), with the supply fed over every M9 pin shape. Because the drops of block and chip add, your
-grid has 1.97% on VDD and 2.10% on VSS left of the 3% per rail, from the bump
-to the block's M9 pins. The block's figure holds only if you feed every M9
-strap along its length, so count it as a lower bound. The flow's own estimate
-at its default switching activity was 4.95% on VDD and 5.24% on VSS (run 3),
-so the figure depends on the activity assumed. The block draws 102.4 mW at TT
-on the sustained workload (sign-off, run 3).
+The static drop inside the block was 0.85% on VDD and 0.74% on VSS
+(sign-off, run 6), with the supply fed over every M9 pin shape. Because the
+drops of block and chip add, your grid has 2.15% on VDD and 2.26% on VSS left
+of the 3% per rail, from the bump to the block's M9 pins. The block's figure
+holds only if you feed every M9 strap along its length, so count it as a
+lower bound. The flow's own estimate at its default switching activity was
+4.22% on VDD and 4.34% on VSS (run 6), so the figure depends on the activity
+assumed. The block draws 108.2 mW at TT on the sustained workload (sign-off,
+run 6).
 
 Clocks
 ======
@@ -138,30 +144,34 @@ registers, so your tree must give the block's ``clk`` pin the edge earlier
 than the fabric's registers by that mean arrival. Measured from an ideal edge
 at the pin, the arrivals are:
 
-===========  ======  =============  ========  ======
-Clock        Corner  Registers      Mean      Source
-===========  ======  =============  ========  ======
-``clk``      SS      290 to 422 ps  351.1 ps  run 3
-``clk``      FF      193 to 285 ps  232.7 ps  run 3
-``cfg_clk``  SS      56 to 72 ps    63.6 ps   run 3
-``cfg_clk``  FF      33 to 47 ps    40.1 ps   run 3
-===========  ======  =============  ========  ======
+===========  ======  =================  ========  ======
+Clock        Corner  Registers          Mean      Source
+===========  ======  =================  ========  ======
+``clk``      SS      227.4 to 362.5 ps  313.6 ps  run 6
+``clk``      FF      152.1 to 241.5 ps  205.4 ps  run 6
+``cfg_clk``  SS      79.6 to 93.9 ps    86.5 ps   run 6
+``cfg_clk``  FF      48.7 to 56.7 ps    52.8 ps   run 6
+===========  ======  =================  ========  ======
 
 The range is the model's ``min_clock_tree_path`` and ``max_clock_tree_path``,
-and the mean is in each model's library comment. The clock pins load your
-tree with 12.1 fF (``clk``) and 3.7 fF (``cfg_clk``) at SS. Time the block
-with propagated clocks. With an ideal clock, OpenSTA places the model's
-registers at the edge through the whole clock tree range, taking the early
-end for capture and the late end for launch, so every interface path looks
-about 131 ps worse at SS than it is.
+and the mean is in each model's library comment. Sign-off counts the mean
+from the input of the BUFx4_ASAP7_75t_L that the constraints put in front of
+each clock pin, so its figures include that driver: 331.9 ps (``clk``) and
+97.4 ps (``cfg_clk``) at SS, and 212.6 ps and 57.9 ps at FF (sign-off,
+run 6). The clock pins load your tree with 11.9 fF (``clk``) and 3.9 fF
+(``cfg_clk``) at SS (run 6). Time the block with propagated clocks. With an
+ideal clock, OpenSTA places the model's registers at the edge through the
+whole clock tree range, taking the early end for capture and the late end
+for launch, so every interface path looks about 135 ps worse at SS than it
+is.
 
 Port budgets
 ------------
 
 The budgets are those of the interface description, and ``mtp_func.sdc``
 gives them port by port. At the pin, an input of the input stream may arrive
-up to 410 + 351.1 = 761.1 ps after the ``clk`` edge at SS, and must stay until
-232.7 ps after it at FF.
+up to 410 + 313.6 = 723.6 ps after the ``clk`` edge at SS, and must stay until
+205.4 ps after it at FF (run 6).
 
 The table gives the worst slack of each port group at SS (setup) and FF
 (hold), once from the models with the budgets moved to the pin by the mean
@@ -170,23 +180,24 @@ arrival, and once from the netlist with ``mtp.spef`` and ``mtp_func.sdc``.
 =====================  ======  ===============  ==============  ==============  =============  ======
 Group                  Budget  Setup SS, model  Setup SS, flat  Hold FF, model  Hold FF, flat  Source
 =====================  ======  ===============  ==============  ==============  =============  ======
-input stream in        410 ps  +128.8 ps        +58.7 ps        +38.0 ps        +5.9 ps        run 3
-``s_axis_tready``      410 ps  +283.2 ps        +299.7 ps       +98.0 ps        +76.2 ps       run 3
-output stream out      365 ps  +211.6 ps        +221.1 ps       +85.6 ps        +69.1 ps       run 3
-``m_axis_tready``      365 ps  +88.1 ps         +13.8 ps        +50.1 ps        +14.2 ps       run 3
-register port in       2 ns    +1687.8 ps       +1658.2 ps      +20.8 ps        +13.3 ps       run 3
-register port out      2 ns    +1823.5 ps       +1834.0 ps      +62.4 ps        +48.4 ps       run 3
-scan in, ``clk``       364 ps  +287.6 ps        +222.9 ps       +41.9 ps        +10.0 ps       run 3
-scan out, ``clk``      364 ps  +204.8 ps        +214.0 ps       +27.7 ps        +14.3 ps       run 3
-scan in, ``cfg_clk``   1.6 ns  +2249.8 ps       +2228.4 ps      +30.4 ps        +22.9 ps       run 3
-scan out, ``cfg_clk``  1.6 ns  +2241.9 ps       +2253.0 ps      +60.0 ps        +46.9 ps       run 3
+input stream in        410 ps  +146.4 ps        +84.6 ps        +42.9 ps        +14.4 ps       run 6
+``s_axis_tready``      410 ps  +315.5 ps        +332.1 ps       +69.8 ps        +51.3 ps       run 6
+output stream out      365 ps  +213.0 ps        +221.1 ps       +70.1 ps        +52.3 ps       run 6
+``m_axis_tready``      365 ps  +103.7 ps        +36.1 ps        +48.6 ps        +20.4 ps       run 6
+register port in       2 ns    +1714.3 ps       +1684.3 ps      +23.0 ps        +15.3 ps       run 6
+register port out      2 ns    +1825.2 ps       +1835.6 ps      +59.1 ps        +45.7 ps       run 6
+scan in, ``clk``       364 ps  +317.2 ps        +259.2 ps       +40.7 ps        +12.7 ps       run 6
+scan out, ``clk``      364 ps  +210.0 ps        +217.6 ps       +46.0 ps        +32.1 ps       run 6
+scan in, ``cfg_clk``   1.6 ns  +2255.7 ps       +2231.9 ps      +28.7 ps        +20.1 ps       run 6
+scan out, ``cfg_clk``  1.6 ns  +2258.4 ps       +2270.3 ps      +49.4 ps        +37.8 ps       run 6
 =====================  ======  ===============  ==============  ==============  =============  ======
 
 Every group meets its budget. The models carry no on-chip variation and see
 an ideal edge at the clock pin, while the flat figures include the 5% derate,
-the SRAMs' 10% derate and the port drivers, so the models are up to 74 ps
-optimistic on inputs at SS and up to 36 ps at FF. Keep that margin on the
-inputs, or time the interface flat with the netlist.
+the SRAMs' 10% derate and the port drivers, so the models are up to 68 ps
+optimistic on inputs at SS and up to 29 ps at FF, and up to 19 ps on the
+hold of outputs at FF (run 6). Keep that margin, or time the interface flat
+with the netlist.
 
 Resets
 ======
@@ -212,15 +223,15 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the clocks.
 ===================================  =======  ==========  ======
 Chains                               Clock    Flip-flops  Source
 ===================================  =======  ==========  ======
-0, 3, 7, 11                          clk      985 each    run 3
-1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14  clk      986 each    run 3
-15                                   cfg_clk  141         run 3
+0, 3, 7, 11                          clk      985 each    run 6
+1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14  clk      986 each    run 6
+15                                   cfg_clk  141         run 6
 ===================================  =======  ==========  ======
 
 That is 14,927 flip-flops in all, and a full load takes 986 shift cycles. In
 mode shift, ``scan_en`` is high and both clocks run at 10 ns (100 MHz). The
 shift simulation passed 256 bits through every chain of the final netlist
-(run 3).
+(run 6).
 
 Time shift mode with the same SS and FF models. Their scan arcs (setup and
 hold on ``scan_in``, clock to output on ``scan_out``) do not depend on
@@ -233,15 +244,15 @@ counted from the mean clock arrival like the functional budgets.
 low. It is constant within each mode, and the flow bounds it to 6 ns from the
 pin, the part of the 10 ns shift period that a 4 ns budget at the chip level
 leaves. Bring it to the pin within 4 ns of the edge that launches it. Inside
-the block it reaches its 14,961 flip-flops and clock gates within 2.61 ns of
-the pin at SS and 1.87 ns at FF (run 3).
+the block it reaches its 16,748 flip-flops and clock gates within 2.53 ns of
+the pin at SS and 1.79 ns at FF (run 6).
 
 Monitor keep-out
 ================
 
 The keep-out for the cluster's droop and process monitor is a 24 x 24 um
 square from (141.009, 52.080) to (165.009, 76.080) um, centered at
-(153.009, 64.080) um in R0 (run 3). The block has no cell, tap, fill or decap
+(153.009, 64.080) um in R0 (run 6). The block has no cell, tap, fill or decap
 in it and no shape on M1 to M4, and the abstract leaves M1 to M4 and the
 implant layers open there. Everything else of the outline is blocked on M1 to
 M7.
@@ -273,13 +284,16 @@ Keep these limits in mind:
   them, the models included, is an estimate.
 - The models carry no on-chip variation (see Port budgets).
 - The models hold only the paths that reach a port. The block's own paths
-  missed sign-off by -22.6 ps (setup at SS, 6 endpoints) and -14.8 ps (hold
-  at FF, 110 endpoints), and the flat check of the views gives the same
-  figures (sign-off, run 3).
+  meet sign-off with +5.8 ps of setup at SS and +4.2 ps of hold at FF, with
+  no failing endpoint (sign-off, run 6), and the flat check of the views in
+  mode func gives the same figures (run 6).
 - In mode shift, OpenSTA treats the flip-flops behind clock gates as unclocked
   once ``scan_en`` is held high, so a flat run with ``mtp_shift.sdc`` leaves
-  19,214 endpoints unconstrained (run 3). The flow's constraints time the
-  scan paths with ``scan_en`` free at 909 ps, which is stricter than shift.
+  19,216 endpoints unconstrained (run 6). Its worst shift slack at SS is then
+  5718.5 ps of setup and 16.8 ps of hold, against 5672.7 ps and 12.3 ps in
+  the mode shift of sign-off (sign-off, run 6). The flow's constraints time
+  the scan paths with ``scan_en`` free at 909 ps, which is stricter than
+  shift.
 - The models have no power or noise data.
 
 Rebuilding the views
@@ -289,20 +303,25 @@ Rebuilding the views
 five OpenROAD sessions for the views and three for their check, all into
 ``build/flow/views`` and with their logs under ``build/flow/orfs/logs``:
 
-===========  ==========================================================  ======
+===========  ==========================================================  ===========
 Session      Work                                                        Time
-===========  ==========================================================  ======
-layout       abstract, both netlists, copies of the GDS and SPEF         1 min
-slow, fast   one timing model each, from the func constraints            4 min
-func, shift  the mode's constraints, read with the SPEF at both corners  6 min
-check model  abstract and models read back with the platform's files     1 min
-check func   netlist, SPEF and ``mtp_func.sdc``, compared with sign-off  6 min
-check shift  netlist, SPEF and ``mtp_shift.sdc``                         4 min
-===========  ==========================================================  ======
+===========  ==========================================================  ===========
+layout       abstract, both netlists, copies of the GDS and SPEF         under 1 min
+slow, fast   one timing model each, from the func constraints            2 min
+func, shift  the mode's constraints, read with the SPEF at both corners  2 min
+check model  abstract and models read back with the platform's files     under 1 min
+check func   netlist, SPEF and ``mtp_func.sdc``, against recorded slack  2 min
+check shift  netlist, SPEF and ``mtp_shift.sdc``                         2 min
+===========  ==========================================================  ===========
 
-The whole target took 30 minutes at 2 threads beside a routing run (run 3),
-most of it in reading the SPEF. The check stops on a missing or empty view, on
-a keep-out that is not open on M1 to M4, on a missing supply pin, on a model
-that disagrees with the abstract or times ``scan_en``, and on any figure it
-cannot compute. Budget misses are counted, not stopped on. To check views
-elsewhere, give their folder in ``VIEW_DIR``.
+The whole target took 12 minutes at 8 threads beside the sign-off run
+(run 6). The check stops on a missing or empty view, on a keep-out that is
+not open on M1 to M4, on a missing supply pin, on a model that disagrees with
+the abstract or times ``scan_en``, and on any figure it cannot compute.
+Budget misses are counted, not stopped on. To check views elsewhere, give
+their folder in ``VIEW_DIR``.
+
+The func check compares its worst slack with the sign-off figures recorded
+in ``runs/signoff.csv``. That file still holds the figures of back-end run 3,
+so for run 6 the check prints -22.6 ps of setup and -14.8 ps of hold as
+recorded, against its own +5.8 ps and +4.2 ps.

@@ -30,6 +30,7 @@ Back end, run 2   5_1_grt    +1.8      0         +2.3       0         -    17,55
 Back end, run 3   6_final    -22.6     -0.048    -14.8      0         4    17,559     5dcfe82
 Back end, run 4   5_2_route  -10.5     -0.043    -3.6       0         0    17,199     363b6fa
 Back end, run 5   5_1_grt    +25.0     0         +10.0      0         -    -          8fdd59e
+Back end, run 6   6_final    +5.8      0         +4.2       0         0    17,277     aaa0bf0
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
@@ -51,3 +52,8 @@ which did not run. Back-end run 5 starts from run 4's stitched database with
 the clock gates at the leaves (scripts of 8fdd59e); its figures are the
 flow's own at the global route (runs/2026-12-21-backend-5.rst). The clock
 tree trials on run 3's database are recorded in Clock tree, 2026-12-21.
+Back-end run 6 takes the frozen RTL from synthesis to GDS in an empty build
+folder, with the stage scripts that aaa0bf0 and later commits keep, and its
+figures at 6_final are those of the whole ``signoff`` run on its GDS
+(runs/2026-12-21-backend-6.rst). The time that CI takes is recorded in CI
+time, 2026-12-21.

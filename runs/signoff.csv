@@ -7,11 +7,11 @@ mtp,core_area_um2,57429.2
 mtp,die_area_um2,58498.4
 mtp,excepted_endpoints,352
 mtp,exceptions,10
-mtp,hold_slack_ns,-0.014806
+mtp,hold_slack_ns,0.004172
 mtp,max_delays_ns,14.909
 mtp,period_ns,0.909
-mtp,power_mw,102.406
-mtp,setup_slack_ns,-0.022599
+mtp,power_mw,108.22
+mtp,setup_slack_ns,0.005812
 mtp,synth_cells,109635
-mtp,timed_endpoints,64216
+mtp,timed_endpoints,67790
 mtp,wire_length_um,859289

@@ -12,67 +12,81 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 
 ![Final layout, cells colored by unit](runs/final.png)
 
-**The block is not signed off.** It has been taken from synthesis to GDS at
-full size (back-end run 3, whose whole `signoff` run ended in SIGNOFF FAIL),
-and back-end run 4 has since routed it with no router violation. `signoff`
-on run 4's routed database passes routing and fails slack (-10.5 ps setup,
--3.6 ps hold), electrical (7 pins over the slew limit), clocks (clock-pin
-slew at TT, port registers off the mean arrival) and rtl. Each of these
-stands in `signoff/pending` with its figure; gatesim, power (102.3 mW) and
-IR (0.67% and 0.69%) pass there. The ECO stage, the final stage and the
-whole `signoff` run of run 4 did not run yet. Back-end run 5 moves
-the clock gates to the leaves of one tree and has reached the first pass
-of its detailed route.
+**The block is not signed off.** Back-end run 6 took the frozen RTL from
+synthesis to GDS in an empty build folder, and `signoff` on its GDS passes
+every check but rtl: setup +5.8 ps at SS, hold +4.2 ps at FF, no slew,
+capacitance or clock-tree miss, no router or DRC violation, LVS clean, and
+gatesim bit-exact on the final netlist. rtl stands in `signoff/pending` as a
+fault of the check: it finds 745 registers whose next states differ from the
+RTL, while it proves all 550 outputs equal and equiv proves every register of
+the final netlist equal to the synthesized one. The whole `signoff` run
+of run 6 also failed slack, electrical and clocks, only because their
+pending rows matched no miss any more, and record, because the recorded
+figures came from run 3; the rows are removed and the figures renewed
+(`--record`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from back-end run 6
+(runs/2026-12-21-backend-6.rst): the RTL of 5dcfe82 and the stage scripts
+that this commit keeps, run at 8 threads. `make views` writes the hand-off
+views of that run into `build/flow/views/`:
+
+| File | View |
+|---|---|
+| `mtp.gds` | layout, cells kept as instances, SRAMs as abstracts |
+| `mtp.lef` | abstract, with the keep-out open on M1 to M4 and the M8 and M9 supply pins |
+| `mtp_SS.lib`, `mtp_FF.lib` | timing models in mode func with `scan_en` low, one corner per session |
+| `mtp.v`, `mtp_lvs.v` | netlist for simulation, and with fill and physical cells for LVS |
+| `mtp.spef` | extracted parasitics |
+| `mtp_func.sdc`, `mtp_shift.sdc` | constraints of each mode |
+
+doc/integration.rst tells the integrator how to place, power, clock and time
+the block, and runs/2026-12-21-views-6.rst records the views read back as an
+integrator would. The block is released with rtl open, as above.
 
 ## Targets and results
 
 Timing figures rest on the typical-only SRAM views, so they are estimates.
-"signoff, run 3" is the whole `signoff` run on the GDS of back-end run 3
-(runs/2026-12-20-backend-3.rst, RTL of 5dcfe82). "signoff, run 4 routed" is
-`signoff` on the routed database of back-end run 4 (scripts of 363b6fa), with
-the checks that need no GDS (runs/2026-12-21-backend-4.rst).
+"signoff, run 6" is the whole `signoff` run on the GDS of back-end run 6
+(runs/2026-12-21-backend-6.rst).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack -10.5 ps (6 endpoints, -0.043 ns in all) | signoff, run 4 routed |
-| Hold at FF and TT | 8 ps uncertainty | worst slack -3.6 ps at FF (11 endpoints); met at TT | signoff, run 4 routed |
-| Slew | Liberty's limits | 7 pins over 320 ps at SS (worst 376.7 ps), 4 at FF (323.3 ps) | signoff, run 4 routed |
-| Clock tree | clock slew, port registers near the mean arrival | 61 clock pins at up to 124.4 ps at TT (60 ps allowed); 85 of 822 port registers up to 51.2 ps from the mean at SS (45.45 ps allowed) | signoff, run 4 routed |
-| Clock skew and hold buffers | 60 ps at SS, well under 3,000 hold buffers (own aims) | run 4: 89 ps over the registers after the tree, 8,535 hold buffers; run 5 (gates at the leaves): 68 ps, 2,867 | clock report, runs 4 and 5 |
-| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 110,351 after synthesis | signoff, run 4 routed |
-| SLVT share | at most 25% of cells | 20.2% (22,681 of 112,523 cells) placed | floorplan check, run 4, 3_2_global_place |
-| Outline | die 58,380 to 58,620 um2, 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (58,498 um2, 1.601:1), 47.07% | floorplan check, run 4 |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | floorplan check, run 3, 6_final |
-| Pins, macros | pins by edge, macros turned as planned, stacked SRAMs apart | 894 pins on their edges, 9 macros as planned, 0.048 um between stacked SRAMs | floorplan check, run 4 |
-| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 862,574 um, no violation | signoff, run 4 routed |
-| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules), LVS clean | signoff, run 3 |
-| Static IR drop | 3% per rail | 0.67% on VDD, 0.69% on VSS, at the workload's power, fed over the M9 pins | signoff, run 4 routed |
-| Power | estimate on the sustained workload | 102.3 mW at TT | signoff, run 4 routed |
-| Level-3 block rate | at most 12 cycles a block | 12.000 | signoff bench, this commit |
-| Small-triangle rate | at most 4 cycles a triangle | 3.929 | signoff bench, this commit |
-| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | signoff bench, this commit |
-| Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | latency check, f05397e |
-| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and routed netlists (gatesim, 24 of 24) | signoff, run 4 routed |
-| Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | specification, Status age; bench, f05397e |
-| Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | four-state check, f05397e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants, this commit's bench |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | signoff, run 3 |
-| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (744 registers unmatched, 1 differs) | signoff, run 4 routed |
-| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist | scan check, run 3, 6_final |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and checked by `make views` on run 3's final database | views check, run 3 |
-| Sign-off | SIGNOFF PASS | not reached; on run 4's routed database 11 checks pass, routing closed, and rtl, slack, clocks and electrical open | signoff, run 4 routed |
+| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +5.8 ps (block register to a lane); +168.7 ps at TT, +234.9 ps at FF | signoff, run 6 |
+| Hold at FF and TT | 8 ps uncertainty | worst slack +4.2 ps at FF, +10.2 ps at TT, +12.3 ps at SS | signoff, run 6 |
+| Slew and capacitance | Liberty's limits | no pin over; worst slew 298.3 ps of 320 at SS | signoff, run 6 |
+| Clock tree | clock-pin slew 60 ps at TT, port registers within 45.45 ps of the mean | 58.8 ps at TT; port registers within 25.9 ps of the mean at SS | signoff, run 6 |
+| Clock skew and hold buffers | 60 ps at SS, well under 3,000 hold buffers (own aims) | 76.5 ps over the registers at SS (missed); 2,925 hold buffers | signoff and clock report, run 6 |
+| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 110,351 after synthesis, 119,984 placed | signoff, run 6 |
+| SLVT share | at most 25% of cells | 19.5% (23,370 of 119,977 cells) on the final database | floorplan check, run 6, 6_final |
+| Outline | die 58,380 to 58,620 um2, 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (58,498 um2, 1.601:1), 47.07% | floorplan check, run 6 |
+| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | floorplan check, run 6, 6_final |
+| Pins, macros | pins by edge, macros turned as planned, stacked SRAMs apart | 894 pins on their edges, 9 macros as planned, 0.048 um between stacked SRAMs | floorplan check, run 6 |
+| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 857,273 um, no violation, no open | signoff, run 6 |
+| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules), LVS clean | signoff, run 6 |
+| Static IR drop | 3% per rail | 0.85% on VDD, 0.74% on VSS, at the workload's power, fed over the M9 pins | signoff, run 6 |
+| Power | estimate on the sustained workload | 108.2 mW at TT | signoff, run 6 |
+| Level-3 block rate | at most 12 cycles a block | 12.000 | signoff bench, run 6 |
+| Small-triangle rate | at most 4 cycles a triangle | 3.929 | signoff bench, run 6 |
+| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | signoff bench, run 6 |
+| Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | latency check, this commit |
+| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and final netlists (gatesim, 24 of 24) | signoff, run 6 |
+| Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | specification, Status age; bench |
+| Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | four-state check, this commit |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20; mutant 23 proved harmless | signoff mutants and formal check, run 6 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | signoff, run 6 |
+| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all 550 outputs equal) | signoff, run 6 |
+| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one | scan check, run 6, 6_final |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 6's final database | views check, run 6 |
+| Sign-off | SIGNOFF PASS | not reached; every check but rtl passes, and rtl is pending as a fault of the check | signoff, run 6 |
 
 ## Status
 
-Figures come from back-end run 4 (runs/2026-12-21-backend-4.rst), which took
-the frozen RTL from synthesis to a routed database with the scripts of
-363b6fa, from `signoff` on that database, and, where the table says so, from
-back-end run 3 and the whole `signoff` run on its GDS (runs/signoff.csv).
-The clock figures of back-end run 5 (runs/2026-12-21-clock-tree.rst,
-runs/2026-12-21-backend-5.rst) come from the scripts of 8fdd59e, which this
-commit keeps. Rows that name f05397e come from the clean-clone CI rehearsal
-of that commit. The commits after 99d06a8 change only the README and the
-run records.
+Figures come from back-end run 6 (runs/2026-12-21-backend-6.rst) and the
+whole `signoff` run on its GDS, made with the stage scripts that this commit
+keeps. Earlier runs are in runs/README.rst. The CI figure comes from the
+clean-clone rehearsal of ec473d4 (runs/2026-12-21-ci.rst).
 
 Closed:
 
@@ -80,109 +94,81 @@ Closed:
   every width and number format, the record and cluster formats, the
   pipeline and latency, the floorplan, the derived sizes, the status age and
   the RTL freeze (at 5dcfe82, die 306.018 x 191.160 um, core 303.858 x
-  189.000 um, 47% starting utilization). The floorplan now takes the frozen
-  die and core as fixed figures.
+  189.000 um, 47% starting utilization).
 - The reference model, the bench vectors and the RTL of every unit at full
   size (`LANES` = 4), with the nine macros under their planned names.
 - The testbench: 12 runs, all passing, with both throughput figures, the
   status age checks and the first `s_axis_tready` after every reset; the
   latency and four-state checks.
-- The flow from synthesis to GDS, with the ECO stage in the chain.
-- Routing: a gap of one M4 pitch between stacked SRAMs, derived in the
-  specification and held by the floorplan check, cleared the last four
-  violations, and run 4 routed with none (`signoff` routing passes).
-- The router took 2 h 32 min at a peak of 39.1 GB, against 3 h 23 min and
-  44 GB in run 3, with half of M2 and M3 held back and jemalloc.
-- Slew and setup margins at the global route cut the slew misses from 141
-  to 7 pins and the setup miss from -22.6 to -10.5 ps.
-- Clock structure: diagnosed (runs/2026-12-21-clock-tree.rst). The SRAMs
-  now hang three stages above their leaf, and with the gates at the leaves
-  of one tree (run 5) the register skew is 68 ps and the hold buffers 2,756
-  after the tree, against 89 ps and 8,233 in run 4.
-- The 42 clock pins at 159.5 ps of slew in run 3: leaf buffers that the tree
-  builder put across u_block_ram0 from their registers. flow/clock_leaves.tcl
-  moves them.
+- The flow from synthesis to GDS, with the ECO stage in the chain, in one
+  `make signoff` of about 3 h 47 min at 8 threads.
+- Timing on the extracted wires: setup, hold, slew and capacitance met at
+  every corner in both modes. A slew margin of 30% and a port hold margin at
+  the global route, and one flavor swap in the ECO, closed the misses of
+  run 4 (setup -10.5 ps, hold -3.6 ps, 11 slew pins) without rerouting.
+- Clock tree: one tree with the gates at its leaves, the SRAMs three stages
+  above their leaf and the far leaf buffers moved, so clock-pin slew (58.8
+  ps at TT) and the port registers (within 25.9 ps of the mean) pass.
+- Routing: a gap of one M4 pitch between stacked SRAMs cleared the last
+  violations; run 6 routed clean in 1 h 28 min at 8 threads, on a machine
+  that runs the router's passes in about half the time of run 3's (3 h 23
+  min).
 - Power grid: the flow's estimate and `signoff`'s figure are reconciled in
-  runs/2026-12-21-power-grid.rst.
-- Hand-off views: `make views` writes the GDS, the
-  abstract LEF with the keep-out open on M1 to M4 and the M8 and M9 supply
-  pins, Liberty at SS and FF in mode func with `scan_en` low, the netlists
-  for simulation and LVS, the SPEF and the SDC of each mode, and reads them
-  back as an integrator would; doc/integration.rst is the guide, with run-3
-  figures so far.
-- CI: `make ci` passed on a clean clone of 99d06a8 (ci: 6 passed, 0 failed)
-  in 36 minutes at 8 threads, alone on the machine, and on 8fdd59e in 49
-  minutes beside two routing runs and a `signoff` run.
+  runs/2026-12-21-power-grid.rst; `signoff` gives 0.85% and 0.74%.
+- Mutants: mutant 23 is proved to change no index row write under the
+  packer's input protocol (tests/formal, `make check-formal`), and its
+  proof fails on a packer with a weakened stall.
+- Hand-off views, their check as an integrator would read them, and the
+  integration guide, all from run 6.
+- CI: `make ci` passed on a clean clone of ec473d4 in 16.5 minutes at 8
+  threads, beside back-end run 6's first stages.
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
-- slack: setup -10.5 ps at SS on six lane registers fed by the block
-  register, whose SDFHx2 drives 32 fF through QN before its first buffer;
-  hold -3.6 ps on the first flip-flops of scan chains behind their ports.
-  The extracted wires cost 34 ps of setup and 13.6 ps of hold against the
-  global route.
-- electrical: 7 pins over the slew limit at SS and 4 at FF.
-- clocks: 61 clock pins at up to 124.4 ps of slew at TT, all on leaf buffers
-  across u_block_ram0 (the ECO stage moves them); 85 port registers more
-  than 45.45 ps from the mean arrival at SS, because the registers spread
-  by 103 ps at SS on run 4's global route (70 ps in run 5).
-- rtl: with the synthesis hook, 744 registers of the RTL find no partner on
-  the routed netlist, 608 of them in the cluster packer's index rows, and
-  u_crack_fixer.running differs, while equiv proves the routed netlist equal
-  to the synthesized one and gatesim passes all 24 runs on both. Not
-  diagnosed yet.
-- The ECO stage's route makes a first pass over the whole block, as long as
-  the full route's, so an ECO costs about 2 h 30 min. It has not run to its
-  end on this block.
-- Run 5 needs its detailed route (its first pass ran: 35,231 violations in
-  45 minutes), ECO, final stage and `signoff` run.
-- Detailed routing missed the 1 h 30 min and 32 GB aimed at, and `make
-  signoff` has not run as one command. By parts it would take about 8 h 30
-  min at 8 threads, of which the ECO's route is about 2 h 30 min.
-- The block is flat, so flat timing across a hierarchy does not apply.
+- rtl: 745 registers' next states differ from the RTL on the final
+  database, while all outputs are equal and equiv passes; the check passes
+  on run 6's placed database and fails from scan stitching on, which
+  rewires only SI and scan_out (runs/2026-12-21-rtl-stages.rst). It is
+  listed as a fault of the check, with rtl on the placed database, equiv and
+  gatesim standing in.
+- Clock skew: 76.5 ps over the registers at SS against the 60 ps aimed at
+  (an own aim, not a `signoff` limit).
+- The router's peak memory is 39.2 GB against the 32 GB aimed at.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
   both rates (runs/2026-12-20-sizing.rst).
 
 Known weaknesses, found by the checks and by reading:
 
-- Three mutants survive the bench (the check passes with them). Mutant 6
+- Two mutants survive the bench (the check passes with them). Mutant 6
   (bit 5 of the limit clamp compare stuck at 1) changes no output, which all
-  128 input values show. Mutant 23 (the packer's index-row completion stuck
-  at 1) does harm only with three complete index rows waiting in an
-  advancing cycle, which the packer's stall rules out by an argument from
-  the RTL, not a proof. Mutant 95 (block gather reading rows early) changes
-  only the cycle of single refused input beats and the internal latency,
-  which the latency check catches and no specified figure holds
-  (runs/2026-12-21-mutants.rst).
+  128 input values show. Mutant 95 (block gather reading rows early)
+  changes only the cycle of single refused input beats and the internal
+  latency, which the latency check catches and no specified figure holds
+  (runs/2026-12-21-mutants.rst). Mutant 23 also survives the bench, but the
+  formal check proves that it changes no index row write for inputs that
+  keep the packer's protocol; that the gather and assembler keep it is not
+  proved.
 - The status age checks cannot reach the 52 ns bound in simulation, because
   the synchronizers' late resolution is not modelled, and TRIANGLE_COUNT's
   age is bounded only loosely from the ports.
-- With the gates at the leaves, each gate's enable reaches every copy, up to
-  about 150 for the cluster packer's gate, through buffer trees that the
-  repair builds; its setup was met after the tree in run 5, but not yet on
-  routed wires.
+- The setup slack at SS is only +5.8 ps, on the block register's fan-out to
+  the lanes, a known risk of the requirements.
 - The detailed router's first pass leaves about 35,000 violations, two
-  thirds of them end-of-line keep-outs on M2 at the cell pins, and the first
-  two passes take most of its time. Run 5, with 5,300 buffers fewer, left
-  35,231 after its first pass, so pin access in the densest rows, not the
-  cell count, sets it.
+  thirds of them end-of-line keep-outs on M2 at the cell pins, so pin access
+  in the densest rows, not the cell count, sets its time.
 - At the flow's default activity the static drop is 4.95% on VDD and 5.24%
   on VSS, over the 3% limit, in the lanes' datapath; at the workload's
-  activity it is 1.03% and 0.90% on run 3 and 0.67% and 0.69% on run 4's
-  routed database (runs/2026-12-21-power-grid.rst).
+  activity `signoff` gives 0.85% and 0.74% (runs/2026-12-21-power-grid.rst).
 - The SRAMs are empty in the GDS (their views are abstracts), so the DRC
   deck cannot see their insides.
 - The timing models carry no on-chip variation derate, so they are
-  optimistic against the flat netlist by up to 74 ps of setup on inputs.
+  optimistic against the flat netlist.
 - In mode shift, OpenSTA leaves the flip-flops behind the clock gates
-  unclocked when the views check reads the written SDC (19,214 endpoints),
-  while `signoff`'s constrained check passes; not traced.
-- CI takes 36 minutes alone on the machine against the 20 aimed at
-  (99d06a8): synthesis (10 minutes), the flow through global placement (22)
-  and the early sign-off (4) must run one after another, and the supply
-  checks alone take about 7 minutes of them. The function checks now run
-  beside that chain.
+  unclocked when the views check reads the written SDC, while `signoff`'s
+  constrained check passes; not traced.
+- The ECO's repair with new cells reroutes the whole block, as long as the
+  detailed route; run 6 needed only a flavor swap, so it did not run.
 - The unit benches in tests/unit are development benches that `make` does
   not run.
 
@@ -212,21 +198,20 @@ The test command is `make ci`, which `.ci/run` calls.
 `build/` holds every result and is never committed. A stage is rebuilt when
 the hash of its inputs changes, not their dates. All runs use 8 threads
 unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
-The stages took, at 8 threads: synthesis 9 minutes, floorplan to global
-placement 19, detailed placement 8, scan stitching 8, the clock tree 16,
-global routing 63 and detailed routing 2 h 32 min at a peak of 39.1 GB (back-end
-run 4, with other jobs on the machine); the final stage 12, the GDS under 1
-and the whole `signoff` run 68 (`-j 8`, back-end run 3). The views take
-about 30 minutes and the scan shift simulations 10 each, beside the
-`signoff` run. The ECO's route would take about as long as the detailed
-route. A whole `make signoff` from a clean checkout would therefore take
-about 8 h 30 min, and it has not been run as one command. Do not run it
-beside another routing run: each router needs up to 40 GB.
+The stages of back-end run 6 took, at 8 threads: synthesis 6.5 minutes,
+floorplan to global placement 7 and their checks 5, detailed placement 4,
+scan stitching 4.5, the clock tree 10, global routing 42, detailed routing
+1 h 36 min at a peak of 39.2 GB, the ECO 8, the final stage and the GDS 6,
+and the whole `signoff` run 37 (`-j 8`), beside the views (27) and the scan
+simulations. One `make signoff` from a clean checkout therefore takes about
+3 h 47 min. Do not run it beside another routing run: each router needs up
+to 40 GB.
 
 The project needs these tools, all installed on the machine and checked by
 `.ci/run`: `signoff`, the sign-off command, whose verdict is the project's
 sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys
-with `read_slang`; Verilator; Icarus Verilog; KLayout's Python module; Python 3.
+with `read_slang`; SymbiYosys with Yices; Verilator; Icarus Verilog; KLayout's
+Python module; Python 3.
 Detailed routing and the ECO also need Debian's jemalloc
 (`/lib/x86_64-linux-gnu/libjemalloc.so.2`), which CI does not use.
 
