@@ -10,13 +10,11 @@ ports do is in the interface description. This guide covers what you need to
 place, power, clock and time the block at the chip level.
 
 The views come from the final database of back-end run 6 (scripts of
-aaa0bf0, RTL of 5dcfe82), which did not pass sign-off. The sign-off run on
-its GDS ended in SIGNOFF FAIL, with slack, clocks, electrical and record
-failed and rtl open. Every item of slack, clocks and electrical passed but
-the one that checks their rows in the pending list, which name misses that
-no longer occur. Record failed because four figures differ from those
-recorded for an earlier run, and rtl finds 745 registers whose next state
-differs from the RTL. A figure marked "run 6" was measured on that database,
+aaa0bf0, RTL of 5dcfe82), which is not signed off. The sign-off run on its
+GDS ends in SIGNOFF OPEN: every check passes but rtl, which finds 745
+registers whose next state differs from the RTL while it proves all outputs
+equal, and which stands in the pending list as a fault of the check. A
+figure marked "run 6" was measured on that database,
 mostly by ``make views`` and its check, and one marked "sign-off, run 6"
 comes from the sign-off run on its GDS. Every timing figure rests on the
 typical-only SRAM views, so it is an estimate.

@@ -10,9 +10,11 @@ of aaa0bf0 for the ECO and the final stage. The later ``make signoff`` of
 the same content as those of the commits that ran them. Every timing figure
 rests on the typical-only SRAM views, so it is an estimate.
 
-``signoff`` on its GDS passes every check but rtl. Slack, electrical and
-clocks failed only because their pending rows matched no miss any more, and
-record because the figures of runs/signoff.csv came from run 3.
+``signoff`` on its GDS passes every check but rtl. In the first whole run,
+slack, electrical and clocks failed only because their pending rows matched
+no miss any more, and record because the figures of runs/signoff.csv came
+from run 3. With the rows removed and the figures renewed, ``make signoff``
+at e11aedd ended in SIGNOFF OPEN, with rtl open as a fault of the check.
 
 Changes
 -------
@@ -163,6 +165,15 @@ stage=3_3_place``) rtl passes, with 48 of 47,590 compare points resting on
 20,000 random cycles. It therefore stays in signoff/pending as a fault of
 the check.
 
+gatesim ran all 12 bench runs on the synthesized netlist and on the final
+netlist that ``signoff`` writes from run 6's final database (its
+layout/final.v), each from four initial states (seed1, seed2, seed3, ones).
+The sustained workload (``test=workload``) passed on the final netlist,
+so every cluster beat of it matched the reference model's vectors
+(tests/cases/workload.out.hex)::
+
+    gatesim final/test=workload pass passes from seed1, seed2, seed3, ones
+
 The project's own checks beside the ``signoff`` run passed: the floorplan
 check on the final database and on its damaged copy, the scan shift
 simulation through all 16 chains, the latency and four-state checks and the
@@ -171,10 +182,30 @@ errors, as it must, but the recipe's test of its verdict looked for a line
 that the script prints only into its own log, so the target failed; the
 recipe now reads the verdict line that the script prints.
 
+Second ``make signoff``
+-----------------------
+
+``make signoff NUM_CORES=8`` at e11aedd found every stage current and ran
+the ``signoff`` run, the views and the project's own checks again, in 33
+min 1 s at a peak of 12.9 GB::
+
+    PASS  slack        36 of 36 items passed, 1030 s
+    OPEN  rtl          5 of 6 items passed, 1093 s
+    PASS  clocks       16 of 16 items passed, 1900 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN mtp (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    signoff: 9 passed, 0 failed
+
+The 9 are the GDS, the views, the floorplan check, the scan simulation and
+its run on a broken chain, the latency, four-state and formal checks, and
+the ``signoff`` run, which exits 0 on SIGNOFF OPEN.
+
 Not done
 --------
 
-- The clock skew aim of 60 ps is missed (76.5 ps at SS).
+- The clock skew aim of 60 ps is missed (76.5 ps at SS, 70 ps in run 5
+  with fewer slew buffers). What limits it was not traced in this run; the
+  clock-pin slew and port-register checks that the skew feeds pass.
 - The router's peak of 39.2 GB is over the 32 GB aimed at. Its time of
   1 h 28 min meets the 1 h 30 min aimed at, on the replaced machine.
 - rtl is open, as a fault of the check.

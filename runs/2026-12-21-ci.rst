@@ -49,7 +49,12 @@ Early sign-off          4                   3.5
 Whole run               36                  16.5
 ======================  ==================  ==================
 
-The machine was replaced between the two rehearsals, and the new one runs
+``make ci`` on a clean clone of e11aedd, which adds the mutant 23 proof to
+the function checks, passed in 12 minutes 49 seconds (``ci: 9 passed, 0
+failed``), beside the second ``make signoff`` of back-end run 6 (the views,
+the scan simulations and a ``signoff`` run at 8 threads).
+
+The machine was replaced between the first two rehearsals, and the new one runs
 synthesis in 4.5 minutes alone against 9 before, so the gain cannot be
 split between the change and the machine. The critical chain is now
 synthesis, global placement and whichever of the early sign-off and the

@@ -173,7 +173,7 @@ three failed only on its row in signoff/pending::
 
     fail pending/*: nothing fails under the pending row mtp:slack: remove the row
 
-Record failed because runs/signoff.csv still holds back-end run 3's
+Record failed because runs/signoff.csv then held back-end run 3's
 figures (``setup_slack_ns: 0.005812, recorded as -0.022599``, and the same
 for hold, power and timed endpoints). Rtl stays open (745 of 15,189
 registers' next states differ from the RTL).
@@ -225,10 +225,13 @@ doc/integration.rst now carries the run 6 figures.
 Not matched or not checked
 --------------------------
 
-- The func check compares its slack with runs/signoff.csv, which holds
-  back-end run 3's sign-off, so it prints -22.6 ps and -14.8 ps as recorded
-  against +5.8 ps and +4.2 ps from the views. The comparison with run 6's
-  sign-off above was made by hand from its report.json.
+- In the first ``make signoff`` the func check compared its slack with
+  runs/signoff.csv, which then held back-end run 3's sign-off, so it
+  printed -22.6 ps and -14.8 ps as recorded against +5.8 ps and +4.2 ps
+  from the views. The comparison with run 6's sign-off above was made by
+  hand from its report.json. With the figures renewed, the second ``make
+  signoff`` (e11aedd) printed ``setup_slack_ns at slow: 5.8 ps from the
+  views, 5.8 ps recorded by sign-off`` and the same 4.2 ps for hold at fast.
 - Mode shift: the views' flat check and sign-off differ at SS (setup 5718.5
   against 5672.7 ps, hold 16.8 against 12.3 ps) and in setup at FF (5845.5
   against 5831.0 ps), and 19,216 endpoints are unconstrained. Not traced.

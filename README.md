@@ -19,11 +19,9 @@ capacitance or clock-tree miss, no router or DRC violation, LVS clean, and
 gatesim bit-exact on the final netlist. rtl stands in `signoff/pending` as a
 fault of the check: it finds 745 registers whose next states differ from the
 RTL, while it proves all 550 outputs equal and equiv proves every register of
-the final netlist equal to the synthesized one. The whole `signoff` run
-of run 6 also failed slack, electrical and clocks, only because their
-pending rows matched no miss any more, and record, because the recorded
-figures came from run 3; the rows are removed and the figures renewed
-(`--record`).
+the final netlist equal to the synthesized one. `make signoff` at e11aedd
+ends in SIGNOFF OPEN (27 checks pass, rtl open) with all 9 of the
+project's own checks passing.
 
 ## Release 1.0
 
@@ -79,14 +77,14 @@ Timing figures rest on the typical-only SRAM views, so they are estimates.
 | Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all 550 outputs equal) | signoff, run 6 |
 | Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one | scan check, run 6, 6_final |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 6's final database | views check, run 6 |
-| Sign-off | SIGNOFF PASS | not reached; every check but rtl passes, and rtl is pending as a fault of the check | signoff, run 6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open and pending as a fault of the check; the project's own checks pass (9 of 9) | `make signoff`, run 6, e11aedd |
 
 ## Status
 
 Figures come from back-end run 6 (runs/2026-12-21-backend-6.rst) and the
 whole `signoff` run on its GDS, made with the stage scripts that this commit
-keeps. Earlier runs are in runs/README.rst. The CI figure comes from the
-clean-clone rehearsal of ec473d4 (runs/2026-12-21-ci.rst).
+keeps. Earlier runs are in runs/README.rst. The CI figures come from the
+clean-clone rehearsals of e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
 
 Closed:
 
@@ -101,7 +99,9 @@ Closed:
   status age checks and the first `s_axis_tready` after every reset; the
   latency and four-state checks.
 - The flow from synthesis to GDS, with the ECO stage in the chain, in one
-  `make signoff` of about 3 h 47 min at 8 threads.
+  `make signoff` of about 3 h 47 min at 8 threads. The last `make signoff`
+  (e11aedd, 33 min with every stage current) ended in SIGNOFF OPEN with
+  only rtl open.
 - Timing on the extracted wires: setup, hold, slew and capacitance met at
   every corner in both modes. A slew margin of 30% and a port hold margin at
   the global route, and one flavor swap in the ECO, closed the misses of
@@ -120,8 +120,9 @@ Closed:
   proof fails on a packer with a weakened stall.
 - Hand-off views, their check as an integrator would read them, and the
   integration guide, all from run 6.
-- CI: `make ci` passed on a clean clone of ec473d4 in 16.5 minutes at 8
-  threads, beside back-end run 6's first stages.
+- CI: `make ci` passed on a clean clone of e11aedd in 12 minutes 49
+  seconds at 8 threads, beside a `make signoff`, and on ec473d4 in 16.5
+  minutes beside back-end run 6's first stages (runs/2026-12-21-ci.rst).
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
