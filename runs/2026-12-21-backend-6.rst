@@ -162,8 +162,11 @@ the RTL and fails only on register next states, while equiv proves every
 register of the final netlist equal to the synthesized one. On run 6's
 placed database (``signoff run signoff/mtp.toml --only rtl -D
 stage=3_3_place``) rtl passes, with 48 of 47,590 compare points resting on
-20,000 random cycles. It therefore stays in signoff/pending as a fault of
-the check.
+20,000 random cycles. On the scan-stitched database (``-D
+stage=4_1_scan_stitch``) it fails with the same 745 registers, so scan
+stitching, which rewires only SI and scan_out, is where it starts to fail,
+as in run 4 (runs/2026-12-21-rtl-stages.rst). It therefore stays in
+signoff/pending as a fault of the check.
 
 gatesim ran all 12 bench runs on the synthesized netlist and on the final
 netlist that ``signoff`` writes from run 6's final database (its

@@ -128,7 +128,8 @@ Open (each failing `signoff` item stands in `signoff/pending`):
 
 - rtl: 745 registers' next states differ from the RTL on the final
   database, while all outputs are equal and equiv passes; the check passes
-  on run 6's placed database and fails from scan stitching on, which
+  on run 6's placed database and fails with the same 745 registers on its
+  scan-stitched one, and scan stitching
   rewires only SI and scan_out (runs/2026-12-21-rtl-stages.rst). It is
   listed as a fault of the check, with rtl on the placed database, equiv and
   gatesim standing in.
