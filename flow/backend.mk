@@ -43,17 +43,27 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.stamp
 
 # Hand-off views
 # Every view goes to $(FLOW_DIR)/views. Each timing model is written in a session of its own,
-# with only its corner's Liberty loaded, and so are the constraints of each mode. The check then
-# reads the views back as the chip's integrator would.
+# with only its corner's Liberty loaded, and then calibrated to the flat netlist's port slacks in
+# another. The check then reads the views back as the chip's integrator would, and must fail on
+# the nominal slow model that write_timing_model gives.
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEW_CHECK_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl
 views: $(FLOW_DIR)/6_final.gds
-	env VIEW=layout $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_layout
-	env VIEW=slow $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow
-	env VIEW=fast $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast
-	env VIEW=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_func
-	env VIEW=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift
-	env VIEW_CHECK=model $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_model
-	env VIEW_CHECK=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_func
-	env VIEW_CHECK=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_shift
+	for view in layout func shift slow fast calibrate_slow calibrate_fast; do \
+	  env VIEW=$$view $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$view || exit 1; \
+	done
+	for part in func shift model model_slow model_fast; do \
+	  env VIEW_CHECK=$$part $(VIEW_CHECK_RUN) RUN_LOG_NAME_STEM=views_check_$$part || exit 1; \
+	done
+	rm -rf $(FLOW_DIR)/views_nominal
+	mkdir -p $(FLOW_DIR)/views_nominal
+	for view in $(FLOW_PATH)/views/*; do ln -s $$view $(FLOW_DIR)/views_nominal/; done
+	rm $(FLOW_DIR)/views_nominal/mtp_SS.lib
+	cp $(FLOW_DIR)/views_work/mtp_SS.raw.lib $(FLOW_DIR)/views_nominal/mtp_SS.lib
+	! env VIEW_CHECK=model_slow VIEW_DIR=$(FLOW_PATH)/views_nominal $(VIEW_CHECK_RUN) \
+	  RUN_LOG_NAME_STEM=views_check_nominal > $(FLOW_DIR)/views_check_nominal.log 2>&1
+	grep -q 'mtp_SS.lib is more than 5 ps more optimistic than the flat netlist' $(FLOW_DIR)/views_check_nominal.log
+	@echo "The model check fails on the nominal slow model, as it must"
 
 # Clock structure report of a stage database, with its SPEF where the stage wrote one
 clock-report: $(FLOW_DIR)/$(CHECK_STAGE).stamp

@@ -5,10 +5,11 @@ set view_dir $flow_dir/views
 set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
 set corner_labels {slow SS fast FF}
-if {$view ni {layout slow fast func shift}} {
-  error "VIEW is '$view', but must be layout, slow, fast, func or shift"
+if {$view ni {layout slow fast calibrate_slow calibrate_fast func shift}} {
+  error "VIEW is '$view', but must be layout, slow, fast, calibrate_slow, calibrate_fast, func or shift"
 }
-if {$view in {slow fast} && $view ni $::env(CORNERS)} {
+set view_corner [regsub {^calibrate_} $view {}]
+if {$view_corner in {slow fast} && $view_corner ni $::env(CORNERS)} {
   error "VIEW is $view, but the corners are $::env(CORNERS)"
 }
 
@@ -31,6 +32,7 @@ foreach file $inputs {
 }
 file mkdir $view_dir
 source [file join [file dirname [info script]] boxes.tcl]
+source [file join [file dirname [info script]] model_top.tcl]
 
 switch $view {
   layout {
@@ -182,38 +184,64 @@ switch $view {
     read_db $flow_dir/6_final.odb
     read_spef -corner $view $flow_dir/6_final.spef
 
-    # Read the func constraints without their input drivers
+    # Read the func constraints without their drivers
     # The flow's constraints leave scan_en free, so the model would carry scan_en's 6 ns bound
     # as its worst setup arc. write_timing_model adds the driving cell's delay to every arc,
-    # through the clock port too, so set_driving_cell is skipped while the constraints are read.
+    # through the clock port too, so set_driving_cell is held back while the constraints are read.
     set ::env(SDC_FILE) $constraints_dir/mtp_func.sdc
-    set ::skipped_drivers 0
+    set ::held_drivers {}
     rename set_driving_cell set_driving_cell_kept
     proc set_driving_cell {args} {
-      incr ::skipped_drivers
+      lappend ::held_drivers $args
     }
     read_constraints
     rename set_driving_cell {}
     rename set_driving_cell_kept set_driving_cell
-    puts "Skipped $::skipped_drivers set_driving_cell commands"
+    puts "Held back [llength $::held_drivers] set_driving_cell commands"
 
     # Write the model
+    # write_timing_model leaves out every set_timing_derate (a model written with all derates at 1
+    # is the same file), so this model is nominal. The calibration step below puts the derates in.
     set label [dict get $corner_labels $view]
-    set liberty $view_dir/mtp_$label.lib
+    set work_dir $flow_dir/views_work
+    file mkdir $work_dir
+    set liberty $work_dir/mtp_$label.raw.lib
     write_timing_model -scene $view -library_name mtp_$label -cell_name mtp $liberty
 
-    # Give the model the outline's area and the clocks' mean arrival
-    # write_timing_model gives the cells' area. The port budgets count from the mean clock
-    # arrival at the registers, which the model can't show, so it goes in the library comment.
+    # Measure the budget references
+    # Sign-off counts each port budget from the register nearest the mean clock arrival, launched
+    # at its late arrival and captured at its early one. Both are taken from the pin, with the
+    # clock port's driver held back.
+    sta::worst_slack_cmd max
+    set references {}
+    foreach clock {clk cfg_clk} {
+      set chosen [array names ::clock_arrival::chosen $clock,*]
+      if {[llength $chosen] != 1} {
+        error "the constraints count the ports of $clock from [llength $chosen] registers, not one"
+      }
+      set pin $::clock_arrival::chosen([lindex $chosen 0])
+      set vertex [lindex [$pin vertices] 0]
+      set times {}
+      foreach side {min max} {
+        set key [list $clock $view rise]
+        set edges [::clock_arrival::edges $vertex rise $side]
+        if {![dict exists $edges $key]} {
+          error "no $side arrival of $clock at [get_full_name $pin]: [dict keys $edges]"
+        }
+        lappend times [format %.1f [expr {[dict get $edges $key] * 1e12}]]
+      }
+      lappend references [format "%s %s and %s ps" $clock {*}$times]
+      puts "Budget reference of $clock: [get_full_name $pin], early [lindex $times 0] ps, late [lindex $times 1] ps"
+    }
+
+    # Give the model the outline's area and the budget references
+    # write_timing_model gives the cells' area. The port budgets count from a register's clock
+    # arrival, which the model can't show, so it goes in the library comment.
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]
     set area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
-    set arrival {}
-    foreach clock {clk cfg_clk} {
-      lappend arrival [format "%s %.1f ps" $clock [mean_clock_arrival $clock]]
-    }
-    set comment "mode func, scan_en low; port budgets count from the mean clock arrival at the registers: [join $arrival {, }]"
+    set comment "mode func, scan_en low; port budgets count from the early and late clock arrival at the reference register: [join $references {, }]"
     set channel [open $liberty]
     set text [read $channel]
     close $channel
@@ -250,6 +278,156 @@ switch $view {
     puts -nonewline $channel $text
     close $channel
     puts "Wrote $liberty: $comment"
+
+    # Take the flat slack of every port with sign-off's drivers
+    foreach arguments $::held_drivers {
+      set_driving_cell {*}$arguments
+    }
+    set channel [open $work_dir/flat_slacks_$label.tsv w]
+    puts $channel "# port, setup and hold slack (ps) at $label in the flat netlist, written by views.tcl"
+    dict for {port row} [port_slacks] {
+      puts $channel [join [concat $port $row] \t]
+    }
+    close $channel
+    puts "Wrote $work_dir/flat_slacks_$label.tsv"
+  }
+
+  calibrate_slow -
+  calibrate_fast {
+    # Time the nominal model of this corner in a top of its own
+    set corner $view_corner
+    set label [dict get $corner_labels $corner]
+    set work_dir $flow_dir/views_work
+    set raw $work_dir/mtp_$label.raw.lib
+    set flat_file $work_dir/flat_slacks_$label.tsv
+    foreach file [list $raw $flat_file $view_dir/mtp.lef $view_dir/mtp_func.sdc] {
+      if {![file readable $file]} {
+        error "$file is missing"
+      }
+    }
+    source $::env(PLATFORM_TCL)
+    load_model_top $corner $raw $view_dir/mtp.lef $work_dir/mtp_top.v
+    set text [read_text $raw]
+    constrain_model_top [read_budgets $view_dir/mtp_func.sdc] [model_references $text]
+    set model [port_slacks]
+
+    # Read the flat slacks
+    set flat {}
+    foreach row [read_table $flat_file 3] {
+      dict set flat [lindex $row 0] [lrange $row 1 2]
+    }
+
+    # Find each pin's shift
+    # An input's setup and hold constraints each move by the model's excess slack over the flat
+    # netlist's, so both sides match it. An output has one clock-to-output arc for both, which
+    # the chip derates late in setup and early in hold. It moves until hold matches, because the
+    # outputs' hold is the tighter side, as long as setup stays no better than flat.
+    set shifts {}
+    set rows {}
+    set conflicts {}
+    dict for {port row} $model {
+      if {$port in {clk cfg_clk}} {
+        continue
+      }
+      if {![dict exists $flat $port]} {
+        error "$flat_file has no line for $port"
+      }
+      lassign $row model_max model_min
+      lassign [dict get $flat $port] flat_max flat_min
+      foreach side {max min} model_slack [list $model_max $model_min] flat_slack [list $flat_max $flat_min] {
+        if {($model_slack eq "") != ($flat_slack eq "")} {
+          error "$port has a $side path [expr {$model_slack eq "" ? "only in the flat netlist" : "only in the model"}]"
+        }
+      }
+      if {$model_max eq "" && $model_min eq ""} {
+        continue
+      }
+      if {[get_property [get_ports $port] direction] eq "input"} {
+        set setup [expr {$model_max eq "" ? 0.0 : $model_max - $flat_max}]
+        set hold [expr {$model_min eq "" ? 0.0 : $model_min - $flat_min}]
+        dict set shifts $port setup_rising $setup
+        dict set shifts $port hold_rising $hold
+        lappend rows [list $port input $setup $hold]
+      } else {
+        set least [expr {$model_max eq "" ? "" : ($model_max - $flat_max) / 1.05}]
+        set most [expr {$model_min eq "" ? "" : ($flat_min - $model_min) / 0.95}]
+        if {$most eq ""} {
+          set delay $least
+        } elseif {$least eq "" || $most >= $least} {
+          set delay $most
+        } else {
+          set delay $least
+          lappend conflicts [format "%s (hold %.1f ps better than flat)" $port [expr {0.95 * ($least - $most)}]]
+        }
+        dict set shifts $port rising_edge $delay
+        lappend rows [list $port output $delay ""]
+      }
+    }
+    if {[llength $conflicts]} {
+      puts "Outputs whose setup and hold can't both be kept from flat: [join $conflicts {, }]"
+    }
+
+    # Move the arcs and write the model
+    set liberty $view_dir/mtp_$label.lib
+    set lines {}
+    set moved {}
+    set pin ""
+    set type ""
+    set table ""
+    foreach line [split $text \n] {
+      if {[regexp {^    pin\("([^"]+)"\) \{} $line -> name]} {
+        set pin $name
+        set type ""
+      } elseif {[regexp {^    \}} $line]} {
+        set pin ""
+      } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      } elseif {[regexp {^\s*(\w+)\([^)]*\) \{} $line -> table]} {
+      } elseif {[string match *values(* $line]} {
+        if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+          error "unparsed table line in $raw: $line"
+        }
+        if {$table in {cell_rise cell_fall rise_constraint fall_constraint} && [dict exists $shifts $pin $type]} {
+          set delta [dict get $shifts $pin $type]
+          set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $delta}]}] ,]$tail
+          dict set moved $pin 1
+        }
+      }
+      lappend lines $line
+    }
+    dict for {port types} $shifts {
+      if {![dict exists $moved $port]} {
+        error "$raw has no arc of $port to move"
+      }
+    }
+    write_text $liberty [join $lines \n]
+
+    # Report the shifts by port group
+    set channel [open $work_dir/calibration_$label.tsv w]
+    puts $channel "# port, direction, setup or clock-to-output shift and hold shift (ps) at $label, written by views.tcl"
+    foreach row $rows {
+      puts $channel [join $row \t]
+    }
+    close $channel
+    puts [format "  %-20s %20s %20s" Group "Setup or delay (ps)" "Hold (ps)"]
+    dict for {group patterns} $::port_groups {
+      set names [lmap port [get_ports $patterns] {get_full_name $port}]
+      set setup {}
+      set hold {}
+      foreach row $rows {
+        if {[lindex $row 0] in $names} {
+          lappend setup [lindex $row 2]
+          if {[lindex $row 3] ne ""} {
+            lappend hold [lindex $row 3]
+          }
+        }
+      }
+      set cells {}
+      foreach values [list $setup $hold] {
+        lappend cells [expr {[llength $values] ? [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] : "none"}]
+      }
+      puts [format "  %-20s %20s %20s" $group {*}$cells]
+    }
+    puts "Wrote $liberty with [dict size $moved] pins' arcs moved to the flat netlist's slack"
   }
 
   func -

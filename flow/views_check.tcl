@@ -3,11 +3,12 @@
 set flow_dir $::env(FLOW_DIR)
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$flow_dir/views"}]
 set part [expr {[info exists ::env(VIEW_CHECK)] ? $::env(VIEW_CHECK) : ""}]
-if {$part ni {model func shift}} {
-  error "VIEW_CHECK is '$part', but must be model, func or shift"
+if {$part ni {model model_slow model_fast func shift}} {
+  error "VIEW_CHECK is '$part', but must be model, model_slow, model_fast, func or shift"
 }
 set_thread_count $::env(NUM_CORES)
 source [file join [file dirname [info script]] boxes.tcl]
+source [file join [file dirname [info script]] model_top.tcl]
 
 # Stop on a missing or empty view
 set views {mtp.gds mtp.lef mtp_SS.lib mtp_FF.lib mtp.v mtp_lvs.v mtp.spef mtp_func.sdc mtp_shift.sdc}
@@ -17,14 +18,6 @@ foreach name $views {
   }
 }
 puts "Found the [llength $views] views in $view_dir: [join $views {, }]"
-
-# Read a whole file
-proc slurp {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
 
 # Sum the area of rectangles
 proc area {rects} {
@@ -53,24 +46,6 @@ proc interface {name} {
     {^cfg_} {return register_port}
   }
   error "port $name belongs to no interface"
-}
-
-# Port groups by interface, each with one budget
-set port_groups {
-  "input stream in"     {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}
-  "input stream ready"  {s_axis_tready}
-  "output stream out"   {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}
-  "output stream ready" {m_axis_tready}
-  "register port in"    {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
-  "register port out"   {cfg_ack cfg_rdata[*]}
-  "scan in on clk"      {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                         scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
-  "scan out on clk"     {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-                         scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}
-  "scan in on cfg_clk"  {scan_in[15]}
-  "scan out on cfg_clk" {scan_out[15]}
-  "core reset"          {rst_n}
-  "register reset"      {cfg_rst_n}
 }
 
 # Find the worst path from or to a group of ports, as {slack arrival port}
@@ -324,17 +299,11 @@ if {$part eq "model"} {
     read_liberty -corner $corner $view_dir/$file
   }
 
-  # Take the mean clock arrival, the clock tree range and the timed pins from each model
+  # Take the budget references, the clock tree range and the timed pins from each model
   # Tables and checks are read at their first point.
   dict for {corner file} $model_files {
-    set text [slurp $view_dir/$file]
-    foreach clock {clk cfg_clk} {
-      set pattern [string map [list CLOCK $clock] {comment : "[^"]*[ :]CLOCK ([0-9.]+) ps}]
-      if {![regexp $pattern $text -> mean]} {
-        error "$file gives no mean clock arrival for $clock"
-      }
-      dict set mean_arrival $corner $clock $mean
-    }
+    set text [read_text $view_dir/$file]
+    dict set references $corner [model_references $text]
     set starts [regexp -all -indices -inline {\n\s*(?:pg_)?pin\("[^"]+"\)\s*\{} $text]
     lappend starts [list [string length $text] [string length $text]]
     set timed {}
@@ -355,8 +324,8 @@ if {$part eq "model"} {
       if {![dict exists $tree $corner $clock min] || ![dict exists $tree $corner $clock max]} {
         error "$file gives no clock tree range for $clock"
       }
-      puts [format "%s %s: register clock arrival %.1f to %.1f ps after the pin, mean %.1f ps" $file $clock \
-        [dict get $tree $corner $clock min] [dict get $tree $corner $clock max] [dict get $mean_arrival $corner $clock]]
+      puts [format "%s %s: register clock arrival %.1f to %.1f ps after the pin, budgets from %.1f and %.1f ps" $file $clock \
+        [dict get $tree $corner $clock min] [dict get $tree $corner $clock max] {*}[dict get $references $corner $clock]]
     }
 
     # Compare the model's pins with the abstract's
@@ -374,7 +343,7 @@ if {$part eq "model"} {
     }
     # Allow a pin without arcs only where the netlist leaves its port unconnected
     if {![info exists netlist]} {
-      set netlist [slurp $view_dir/mtp.v]
+      set netlist [read_text $view_dir/mtp.v]
     }
     set untimed [lmap {name types} $timed {expr {$types eq "" && $name ni {scan_en VDD VSS} ? $name : [continue]}}]
     foreach name $untimed {
@@ -386,80 +355,36 @@ if {$part eq "model"} {
     puts "  and on [llength $untimed] ports that mtp.v leaves unconnected: [join $untimed {, }]"
   }
 
-  # Write a top that holds one instance, as the chip's netlist will
+  puts "Model check: the LEF and both models are complete and agree"
+} elseif {$part in {model_slow model_fast}} {
+  # Read one model with its corner's libraries, in a top that holds one instance
+  set corner [regsub {^model_} $part {}]
+  set file [dict get {slow mtp_SS.lib fast mtp_FF.lib} $corner]
+  source $::env(PLATFORM_TCL)
   set work_dir $flow_dir/views_check
   file mkdir $work_dir
-  set buses {}
-  dict for {name pin} $signal_pins {
-    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
-      dict lappend buses $base $index
-      dict set directions $base [lindex $pin 4]
-    } else {
-      dict set buses $name {}
-      dict set directions $name [lindex $pin 4]
-    }
+  load_model_top $corner $view_dir/$file $view_dir/mtp.lef $work_dir/mtp_top.v
+  set budgets [read_budgets $view_dir/mtp_func.sdc]
+  if {![regexp {create_clock -name clk -period ([0-9.]+)} [read_text $view_dir/mtp_func.sdc] -> period] || $period != 909} {
+    error "mtp_func.sdc does not give clk a period of 909 ps"
   }
-  set channel [open $work_dir/mtp_top.v w]
-  puts $channel "module mtp_top ([join [dict keys $buses] {, }]);"
-  dict for {base indices} $buses {
-    set range [expr {[llength $indices] ? "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] " : ""}]
-    puts $channel "  [dict get $directions $base] $range$base;"
-  }
-  puts $channel "  mtp u_mtp ([join [lmap base [dict keys $buses] {format ".%s(%s)" $base $base}] {, }]);"
-  puts $channel "endmodule"
-  close $channel
-  read_verilog $work_dir/mtp_top.v
-  link_design mtp_top
+  constrain_model_top $budgets [model_references [read_text $view_dir/$file]]
+  puts "Read [dict size $budgets] port budgets from mtp_func.sdc and the budget references of $file"
 
-  # Take the port budgets from the func constraints
-  # The budgets count from the mean clock arrival at the registers, so each delay moves by the
-  # model's mean arrival, at SS for the late side and at FF for the early side.
-  set budgets {}
-  foreach line [split [slurp $view_dir/mtp_func.sdc] \n] {
-    if {![regexp {^set_(input|output)_delay } $line]} {
-      continue
-    }
-    if {![regexp {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\w+)\}\](?: -(min|max))? -add_delay( -reference_pin \[get_pins \{[^\}]+\}\])? \[get_ports \{([^\}]+)\}\]$} \
-        $line -> direction delay clock side reference port]} {
-      error "unparsed line in mtp_func.sdc: $line"
-    }
-    foreach side [expr {$side eq "" ? {max min} : $side}] {
-      dict set budgets $port $side [list $direction $delay $clock [expr {$reference ne ""}]]
-    }
-  }
-  puts "Read [dict size $budgets] port budgets from mtp_func.sdc"
-
-  # Constrain the top
-  # The clocks are propagated, as they will be once the chip's tree is built, so the edge reaches
-  # the block's pins at 0 and the model's arcs count from there. An ideal clock would instead
-  # place the model's registers at the edge through its clock tree range, which takes the whole
-  # range as skew.
-  foreach clock {clk cfg_clk} {
-    create_clock -name $clock -period [expr {$clock eq "clk" ? 909 : 4000}] [get_ports $clock]
-    set_clock_uncertainty -setup 27 [get_clocks $clock]
-    set_clock_uncertainty -hold 8 [get_clocks $clock]
-  }
-  set_propagated_clock [all_clocks]
-  regexp {create_clock -name clk -period ([0-9.]+)} [slurp $view_dir/mtp_func.sdc] -> period
-  if {$period != 909} {
-    error "mtp_func.sdc gives clk a period of $period ps, not 909 ps"
-  }
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-  set_load 5 [all_outputs]
-  dict for {port sides} $budgets {
-    dict for {side budget} $sides {
-      lassign $budget direction delay clock referenced
-      set corner [expr {$side eq "max" ? "slow" : "fast"}]
-      set shift [expr {$referenced ? [dict get $mean_arrival $corner $clock] : 0.0}]
-      set value [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
-      set_${direction}_delay -$side $value -clock $clock -add_delay [get_ports $port]
-    }
+  # Read the flat netlist's group slacks from the func check
+  set flat {}
+  foreach row [read_table $work_dir/flat_groups.tsv 5] {
+    lassign $row group flat_corner side slack port
+    dict set flat $group $flat_corner $side $slack
   }
 
-  # Report each port group against its budget
-  # Setup is judged at SS and hold at FF. The model's arc is recovered from the slack.
-  puts [format "  %-20s %-7s %9s %-42s %9s %-42s" Group Budget "Setup SS" "worst port, model arc" "Hold FF" "worst port, model arc"]
+  # Report each port group against its budget and against the flat netlist
+  # The model's arc is recovered from the slack. A model may be at most 5 ps more optimistic than
+  # the flat netlist in any group, because the chip is timed from it twelve times over.
+  set label [dict get {slow SS fast FF} $corner]
+  puts [format "  %-20s %-7s %-6s %-42s %9s %9s %7s" Group Budget Check "worst port, model arc" Model Flat Excess]
   set misses 0
+  set optimistic {}
   dict for {group patterns} $port_groups {
     set ports [get_ports $patterns]
     set first [get_full_name [lindex $ports 0]]
@@ -468,20 +393,21 @@ if {$part eq "model"} {
       error "mtp_func.sdc gives $first no budget"
     }
     lassign [dict get $budgets $first max] -> budget clock referenced
-    set row [list $group [expr {$referenced ? "[format %.0f $budget] ps" : "none"}]]
-    foreach {side corner} {max slow min fast} {
+    set period [dict get $clock_periods $clock]
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
       set worst [worst_port_path $ports $direction $side $corner]
       if {![llength $worst] && [string match *reset $group] && $side eq "min"} {
-        lappend row "" "no hold arc"
         continue
       }
       if {![llength $worst]} {
         error "no $side path at $corner for the $group ports"
       }
       lassign $worst slack arrival port
-      set period [expr {$clock eq "clk" ? 909 : 4000}]
       if {$direction eq "output"} {
         set arc "clock to output [format %.1f $arrival]"
+      } elseif {[string match *reset $group]} {
+        set arc "bound [format %.0f $period]"
       } elseif {$side eq "max"} {
         set arc "setup [format %.1f [expr {$period - 27 - $slack - $arrival}]]"
       } else {
@@ -490,11 +416,22 @@ if {$part eq "model"} {
       if {$slack < 0 && $referenced} {
         incr misses
       }
-      lappend row [format %+.1f $slack] "$port, $arc ps"
+      if {![dict exists $flat $group $corner $side]} {
+        error "$flat_file has no $check slack at $corner for the $group ports"
+      }
+      set flat_slack [dict get $flat $group $corner $side]
+      set excess [expr {$slack - $flat_slack}]
+      if {$excess > 5.0} {
+        lappend optimistic [format "%s %s at %s (%+.1f ps)" $group $check $label $excess]
+      }
+      puts [format "  %-20s %-7s %-6s %-42s %+9.1f %+9.1f %+7.1f" $group \
+        [expr {$referenced ? "[format %.0f $budget] ps" : "none"}] $check "$port, $arc ps" $slack $flat_slack $excess]
     }
-    puts [format "  %-20s %-7s %9s %-42s %9s %-42s" {*}$row]
   }
-  puts "Model check: the LEF and both models are complete and agree; $misses port groups over budget"
+  puts "Model check at $label: $misses port groups over budget, [llength $optimistic] more than 5 ps more optimistic than the flat netlist"
+  if {[llength $optimistic]} {
+    error "mtp_$label.lib is more than 5 ps more optimistic than the flat netlist in [join $optimistic {, }]"
+  }
 } else {
   # Read the netlist, the parasitics and the mode's constraints
   source [file join [file dirname [info script]] setup.tcl]
@@ -543,22 +480,37 @@ if {$part eq "model"} {
   puts "  $unconstrained unconstrained endpoints in mode $part"
 
   # Report each port group with the block's own budgets
-  puts [format "  %-20s %9s %-24s %9s %-24s" Group "Setup SS" "worst port" "Hold FF" "worst port"]
+  # In mode func the figures go to a table, which the model checks compare with.
+  if {$part eq "func"} {
+    set work_dir $flow_dir/views_check
+    file mkdir $work_dir
+    set table [open $work_dir/flat_groups.tsv w]
+    puts $table "# group, corner, side, worst slack (ps) and port in the flat netlist, mode func, written by views_check.tcl"
+  }
+  puts [format "  %-20s %9s %-24s %9s %-24s %9s %-24s %9s %-24s" Group "Setup SS" "worst port" "Hold FF" "worst port" \
+    "Setup FF" "worst port" "Hold SS" "worst port"]
   dict for {group patterns} $port_groups {
     set ports [get_ports $patterns]
     set direction [get_property [lindex $ports 0] direction]
     set row [list $group]
-    foreach {side corner} {max slow min fast} {
+    foreach {side corner} {max slow min fast max fast min slow} {
       set worst [worst_port_path $ports $direction $side $corner]
       if {[llength $worst]} {
         lappend row [format %+.1f [lindex $worst 0]] [lindex $worst 2]
+        if {$part eq "func"} {
+          puts $table [join [list $group $corner $side [format %.3f [lindex $worst 0]] [lindex $worst 2]] \t]
+        }
       } elseif {[string match *reset $group] && $side eq "min"} {
         lappend row "" "no hold check"
       } else {
         error "no $side path at $corner for the $group ports in mode $part"
       }
     }
-    puts [format "  %-20s %9s %-24s %9s %-24s" {*}$row]
+    puts [format "  %-20s %9s %-24s %9s %-24s %9s %-24s %9s %-24s" {*}$row]
+  }
+  if {$part eq "func"} {
+    close $table
+    puts "Wrote $work_dir/flat_groups.tsv"
   }
 
   # Compare mode func with the recorded sign-off figures
@@ -567,7 +519,7 @@ if {$part eq "model"} {
     if {![file readable $record]} {
       error "$record is missing"
     }
-    foreach line [split [slurp $record] \n] {
+    foreach line [split [read_text $record] \n] {
       lassign [split $line ,] design figure value
       dict set recorded $figure $value
     }

@@ -58,7 +58,7 @@ reason = "The flow swaps in the scan flip-flops before placement and stitches th
 
 # Port budgets in mode shift
 # The stream and register ports keep their functional delays while scan_en is high, and the scan
-# ports have 40% of the 10 ns shift period.
+# ports have 40% of the 10 ns shift period. scan_en is timed to the clock gates in this mode.
 [[timing.port]]
 name = ["s_axis_*"]
 modes = ["shift"]
@@ -78,7 +78,7 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
