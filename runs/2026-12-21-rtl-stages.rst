@@ -63,3 +63,40 @@ ways out were not taken in this run: keeping every flip-flop through
 synthesis (Yosys ``keep``, which stops the merges, costs area and needs a
 whole new back-end run) and stitching the chains in an order that the check
 pairs, which no report points to.
+
+Registers listed as moved by synthesis
+--------------------------------------
+
+The check's help has an entry for RTL registers that synthesis moved, whose
+fan-out then rests on the random runs. Of the 30 registers of the RTL that
+the check leaves without a partner, 26 are absent from the synthesized
+netlist, because synthesis removed them and feeds their loads from
+registers with the same next state: ``triangle_valid[4]`` and ``[7]``,
+``u_block_gather.hold[0..1].read_pointer``,
+``u_cluster_packer.stage[2..5][64]``, eleven bits of
+``u_triangle_assembler.rank_row``, ``u_triangle_setup.own_level[1]`` and
+``u_triangle_setup.product_sum[29+30k]``. These 26 fit the entry. The other
+four, ``u_cluster_packer.index_tail_row[0..3]``, keep their names through
+synthesis, so the entry's reason would not be true of them.
+
+The 26 were listed in a ``[[retimed]]`` entry of a scratch copy of
+``signoff/mtp.toml`` and the check was run on back-end run 6's databases
+with ``signoff run signoff/mtp.toml --only rtl -D stage=STAGE -j 2``, each
+with its own ``--out``. Its own lines, the same on both::
+
+    4_1_scan_stitch, 221 s; 6_final, 213 s:
+    OPEN  rtl          5 of 6 items passed
+        fail registers: 745 of 15189 registers' next states differ from the RTL:
+          u_crack_fixer.running, advance, u_block_gather.keep_pointer[0],
+          u_block_gather.keep_pointer[1], u_block_gather.keep_pointer[2] and 740 more
+        note: 30 registers of the RTL have no partner: u_triangle_assembler.rank_row[131], ...
+        note: 5 registers of the final netlist have no partner: u_block_gather.issue_last,
+          u_cluster_packer.index_tail_row[0], ..., u_cluster_packer.index_tail_row[3]
+
+The points file is the same as without the entry. A name that matches no
+register of the RTL stops the check (``'no_such_register' matches no
+register of the RTL``), so the entry was read. A further run on the stitched
+database that also listed the four ``index_tail_row`` bits, only to see
+whether they change the outcome, left 744 of 15,188 registers failing. The
+entry is therefore not committed, and rtl stays in ``signoff/pending`` as a
+fault of the check, with this attempt in its reason.
