@@ -9,8 +9,9 @@ configured through a four-phase register port on its north edge. What the
 ports do is in the interface description. This guide covers what you need to
 place, power, clock and time the block at the chip level.
 
-The views come from the final database of back-end run 6 (scripts of
-aaa0bf0, RTL of 5dcfe82), which is not signed off. The sign-off run on its
+The views are those of release 1.0.1. They come from the final database of
+back-end run 6 (stage scripts of aaa0bf0, RTL of 5dcfe82), which is not
+signed off, and were written by the view scripts of release 1.0.1. The sign-off run on its
 GDS ends in SIGNOFF OPEN: every check passes but rtl, which finds 745
 registers whose next state differs from the RTL while it proves all outputs
 equal, and which stands in the pending list as a fault of the check. A
@@ -35,7 +36,7 @@ File               Contents
 ``mtp_lvs.v``      netlist for LVS, with every cell and its VDD and VSS pins
 ``mtp.spef``       parasitics of the final database
 ``mtp_func.sdc``   constraints of mode func (``scan_en`` low), every budget resolved
-``mtp_shift.sdc``  constraints of mode shift (``scan_en`` high, both clocks at 10 ns)
+``mtp_shift.sdc``  constraints of mode shift (scan flip-flops shifting, both clocks at 10 ns)
 =================  =======================================================================
 
 The SRAM cells in ``mtp.gds`` are empty, because the platform gives the
@@ -137,65 +138,71 @@ tree, because the wide streams have no crossing. ``cfg_clk`` runs at 4 ns
 (250 MHz) and is asynchronous to ``clk``, so declare the two clocks as
 asynchronous groups. The block crosses between them itself.
 
-Every port budget counts from the mean clock arrival at the block's
-registers, so your tree must give the block's ``clk`` pin the edge earlier
-than the fabric's registers by that mean arrival. Measured from an ideal edge
-at the pin, the arrivals are:
+Every port budget counts from the block's clock arrival, so your tree must
+give the block's ``clk`` pin the edge earlier than the fabric's registers by
+the mean arrival at the block's registers. Sign-off counts each budget from
+the register nearest that mean, the reference register, and launches inputs
+at its late arrival and captures outputs at its early one, both with the 5%
+derate. Measured from an ideal edge at the pin, the arrivals are:
 
-===========  ======  =================  ========  ======
-Clock        Corner  Registers          Mean      Source
-===========  ======  =================  ========  ======
-``clk``      SS      227.4 to 362.5 ps  313.6 ps  run 6
-``clk``      FF      152.1 to 241.5 ps  205.4 ps  run 6
-``cfg_clk``  SS      79.6 to 93.9 ps    86.5 ps   run 6
-``cfg_clk``  FF      48.7 to 56.7 ps    52.8 ps   run 6
-===========  ======  =================  ========  ======
+===========  ======  =================  ========  ===================  ======
+Clock        Corner  Registers          Mean      Reference, early     Source
+                                                  and late
+===========  ======  =================  ========  ===================  ======
+``clk``      SS      227.4 to 362.5 ps  313.6 ps  287.8 and 339.4 ps   run 6
+``clk``      FF      152.1 to 241.5 ps  205.4 ps  190.0 and 220.8 ps   run 6
+``cfg_clk``  SS      79.6 to 93.9 ps    86.5 ps   78.9 and 94.1 ps     run 6
+``cfg_clk``  FF      48.7 to 56.7 ps    52.8 ps   48.7 and 56.8 ps     run 6
+===========  ======  =================  ========  ===================  ======
 
 The range is the model's ``min_clock_tree_path`` and ``max_clock_tree_path``,
-and the mean is in each model's library comment. Sign-off counts the mean
-from the input of the BUFx4_ASAP7_75t_L that the constraints put in front of
-each clock pin, so its figures include that driver: 331.9 ps (``clk``) and
-97.4 ps (``cfg_clk``) at SS, and 212.6 ps and 57.9 ps at FF (sign-off,
-run 6). The clock pins load your tree with 11.9 fF (``clk``) and 3.9 fF
-(``cfg_clk``) at SS (run 6). Time the block with propagated clocks. With an
-ideal clock, OpenSTA places the model's registers at the edge through the
-whole clock tree range, taking the early end for capture and the late end
-for launch, so every interface path looks about 135 ps worse at SS than it
-is.
+and the reference's arrivals are in each model's library comment. The clock
+pins load your tree with 11.9 fF (``clk``) and 3.9 fF (``cfg_clk``) at SS
+(run 6). Time the block with propagated clocks. With an ideal clock,
+OpenSTA places the model's registers at the edge through the whole clock
+tree range, taking the early end for capture and the late end for launch,
+so every interface path looks about 135 ps worse at SS than it is.
 
 Port budgets
 ------------
 
 The budgets are those of the interface description, and ``mtp_func.sdc``
 gives them port by port. At the pin, an input of the input stream may arrive
-up to 410 + 313.6 = 723.6 ps after the ``clk`` edge at SS, and must stay until
-205.4 ps after it at FF (run 6).
+up to 410 + 339.4 = 749.4 ps after the ``clk`` edge at SS, and must stay until
+190.0 ps after it at FF (run 6).
 
-The table gives the worst slack of each port group at SS (setup) and FF
-(hold), once from the models with the budgets moved to the pin by the mean
-arrival, and once from the netlist with ``mtp.spef`` and ``mtp_func.sdc``.
+The models carry the block's own derates. Apply your chip's 5% cell-delay
+derate (0.95 early, 1.05 late) to the ``mtp`` instances as to any cell, and
+put no cell-check derate on them. An input's setup and hold checks then give
+the flat netlist's slack, and so does an output's hold. An output has one
+clock-to-output arc for setup and hold, so its setup comes out more
+pessimistic than flat, by up to 85 ps at SS. Without your derate on the
+instances, the outputs' hold would be optimistic by 5% of their clock to
+output, up to 23 ps at SS and 14 ps at FF.
+
+The table gives the worst slack of each port group, once from the models in
+a top like yours, with the budgets moved to the pin by the reference's
+arrivals, and once from the netlist with ``mtp.spef`` and ``mtp_func.sdc``.
+Setup is at SS and hold at FF, and the other two checks agree as closely
+(runs/2026-12-21-views-1.0.1.rst).
 
 =====================  ======  ===============  ==============  ==============  =============  ======
 Group                  Budget  Setup SS, model  Setup SS, flat  Hold FF, model  Hold FF, flat  Source
 =====================  ======  ===============  ==============  ==============  =============  ======
-input stream in        410 ps  +146.4 ps        +84.6 ps        +42.9 ps        +14.4 ps       run 6
-``s_axis_tready``      410 ps  +315.5 ps        +332.1 ps       +69.8 ps        +51.3 ps       run 6
-output stream out      365 ps  +213.0 ps        +221.1 ps       +70.1 ps        +52.3 ps       run 6
-``m_axis_tready``      365 ps  +103.7 ps        +36.1 ps        +48.6 ps        +20.4 ps       run 6
-register port in       2 ns    +1714.3 ps       +1684.3 ps      +23.0 ps        +15.3 ps       run 6
-register port out      2 ns    +1825.2 ps       +1835.6 ps      +59.1 ps        +45.7 ps       run 6
-scan in, ``clk``       364 ps  +317.2 ps        +259.2 ps       +40.7 ps        +12.7 ps       run 6
-scan out, ``clk``      364 ps  +210.0 ps        +217.6 ps       +46.0 ps        +32.1 ps       run 6
-scan in, ``cfg_clk``   1.6 ns  +2255.7 ps       +2231.9 ps      +28.7 ps        +20.1 ps       run 6
-scan out, ``cfg_clk``  1.6 ns  +2258.4 ps       +2270.3 ps      +49.4 ps        +37.8 ps       run 6
+input stream in        410 ps  +84.1 ps         +84.6 ps        +14.3 ps        +14.4 ps       run 6
+``s_axis_tready``      410 ps  +250.5 ps        +332.1 ps       +51.3 ps        +51.3 ps       run 6
+output stream out      365 ps  +138.0 ps        +221.1 ps       +52.4 ps        +52.3 ps       run 6
+``m_axis_tready``      365 ps  +35.6 ps         +36.1 ps        +20.3 ps        +20.4 ps       run 6
+register port in       2 ns    +1684.2 ps       +1684.3 ps      +15.5 ps        +15.3 ps       run 6
+register port out      2 ns    +1817.2 ps       +1835.6 ps      +45.5 ps        +45.7 ps       run 6
+scan in, ``clk``       364 ps  +258.7 ps        +259.2 ps       +12.6 ps        +12.7 ps       run 6
+scan out, ``clk``      364 ps  +132.7 ps        +217.6 ps       +32.2 ps        +32.1 ps       run 6
+scan in, ``cfg_clk``   1.6 ns  +2231.8 ps       +2231.9 ps      +20.4 ps        +20.1 ps       run 6
+scan out, ``cfg_clk``  1.6 ns  +2248.1 ps       +2270.3 ps      +37.6 ps        +37.8 ps       run 6
 =====================  ======  ===============  ==============  ==============  =============  ======
 
-Every group meets its budget. The models carry no on-chip variation and see
-an ideal edge at the clock pin, while the flat figures include the 5% derate,
-the SRAMs' 10% derate and the port drivers, so the models are up to 68 ps
-optimistic on inputs at SS and up to 29 ps at FF, and up to 19 ps on the
-hold of outputs at FF (run 6). Keep that margin, or time the interface flat
-with the netlist.
+Every group meets its budget, and no group's model is more than 0.5 ps more
+optimistic than the flat netlist at either corner (run 6).
 
 Resets
 ======
@@ -203,7 +210,10 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
 domain. Both are active low and asynchronous, and each passes through a
 synchronizer of its own domain, so treat both as false paths at the chip
-level. The models carry only a setup arc to the first synchronizer stage.
+level. The models carry one setup arc from each reset to its synchronizer's
+first stage, which gives the flat slack when the reset is bound as the
+block's constraints bind it: one period of its clock from the pin with
+``set_max_delay -ignore_clock_latency``, and no hold check.
 
 Both clocks must run while a reset is asserted. A reset pulse must last at
 least five cycles of its own clock: 4.55 ns on ``rst_n`` and 20 ns on
@@ -231,19 +241,36 @@ mode shift, ``scan_en`` is high and both clocks run at 10 ns (100 MHz). The
 shift simulation passed 256 bits through every chain of the final netlist
 (run 6).
 
-Time shift mode with the same SS and FF models. Their scan arcs (setup and
-hold on ``scan_in``, clock to output on ``scan_out``) do not depend on
-``scan_en``, and the clock tree is the same in both modes because the clock
-gates only open in shift. Set both clocks to 10 ns and keep the stream and
-register budgets. The scan ports get 4 ns each way in ``mtp_shift.sdc``,
-counted from the mean clock arrival like the functional budgets.
+Time shift mode at the chip level with the same SS and FF models. Their scan
+arcs (setup and hold on ``scan_in``, clock to output on ``scan_out``) do not
+depend on ``scan_en``, and the clock tree is the same in both modes because
+the clock gates only open in shift. Set both clocks to 10 ns and keep the
+stream and register budgets. The scan ports get 4 ns each way in
+``mtp_shift.sdc``, counted from the reference register like the functional
+budgets.
 
-``scan_en`` has no arcs in the models, because they are written with it held
-low. It is constant within each mode, and the flow bounds it to 6 ns from the
-pin, the part of the 10 ns shift period that a 4 ns budget at the chip level
-leaves. Bring it to the pin within 4 ns of the edge that launches it. Inside
-the block it reaches its 16,748 flip-flops and clock gates within 2.53 ns of
-the pin at SS and 1.79 ns at FF (run 6).
+``scan_en`` has no arcs in the models, because they are written with it
+held low. Bring it to the pin within 4 ns of the edge that launches it.
+Inside the block it reaches its 14,927 flip-flops and 1,821 clock gate
+copies within 2.53 ns of the pin at SS and 1.79 ns at FF (run 6), so the
+block's shift setup is +3583.0 ps at SS (sign-off, run 6).
+
+To time shift flat, read ``mtp.v``, ``mtp.spef`` and ``mtp_shift.sdc``.
+The constraints hold the SE pins of the scan flip-flops at 1, not
+``scan_en``, because OpenSTA passes no rising edge through the stock
+ICGx4_ASAP7_75t_L view once its SE pin is held at 1, which would leave
+every register behind a clock gate unclocked. Keep it that way in your own
+shift constraints. Read like this, the views time every endpoint and give
+sign-off's figures within 0.4 ps:
+
+=====  ======  ==========  =============  ======
+Check  Corner  Views       Sign-off       Source
+=====  ======  ==========  =============  ======
+setup  SS      +3583.4 ps  +3583.0 ps     run 6
+hold   SS      +12.3 ps    +12.3 ps       run 6
+setup  FF      +4301.8 ps  +4301.7 ps     run 6
+hold   FF      +4.2 ps     +4.2 ps        run 6
+=====  ======  ==========  =============  ======
 
 Monitor keep-out
 ================
@@ -271,55 +298,53 @@ Timing models
 
 The models are written by OpenSTA from the final database and its SPEF, each
 in a session with only its own corner's Liberty loaded, in mode func with
-``scan_en`` held low. Output arcs are tables over the load (1.44 to 92.16 fF),
-and setup and hold checks are single values that ignore the input slew. The
-port drivers are left out, so the arcs start at an ideal edge on the pin.
-VDD and VSS are supply pins, and the area is the outline's.
+``scan_en`` held low. OpenSTA leaves the derates out, so a second session
+of the corner moves every port's arcs until the model in a top gives the
+flat netlist's slack, as under Port budgets. Output arcs are tables over
+the load (1.44 to 92.16 fF), and setup and hold checks are single values
+that ignore the input slew. The port drivers are left out, so the arcs
+start at an ideal edge on the pin. VDD and VSS are supply pins, and the area
+is the outline's.
 
 Keep these limits in mind:
 
 - The SRAM Liberty views are typical only, so every figure that rests on
   them, the models included, is an estimate.
-- The models carry no on-chip variation (see Port budgets).
+- The models match the flat netlist with BUFx4_ASAP7_75t_L drivers and
+  5 fF loads. A much slower driver or a far larger load moves the flat
+  slack in ways that single-valued checks cannot follow.
 - The models hold only the paths that reach a port. The block's own paths
   meet sign-off with +5.8 ps of setup at SS and +4.2 ps of hold at FF, with
   no failing endpoint (sign-off, run 6), and the flat check of the views in
   mode func gives the same figures (run 6).
-- In mode shift, OpenSTA treats the flip-flops behind clock gates as unclocked
-  once ``scan_en`` is held high, so a flat run with ``mtp_shift.sdc`` leaves
-  19,216 endpoints unconstrained (run 6). Its worst shift slack at SS is then
-  5718.5 ps of setup and 16.8 ps of hold, against 5672.7 ps and 12.3 ps in
-  the mode shift of sign-off (sign-off, run 6). The flow's constraints time
-  the scan paths with ``scan_en`` free at 909 ps, which is stricter than
-  shift.
 - The models have no power or noise data.
 
 Rebuilding the views
 ====================
 
 ``make gds views`` rebuilds the GDS if the final database changed, then runs
-five OpenROAD sessions for the views and three for their check, all into
+seven OpenROAD sessions for the views and six for their check, all into
 ``build/flow/views`` and with their logs under ``build/flow/orfs/logs``:
 
-===========  ==========================================================  ===========
-Session      Work                                                        Time
-===========  ==========================================================  ===========
-layout       abstract, both netlists, copies of the GDS and SPEF         under 1 min
-slow, fast   one timing model each, from the func constraints            2 min
-func, shift  the mode's constraints, read with the SPEF at both corners  2 min
-check model  abstract and models read back with the platform's files     under 1 min
-check func   netlist, SPEF and ``mtp_func.sdc``, against recorded slack  2 min
-check shift  netlist, SPEF and ``mtp_shift.sdc``                         2 min
-===========  ==========================================================  ===========
+======================  =========================================================  ===========
+Session                 Work                                                       Time
+======================  =========================================================  ===========
+layout                  abstract, both netlists, copies of the GDS and SPEF        under 1 min
+func, shift             the mode's constraints, read with the SPEF at both corners 1 min
+slow, fast              the nominal model and the flat port slacks of the corner   1 min
+calibrate_slow, _fast   the nominal model in a top, moved to the flat slacks       under 1 min
+check func              netlist, SPEF and ``mtp_func.sdc``, against recorded slack 1 min
+check shift             netlist, SPEF and ``mtp_shift.sdc``                        1 min
+check model             abstract and models read back with the platform's files    under 1 min
+check model_slow, fast  each model in a top, against budgets and the flat netlist  under 1 min
+check nominal           the SS check on the nominal model, which must fail         under 1 min
+======================  =========================================================  ===========
 
-The whole target took 12 minutes at 8 threads beside the sign-off run
-(run 6). The check stops on a missing or empty view, on a keep-out that is
-not open on M1 to M4, on a missing supply pin, on a model that disagrees with
-the abstract or times ``scan_en``, and on any figure it cannot compute.
-Budget misses are counted, not stopped on. To check views elsewhere, give
-their folder in ``VIEW_DIR``.
-
-The func check compares its worst slack with the sign-off figures recorded
-in ``runs/signoff.csv``. That file still holds the figures of back-end run 3,
-so for run 6 the check prints -22.6 ps of setup and -14.8 ps of hold as
-recorded, against its own +5.8 ps and +4.2 ps.
+The whole target took 11 min 43 s at 8 threads (run 6). The check stops on
+a missing or empty view, on a keep-out that is not open on M1 to M4, on a
+missing supply pin, on a model that disagrees with the abstract or times
+``scan_en``, on a port group whose model is more than 5 ps more optimistic
+than the flat netlist, and on any figure it cannot compute. Budget misses
+are counted, not stopped on. To check views elsewhere, give their folder in
+``VIEW_DIR``. The func check compares its worst slack with the sign-off
+figures recorded in ``runs/signoff.csv``.

@@ -59,3 +59,8 @@ synthesis in 4.5 minutes alone against 9 before, so the gain cannot be
 split between the change and the machine. The critical chain is now
 synthesis, global placement and whichever of the early sign-off and the
 global placement checks ends last.
+
+``make ci`` on a clean clone of 3bc2ff9, with the calibrated views scripts
+and the new shift constraints, passed in 14 minutes 52 seconds at 8 threads
+(``ci: 9 passed, 0 failed``, peak 3.1 GB), beside a ``make signoff`` and
+two drc runs of 4 threads each.

@@ -57,3 +57,8 @@ folder, with the stage scripts that aaa0bf0 and later commits keep, and its
 figures at 6_final are those of the whole ``signoff`` run on its GDS
 (runs/2026-12-21-backend-6.rst). The time that CI takes is recorded in CI
 time, 2026-12-21.
+
+Release 1.0.1 keeps run 6's layout and writes its views again with new
+model and shift scripts (Views of release 1.0.1, 2026-12-21). The drc check
+on two further draws of windows is recorded in DRC on other windows,
+2026-12-21.
