@@ -19,9 +19,46 @@ capacitance or clock-tree miss, no router or DRC violation, LVS clean, and
 gatesim bit-exact on the final netlist. rtl stands in `signoff/pending` as a
 fault of the check: it finds 745 registers whose next states differ from the
 RTL, while it proves all 550 outputs equal and equiv proves every register of
-the final netlist equal to the synthesized one. `make signoff` at e11aedd
-ends in SIGNOFF OPEN (27 checks pass, rtl open) with all 9 of the
-project's own checks passing.
+the final netlist equal to the synthesized one. `make signoff` at 8a02658
+ends in SIGNOFF OPEN (28 checks pass with the lock present, rtl open) with
+all 9 of the project's own checks passing.
+
+## Release 1.0.1
+
+Release 1.0.1 is the commit tagged `v1.0.1`. It keeps release 1.0's layout:
+no stage from synthesis to GDS changes, so the GDS, the netlist and every
+sign-off figure of run 6 are those of 1.0. Against 1.0 it changes:
+
+- The timing models carry the block's derates. write_timing_model leaves
+  them out, and 1.0's models were up to 67.6 ps more optimistic than the
+  flat netlist. Each model is now moved, port by port, to the flat
+  netlist's slack; no port group is more than 0.5 ps more optimistic at SS
+  or FF, in setup or hold. The model's comment gives the early and late
+  arrival at the reference register from which the budgets count, and the
+  chip's own 5% cell derate applies to the models' delay arcs
+  (doc/integration.rst, Port budgets).
+- The views check times each model at its corner against the flat netlist,
+  fails on more than 5 ps of optimism, and is seen failing on the nominal
+  model, whose arcs are 1.0's.
+- Mode shift holds the scan flip-flops' SE pins rather than `scan_en`,
+  because the stock clock gate view passes no rising edge once its SE pin is
+  held high, and 19,216 endpoints went unclocked in 1.0's views. Read from
+  the views, mode shift now times every endpoint and gives sign-off's
+  figures within 0.4 ps. `scan_en` is timed to the clock gates in shift
+  with its 4 ns budget, which is now the worst shift setup (+3583.0 ps).
+- rtl was tried with the 26 registers that synthesis removes listed as
+  retimed, on the stitched and final databases: the same 745 registers
+  failed, so the entry is not kept (runs/2026-12-21-rtl-stages.rst).
+- The drc check ran on two further draws of 124 windows, clean, so the
+  deck has now seen 261 of the die's 620 windows
+  (runs/2026-12-21-drc-seeds.rst).
+- runs/signoff.csv is renewed by a whole `signoff` run with `--record`:
+  mode shift now times 69,611 endpoints (67,790 before), and the cell
+  count, cell area and wire length are run 6's own.
+
+Open in 1.0.1, as in 1.0: rtl (a fault of the check), the clock skew aim
+and the router's memory (see Status). The record of the views is
+runs/2026-12-21-views-1.0.1.rst.
 
 ## Release 1.0
 
@@ -62,7 +99,7 @@ Timing figures rest on the typical-only SRAM views, so they are estimates.
 | Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | floorplan check, run 6, 6_final |
 | Pins, macros | pins by edge, macros turned as planned, stacked SRAMs apart | 894 pins on their edges, 9 macros as planned, 0.048 um between stacked SRAMs | floorplan check, run 6 |
 | Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 857,273 um, no violation, no open | signoff, run 6 |
-| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules), LVS clean | signoff, run 6 |
+| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules) on the 124 of 620 windows that the check draws, and on two other draws of 124 (261 of 620 windows in all); LVS clean | signoff, run 6; runs/2026-12-21-drc-seeds.rst |
 | Static IR drop | 3% per rail | 0.85% on VDD, 0.74% on VSS, at the workload's power, fed over the M9 pins | signoff, run 6 |
 | Power | estimate on the sustained workload | 108.2 mW at TT | signoff, run 6 |
 | Level-3 block rate | at most 12 cycles a block | 12.000 | signoff bench, run 6 |
@@ -76,15 +113,16 @@ Timing figures rest on the typical-only SRAM views, so they are estimates.
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | signoff, run 6 |
 | Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all 550 outputs equal) | signoff, run 6 |
 | Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one | scan check, run 6, 6_final |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 6's final database | views check, run 6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open and pending as a fault of the check; the project's own checks pass (9 of 9) | `make signoff`, run 6, e11aedd |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 6's final database; no port group's model more than 0.5 ps more optimistic than the flat netlist at SS or FF, in setup or hold; mode shift times every endpoint, within 0.4 ps of sign-off | views check, run 6, release 1.0.1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass with the lock present (27 without it, when lock is not applicable), rtl open and pending as a fault of the check; the project's own checks pass (9 of 9) | `make signoff`, run 6, 8a02658 |
 
 ## Status
 
 Figures come from back-end run 6 (runs/2026-12-21-backend-6.rst) and the
 whole `signoff` run on its GDS, made with the stage scripts that this commit
-keeps. Earlier runs are in runs/README.rst. The CI figures come from the
-clean-clone rehearsals of e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
+keeps, and the views from release 1.0.1's scripts. Earlier runs are in
+runs/README.rst. The CI figures come from the clean-clone rehearsals of
+3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
 
 Closed:
 
@@ -99,9 +137,13 @@ Closed:
   status age checks and the first `s_axis_tready` after every reset; the
   latency and four-state checks.
 - The flow from synthesis to GDS, with the ECO stage in the chain, in one
-  `make signoff` of about 3 h 47 min at 8 threads. The last `make signoff`
-  (e11aedd, 33 min with every stage current) ended in SIGNOFF OPEN with
-  only rtl open.
+  `make signoff` from an empty build folder: about 3 h 47 min at 8 threads
+  for back-end run 6 (by parts, 2026-12-21, on this project's 15-core,
+  47 GB machine), and 3 h 12 min 51 s at a peak of 40.2 GB in one process
+  for the release run of 108420c (2026-12-21, on the release run's
+  machine), whose report equals run 6's in every figure. The last
+  `make signoff` (8a02658, 30 min with every stage current, peak 12.9 GB)
+  ended in SIGNOFF OPEN with only rtl open.
 - Timing on the extracted wires: setup, hold, slew and capacitance met at
   every corner in both modes. A slew margin of 30% and a port hold margin at
   the global route, and one flavor swap in the ECO, closed the misses of
@@ -119,10 +161,12 @@ Closed:
   packer's input protocol (tests/formal, `make check-formal`), and its
   proof fails on a packer with a weakened stall.
 - Hand-off views, their check as an integrator would read them, and the
-  integration guide, all from run 6.
-- CI: `make ci` passed on a clean clone of e11aedd in 12 minutes 49
-  seconds at 8 threads, beside a `make signoff`, and on ec473d4 in 16.5
-  minutes beside back-end run 6's first stages (runs/2026-12-21-ci.rst).
+  integration guide, all from run 6. Since release 1.0.1 the models match
+  the flat netlist port by port, and mode shift is timed from the views.
+- CI: `make ci` passed on a clean clone of 3bc2ff9 in 14 minutes 52
+  seconds at 8 threads, beside a `make signoff` and two drc runs, on
+  e11aedd in 12 minutes 49 seconds and on ec473d4 in 16.5 minutes
+  (runs/2026-12-21-ci.rst).
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
@@ -132,7 +176,8 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   scan-stitched one, and scan stitching
   rewires only SI and scan_out (runs/2026-12-21-rtl-stages.rst). It is
   listed as a fault of the check, with rtl on the placed database, equiv and
-  gatesim standing in.
+  gatesim standing in. Listing the 26 registers that synthesis removes as
+  retimed left the same 745 on the stitched and final databases.
 - Clock skew: 76.5 ps over the registers at SS against the 60 ps aimed at
   (an own aim, not a `signoff` limit).
 - The router's peak memory is 39.2 GB against the 32 GB aimed at.
@@ -164,11 +209,13 @@ Known weaknesses, found by the checks and by reading:
   activity `signoff` gives 0.85% and 0.74% (runs/2026-12-21-power-grid.rst).
 - The SRAMs are empty in the GDS (their views are abstracts), so the DRC
   deck cannot see their insides.
-- The timing models carry no on-chip variation derate, so they are
-  optimistic against the flat netlist.
-- In mode shift, OpenSTA leaves the flip-flops behind the clock gates
-  unclocked when the views check reads the written SDC, while `signoff`'s
-  constrained check passes; not traced.
+- The timing models give an output one clock-to-output arc for setup and
+  hold, so the outputs' setup comes out up to 84.8 ps more pessimistic than
+  the flat netlist at SS. The models match the flat netlist at the
+  sign-off drivers and loads, and checks that ignore the input slew cannot
+  follow a much slower driver.
+- The drc check has run the deck on 261 of the die's 620 windows over three
+  draws; the others have not been checked.
 - The ECO's repair with new cells reroutes the whole block, as long as the
   detailed route; run 6 needed only a flavor swap, so it did not run.
 - The unit benches in tests/unit are development benches that `make` does
