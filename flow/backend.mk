@@ -17,6 +17,7 @@ $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_DIR)/5_3_eco.stamp: private export LD_
 $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_DIR)/5_3_eco.stamp: $(JEMALLOC)
 
 .PHONY: stitch cts global-route route eco final gds views check-scan check-scan-broken clock-report signoff signoff-run picture-final
+.PHONY: power-breakdown
 stitch: $(FLOW_DIR)/4_1_scan_stitch.stamp
 cts: $(FLOW_DIR)/4_2_cts.stamp
 global-route: $(FLOW_DIR)/5_1_global_route.stamp
@@ -90,10 +91,16 @@ signoff:
 	start check-reset-x; \
 	start check-formal; \
 	step signoff-run; \
+	step power-breakdown; \
 	finish
 
 signoff-run: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES)
+
+# Standard-cell power by group and the clock gates' enable duty, from the whole signoff run
+power-breakdown:
+	python3 flow/power_breakdown.py $(SIGNOFF_DIR)/mtp/power $(SIGNOFF_DIR)/mtp/report.json \
+	  $(SIGNOFF_DIR)/mtp/activity/activity.tcl $(FLOW_DIR)/6_final.v | tee $(SIGNOFF_DIR)/power_breakdown.txt
 
 # Scan shift simulation on a broken chain, which must fail
 check-scan-broken: $(FLOW_DIR)/6_final.stamp
