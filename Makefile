@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 CHECK_STAGE := 3_3_place
 
 .PHONY: check-latency check-reset-x check-formal function-checks check-pdn check-global-place
-.PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci FORCE
+.PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci pin-map FORCE
 all: place check-floorplan picture
 
 # Reference model
@@ -99,11 +99,11 @@ $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(3).stamp flow/$(2).tcl $(4) $(STAGE_INPUTS
 	@$$(call run_stage,$(1),$(call stage_output,$(3)) flow/$(2).tcl $(4) $(STAGE_INPUTS),$$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(1))
 endef
 
-$(eval $(call flow_stage,2_1_floorplan,floorplan,1_synth,flow/pins.tcl))
+$(eval $(call flow_stage,2_1_floorplan,floorplan,1_synth,flow/pins.tcl flow/pin_map_read.tcl flow/pin_map.tsv))
 $(eval $(call flow_stage,2_2_taps,taps,2_1_floorplan,))
 $(eval $(call flow_stage,2_3_pdn,pdn,2_2_taps,))
 $(eval $(call flow_stage,3_1_scan,scan_swap,2_3_pdn,))
-$(eval $(call flow_stage,3_2_global_place,global_place,3_1_scan,flow/pins.tcl))
+$(eval $(call flow_stage,3_2_global_place,global_place,3_1_scan,flow/pins.tcl flow/pin_map_read.tcl flow/pin_map.tsv))
 $(eval $(call flow_stage,3_3_place,detail_place,3_2_global_place,))
 
 # Stage checks
@@ -112,6 +112,16 @@ $(eval $(call flow_stage,3_3_place,detail_place,3_2_global_place,))
 $(eval $(call flow_stage,2_3_pdn_checks,pdn_checks,2_3_pdn,))
 $(eval $(call flow_stage,3_2_global_place_checks,global_place_checks,3_2_global_place,))
 $(FLOW_DIR)/3_3_place.stamp: $(FLOW_DIR)/2_3_pdn_checks.stamp $(FLOW_DIR)/3_2_global_place_checks.stamp
+
+# Pin map
+# The chip floorplans from the abstract of release 1.0, so flow/pin_map.tsv holds the signal pins of
+# that release's final database, from which the floorplan and global placement place them. Run this
+# target only on a build folder that holds release 1.0's 6_final.odb (back-end run 6, commit 108420c).
+# It does not depend on the final stage, because a rebuilt final database is not the release's.
+PIN_MAP_SOURCE := 6_final.odb of release 1.0 (back-end run 6, commit 108420c)
+pin-map:
+	env PIN_MAP_DB=$(FLOW_PATH)/6_final.odb PIN_MAP_FILE=$(CURDIR)/flow/pin_map.tsv PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/pin_map.tcl
 
 # Floorplan check
 # The check must pass on the chosen stage and fail on the damaged copy that the test case makes.

@@ -33,6 +33,15 @@ proc covers {a b} {
   return [expr {$a_left <= $b_left && $a_right >= $b_right && $a_bottom <= $b_bottom && $a_top >= $b_top}]
 }
 
+# Count the names in a list and show the first few
+proc counted {names text} {
+  set detail "[llength $names] $text"
+  if {[llength $names]} {
+    append detail " ([lrange $names 0 4])"
+  }
+  return $detail
+}
+
 proc level {layer} {
   return [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
 }
@@ -262,8 +271,47 @@ foreach bterm [$block getBTerms] {
   }
 }
 set misplaced [lsort -unique $misplaced]
-check pins [expr {$count > 0 && [llength $misplaced] == 0}] \
-  "$count signal pins, [llength $misplaced] off their edge or layer [lrange $misplaced 0 4]"
+
+# Read the pin map
+# The chip floorplans from the abstract of release 1.0, so every signal pin must keep the layer and
+# shape that the pin map gives it, and the map and the ports must name the same pins.
+source [file join [file dirname [file normalize [info script]]] pin_map_read.tcl]
+set map_file [file join [file dirname [file normalize [info script]]] pin_map.tsv]
+puts "Reading $map_file"
+set pin_map [read_pin_map $map_file]
+
+# Compare every signal pin with the map
+set unmapped {}
+set moved {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $pin_map $name]} {
+    lappend unmapped $name
+    continue
+  }
+  set shapes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [$bterm getIoType] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$shapes ne [list [dict get $pin_map $name]]} {
+    lappend moved $name
+  }
+}
+set portless {}
+foreach name [dict keys $pin_map] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend portless $name
+  }
+}
+set failed_pins [expr {[llength $misplaced] + [llength $moved] + [llength $unmapped] + [llength $portless]}]
+check pins [expr {$count > 0 && $failed_pins == 0}] [join [list "$count signal pins" \
+  [counted $misplaced "off their edge or layer"] [counted [lsort -dictionary $moved] "away from the pin map"] \
+  [counted $unmapped "missing from the map"] [counted $portless "lines of the map without a port"]] ", "]
 
 # Check the macro orientations and bands
 # Each column faces its channel. The input memories stand in the west band and the cluster

@@ -181,8 +181,7 @@ foreach row [$block getRows] {
     [expr {($row_right - $cut_right) / $spacing}] $spacing
 }
 
-# Place the pins on their edges, again once the cells are placed
+# Place the pins from the pin map
 source [file join [file dirname [info script]] pins.tcl]
-place_pins -hor_layers M6 -ver_layers M5
 
 save_stage 2_1_floorplan

@@ -6,10 +6,8 @@ load_stage 3_1_scan
 # Buffer the ports
 buffer_ports
 
-# Place the cells, then the pins beside them, then both together
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+# Place the pins from the pin map again, then the cells
 source [file join [file dirname [info script]] pins.tcl]
-place_pins -hor_layers M6 -ver_layers M5
 # Timing-driven placement spent half an hour a net reweight on 140,000 cells, so slack is left to
 # the repairs after it.
 global_placement -routability_driven -density $::env(PLACE_DENSITY)

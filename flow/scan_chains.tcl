@@ -113,47 +113,6 @@ proc drive_port {name chain_net} {
   }
 }
 
-# Find the free M5 track on the north edge nearest a point, two tracks clear of every pin
-proc free_track {target} {
-  global taken pitch offset die
-  set track [expr {round(($target - $offset) / double($pitch))}]
-  for {set step 0} {1} {incr step} {
-    set x [expr {$offset + ($track + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $pitch}]
-    set clear [expr {$x > $pitch && $x < [$die xMax] - $pitch}]
-    foreach other $taken {
-      if {abs($other - $x) < 2 * $pitch} {
-        set clear 0
-      }
-    }
-    if {$clear} {
-      lappend taken $x
-      return $x
-    }
-  }
-}
-
-# List the buffers in line between a scan port and its chain
-proc port_buffers {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set net [$bterm getNet]
-  set buffers {}
-  while {1} {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set loads [$net getITerms]
-      set iterm [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
-      set onward Y
-    } else {
-      set iterm [$net getFirstOutput]
-      set onward A
-    }
-    if {$iterm eq "NULL" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return $buffers
-    }
-    lappend buffers [$iterm getInst]
-    set net [[[$iterm getInst] findITerm $onward] getNet]
-  }
-}
-
 # Read a chain record into a list of chains, each a list of {name clock} in shift order
 proc read_chains {path} {
   set chains {}

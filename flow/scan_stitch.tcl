@@ -69,43 +69,6 @@ foreach chain $chains {
 }
 close $record
 
-# Move the scan pins to their chain ends
-# The pin placer ran before the chains existed and left these pins where their ties and unused
-# inputs were. Each pin now moves along the north edge to the free M5 track nearest the flop at
-# its end of the chain, two tracks clear of every other pin, and its port buffers follow it.
-set die [$block getDieArea]
-set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
-set taken {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box yMax] == [$die yMax] && ![regexp {^scan_(in|out)\[} [$bterm getName]]} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-set reference [lindex [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBoxes] 0]
-set offset [expr {(([$reference xMin] + [$reference xMax]) / 2) % $pitch}]
-set pin_width [expr {([$reference xMax] - [$reference xMin]) / double($dbu)}]
-set pin_height [expr {([$reference yMax] - [$reference yMin]) / double($dbu)}]
-set pin_y [expr {[$die yMax] / double($dbu) - $pin_height / 2}]
-set chain_index 0
-foreach chain $chains {
-  set ends [list [lindex $chain 0] [lindex $chain end]]
-  foreach port [list "scan_in\[$chain_index\]" "scan_out\[$chain_index\]"] end $ends {
-    set end_box [[$block findInst $end] getBBox]
-    set x [free_track [$end_box xMin]]
-    place_pin -pin_name $port -layer M5 -location [list [expr {$x / double($dbu)}] $pin_y] \
-      -pin_size [list $pin_width $pin_height] -placed_status
-    foreach buffer [port_buffers $port] {
-      $buffer setLocation [$end_box xMin] [$end_box yMin]
-    }
-    puts [format "Moved %s to x %.3f um" $port [expr {$x / double($dbu)}]]
-  }
-  incr chain_index
-}
-
 # Buffer the long scan nets, then legalize
 estimate_parasitics -placement
 repair_design
