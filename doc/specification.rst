@@ -636,12 +636,14 @@ pins. The macros use 3 mW each, the level table 1 mW.
 Clock tree
 ----------
 
-Each clock has one tree of BUFx12f buffers, with its wires estimated on M5.
-The 34 clock gates of ``clk`` are taken out before the tree is built, so that
-one tree reaches every register, and put back at its leaves: each leaf gets
-one copy of every gate whose registers it feeds, with that gate's enable and
-test enable, placed among those registers, and one buffer of about a gate's
-delay in front of its ungated registers. A gate copy is therefore clocked
+Each clock has one tree of BUFx12f buffers, with its wires estimated on M5,
+and no dummy loads. The 34 clock gates of ``clk`` are taken out before the
+tree is built, so that one tree reaches every register, and put back at its
+leaves: each leaf gets one copy of every gate whose registers it feeds, with
+that gate's enable and test enable, placed among those registers, and one
+buffer of about a gate's delay in front of its ungated registers. A leaf
+buffer then drives only one to eight gate copies and buffers, so it is
+swapped to BUFx6f. A gate copy is therefore clocked
 about 30 ps ahead of its registers. The SRAM clock pins are taken off the
 clock net while the tree is built, because the tree builder would otherwise
 clock them on a macro tree well ahead of the registers. Each is then driven

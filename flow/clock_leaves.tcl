@@ -56,3 +56,50 @@ proc move_far_leaves {limit} {
   }
   puts "Moved $moved clock leaf buffers"
 }
+
+# Return 1 when a cell drives register clock pins and nothing else
+proc drives_registers_only {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && (![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]])} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Swap every leaf buffer of the tree to master
+# The tree builder sizes the leaves for the registers, but once the gates are at the leaves a leaf
+# buffer drives only one to eight gate copies and ungated-leaf buffers. A BUFx12f there is several
+# times larger than that load needs and draws most of the tree's power.
+proc shrink_leaf_buffers {master} {
+  set block [ord::get_db_block]
+  set small [[ord::get_db] findMaster $master]
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [drives_registers_only $driver]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && (![regexp {^(ICG|BUF)} [[$load getMaster] getName]] || ![drives_registers_only $load])} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      $driver swapMaster $small
+      incr swapped
+    }
+  }
+  puts "Swapped $swapped clock leaf buffers to $master"
+}

@@ -16,8 +16,10 @@ set gating [take_out_gates]
 disconnect_sram_clocks
 
 # Build the tree of both clocks
+# Dummy loads are left out. They even out the leaf loads of the registers, which the gate copies
+# replace below, and cost 1.7 mW at TT on the workload.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 
 # Move the leaf buffers that the tree left across an SRAM from their registers
@@ -25,6 +27,9 @@ move_far_leaves 10
 
 # Put the gates back at the leaves
 put_gates_at_leaves $gating ICGx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Size the leaf buffers for the gate copies that they now drive
+shrink_leaf_buffers BUFx6f_ASAP7_75t_L
 
 # Hang the SRAM clock pins on the register tree, three buffer stages ahead of the registers
 reconnect_sram_clocks 3
