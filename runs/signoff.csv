@@ -3,6 +3,7 @@ mtp,bench_alternating_pair_cycles,15
 mtp,bench_level3_block_cycles,12
 mtp,bench_small_triangle_cycles,3.929
 mtp,cell_area_um2,17277.4
+mtp,cell_power_mw,55.0648
 mtp,core_area_um2,57429.2
 mtp,die_area_um2,58498.4
 mtp,excepted_endpoints,352

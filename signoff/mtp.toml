@@ -50,6 +50,13 @@ max = 191.17
 [power]
 workload = "test=workload"
 
+# Standard-cell power on the sustained workload
+# The SRAMs' views charge every clock edge, so their figure is left out.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 47.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,6 +23,31 @@ the final netlist equal to the synthesized one. `make signoff` at 8a02658
 ends in SIGNOFF OPEN (28 checks pass with the lock present, rtl open) with
 all 9 of the project's own checks passing.
 
+## Toward release 1.1
+
+Release 1.1 is to cut the standard-cell power on the sustained workload from
+55.06 mW to at most 47.0 mW (`cell_power_mw`, a goal in `signoff/mtp.toml`
+and pending until it is met) in the same outline, pins and timing. The
+commits after `v1.0.1` change the flow for it, and no back-end run has
+taken them to GDS yet, so every layout figure in this README is still
+release 1.0.1's, and `make signoff` at these commits rebuilds from
+synthesis:
+
+- flow/power_breakdown.py gives the power by group and unit and the clock
+  gates' enable duty (`make power-breakdown`, also run by `make signoff`).
+  On release 1.0 the clock network draws 18.49 mW, the 928 tree buffers
+  alone 11.67 mW (runs/2026-12-21-power-breakdown-1.0.rst).
+- Every signal pin is placed from flow/pin_map.tsv, written by
+  `make pin-map` from release 1.0's final database, and the floorplan check
+  holds every pin to it.
+- The clock tree is built without dummy loads, and its leaf buffers, which
+  drive only gate copies once the gates are back at the leaves, are BUFx6f.
+  At the clock-tree stage of run 6's stitched database this took the
+  standard cells from 55.70 to 50.64 mW at the same setup slack
+  (runs/2026-12-21-clock-tree-power.rst). Keeping the low-duty gates above
+  their subtrees would save 4.56 mW more, but more than doubled the hold
+  buffers and missed hold at FF, so it is not taken.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the commit tagged `v1.0.1`. It keeps release 1.0's layout:
@@ -237,6 +262,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
 | `make check-pdn`, `make check-global-place` | the supply checks of the power grid, and the constraint, supply and macro checks of global placement, each on its saved database (`make floorplan`, `make global-place` and `make place` run them too) |
 | `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, the ECO on the extracted wires, fill and the final database, and the GDS |
+| `make power-breakdown` | standard-cell power by group and unit, and the clock gates' enable duty, from the whole `signoff` run's power check |
+| `make pin-map` | writes flow/pin_map.tsv from the final database; meant for release 1.0's only |
 | `make views` | the hand-off views in `build/flow/views/` (GDS, abstract LEF, Liberty at SS and FF in mode func, the netlists for simulation and LVS, SPEF, the SDC of each mode), then their check as an integrator would read them (doc/integration.rst) |
 | `make clock-report CHECK_STAGE=...` | the clock arrivals, skew, gate offsets and hold buffers of a stage database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database (`CHECK_STAGE=6_final` for the final one), and its run on a damaged copy, which must fail |
