@@ -64,3 +64,7 @@ global placement checks ends last.
 and the new shift constraints, passed in 14 minutes 52 seconds at 8 threads
 (``ci: 9 passed, 0 failed``, peak 3.1 GB), beside a ``make signoff`` and
 two drc runs of 4 threads each.
+
+``make ci`` on a clean clone of c1dbd7f, which places the pins from the pin
+map and leaves out the first global placement pass, passed in 10 minutes 40
+seconds (``ci: 9 passed, 0 failed``), beside back-end run 7 at 8 threads.
