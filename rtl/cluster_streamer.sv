@@ -3,6 +3,7 @@
 module cluster_streamer (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         scan_en,
 
   input  logic         stream_handoff,
   input  logic         stream_handoff_bank,
@@ -121,11 +122,15 @@ module cluster_streamer (
   beat_t        spare;
   beat_t        next_out;
   logic         out_free;
+  logic         out_load;
+  logic         spare_clk;
+  logic         out_data_clk;
   logic [511:0] out_data;
   logic [1:0]   out_user;
   logic         out_last;
 
   assign out_free = !out_valid || m_axis_tready;
+  assign out_load = out_free && (spare_valid || in_flight);
   assign next_out = spare_valid ? spare : arriving;
 
   always_ff @(posedge clk) begin
@@ -138,22 +143,39 @@ module cluster_streamer (
     end else if (in_flight) begin
       spare_valid <= 1'b1;
     end
-    if (out_free) begin
-      out_data <= next_out.data;
-    end
-    if (in_flight) begin
-      spare <= arriving;
-    end
+  end
+
+  // Clock the wide registers only when they take a beat. The data bus then
+  // holds its last beat while m_axis_tvalid is low, which the stream allows.
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (in_flight),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= arriving;
+  end
+
+  always_ff @(posedge out_data_clk) begin
+    out_data <= next_out.data;
   end
 
   // Load tuser and tlast only with a beat, and clear them in reset, so that
-  // they are never unknown while m_axis_tvalid is low. The data bus still
-  // loads on every free cycle, which keeps its wide enable simple.
+  // they are never unknown while m_axis_tvalid is low
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_user <= 2'd0;
       out_last <= 1'b0;
-    end else if (out_free && (spare_valid || in_flight)) begin
+    end else if (out_load) begin
       out_user <= next_out.user;
       out_last <= next_out.last;
     end

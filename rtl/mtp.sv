@@ -553,6 +553,7 @@ module mtp #(
   cluster_streamer u_cluster_streamer (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .scan_en             (scan_en),
     .stream_handoff      (stream_handoff),
     .stream_handoff_bank (stream_handoff_bank),
     .stream_handoff_rows (stream_handoff_rows),
