@@ -98,6 +98,7 @@ module record_decoder (
   logic [6:0]           slot_freed;
   logic [7:0]           block_accepted;
   logic [7:0]           block_freed;
+  logic                 end_flag_clk;
   logic [63:0]          end_flag;
   logic                 room;
 
@@ -205,10 +206,16 @@ module record_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_descriptor_low || push_skip) begin
-      end_flag[slot_accepted[5:0]] <= push_skip;
-    end
+  // Clock the end flags only when a slot is filled
+  clock_gate u_end_flag_gate (
+    .clk         (clk),
+    .enable      (push_descriptor_low || push_skip),
+    .test_enable (scan_en),
+    .gated_clk   (end_flag_clk)
+  );
+
+  always_ff @(posedge end_flag_clk) begin
+    end_flag[slot_accepted[5:0]] <= push_skip;
   end
 
   assign slot_ready = low_written != slot_pointer && high_written != slot_pointer;
