@@ -637,7 +637,7 @@ Clock tree
 ----------
 
 Each clock has one tree of BUFx12f buffers, with its wires estimated on M5,
-and no dummy loads. The 34 clock gates of ``clk`` are taken out before the
+and no dummy loads. The 37 clock gates of ``clk`` are taken out before the
 tree is built, so that one tree reaches every register, and put back at its
 leaves: each leaf gets one copy of every gate whose registers it feeds, with
 that gate's enable and test enable, placed among those registers, and one
