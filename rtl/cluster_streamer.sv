@@ -122,6 +122,7 @@ module cluster_streamer (
   beat_t        spare;
   beat_t        next_out;
   logic         out_free;
+  logic         out_present;
   logic         out_load;
   logic         spare_clk;
   logic         out_data_clk;
@@ -130,7 +131,8 @@ module cluster_streamer (
   logic         out_last;
 
   assign out_free = !out_valid || m_axis_tready;
-  assign out_load = out_free && (spare_valid || in_flight);
+  assign out_present = spare_valid || in_flight;
+  assign out_load = out_free && out_present;
   assign next_out = spare_valid ? spare : arriving;
 
   always_ff @(posedge clk) begin
@@ -145,8 +147,10 @@ module cluster_streamer (
     end
   end
 
-  // Clock the wide registers only when they take a beat. The data bus then
+  // Clock the wide registers only while a beat is at hand. The data bus then
   // holds its last beat while m_axis_tvalid is low, which the stream allows.
+  // m_axis_tready stays on the data bus's load select, as before, and off the
+  // gate's enable, whose setup at SS is about 30 ps longer than a register's.
   clock_gate u_spare_gate (
     .clk         (clk),
     .enable      (in_flight),
@@ -156,7 +160,7 @@ module cluster_streamer (
 
   clock_gate u_out_data_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_present),
     .test_enable (scan_en),
     .gated_clk   (out_data_clk)
   );
@@ -166,7 +170,9 @@ module cluster_streamer (
   end
 
   always_ff @(posedge out_data_clk) begin
-    out_data <= next_out.data;
+    if (out_free) begin
+      out_data <= next_out.data;
+    end
   end
 
   // Load tuser and tlast only with a beat, and clear them in reset, so that
