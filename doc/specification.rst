@@ -637,13 +637,19 @@ Clock tree
 ----------
 
 Each clock has one tree of BUFx12f buffers, with its wires estimated on M5,
-and no dummy loads. The 37 clock gates of ``clk`` are taken out before the
-tree is built, so that one tree reaches every register, and put back at its
-leaves: each leaf gets one copy of every gate whose registers it feeds, with
-that gate's enable and test enable, placed among those registers, and one
-buffer of about a gate's delay in front of its ungated registers. A leaf
-buffer then drives only one to eight gate copies and buffers, so it is
-swapped to BUFx6f. A gate copy is therefore clocked
+and no dummy loads. Of the 37 clock gates of ``clk``, the 26 of the record
+decoder, the triangle setup and the block gather's record, origin, hold and
+keep registers, which are enabled in 2% to 21% of the cycles of the sustained
+workload, stay in front of their registers, and the tree builder gives each
+its own subtree, so that the subtree idles with its enable. The other 11 are
+taken out before the tree is built, so that one tree reaches their registers,
+and put back at its leaves: each leaf gets one copy of every gate whose
+registers it feeds, with that gate's enable and test enable, placed among
+those registers, and one buffer of about a gate's delay in front of its
+ungated registers. That buffer is BUFx4f for up to 8 registers, BUFx6f for
+up to 16 and BUFx12f for more, or for registers spread over more than 40 um
+(half perimeter). A leaf buffer that then drives only gate copies and such
+buffers is swapped to BUFx4f. A gate copy is therefore clocked
 about 30 ps ahead of its registers. The SRAM clock pins are taken off the
 clock net while the tree is built, because the tree builder would otherwise
 clock them on a macro tree well ahead of the registers. Each is then driven

@@ -12,7 +12,14 @@ load_stage 4_1_scan_stitch
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # Take the clock gates and the SRAM clock pins off the clock nets
-set gating [take_out_gates]
+# The gates of the record decoder, the triangle setup and the block gather's record, origin, hold
+# and keep registers are enabled in 2% to 21% of the workload's cycles. They stay above their own
+# subtrees, so that those subtrees idle with them.
+set kept_gates {
+  u_record_decoder/* u_triangle_setup/* u_block_gather/hold* u_block_gather/keep*
+  u_block_gather/u_record_gate/* u_block_gather/u_*_origin_gate/*
+}
+set gating [take_out_gates $kept_gates]
 disconnect_sram_clocks
 
 # Build the tree of both clocks
@@ -26,10 +33,11 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 move_far_leaves 10
 
 # Put the gates back at the leaves
-put_gates_at_leaves $gating ICGx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+put_gates_at_leaves $gating ICGx4_ASAP7_75t_L \
+  {8 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000000 BUFx12f_ASAP7_75t_L} 40
 
 # Size the leaf buffers for the gate copies that they now drive
-shrink_leaf_buffers BUFx6f_ASAP7_75t_L
+shrink_leaf_buffers BUFx4f_ASAP7_75t_L
 
 # Hang the SRAM clock pins on the register tree, three buffer stages ahead of the registers
 reconnect_sram_clocks 3
