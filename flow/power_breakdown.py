@@ -11,10 +11,13 @@ import sys
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 LIMIT_PERCENT = 0.5
 
-GROUPS = ("clock tree buffers", "clock tree loads", "ungated leaf buffers", "SRAM clock buffers",
+GROUPS = ("clock tree buffers", "clock tree buffers below kept gates", "clock tree loads",
+          "ungated leaf buffers", "leaf buffers below kept gates", "SRAM clock buffers", "kept clock gates",
           "clock gate copies", "registers", "combinational", "repair buffers, ports",
           "repair buffers, resizer", "hold buffers", "fill, tap and decap")
 UNIT_GROUPS = ("registers", "combinational")
+BELOW_KEPT = {"clock tree buffers": "clock tree buffers below kept gates",
+              "ungated leaf buffers": "leaf buffers below kept gates"}
 
 # Leaf-name prefixes of the cells that placement, the clock tree and the repairs add
 NAMED = ((re.compile(r"clkbuf_gate_\d+$"), "ungated leaf buffers"),
@@ -26,6 +29,8 @@ NAMED = ((re.compile(r"clkbuf_gate_\d+$"), "ungated leaf buffers"),
          (re.compile(r"hold\d+$"), "hold buffers"))
 SYNTHESIZED = re.compile(r"_\d+_$")
 SEQUENTIAL = re.compile(r"(ICG|DFF|SDF|DHL|DLL)")
+COPY = re.compile(r"_leaf\d+$")
+CLOCK_CELLS = ("BUF", "INV", "CKINV")
 
 # The activity file ends in this loop, which sets the values above it on the pins and ports
 ACTIVITY_LOOP = (
@@ -62,7 +67,7 @@ def group_of(name, cell):
     if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
         return "fill, tap and decap"
     if cell.startswith("ICG"):
-        return "clock gate copies"
+        return "clock gate copies" if COPY.search(name) else "kept clock gates"
     if cell.startswith("SDFH"):
         return "registers"
     leaf = name.split("/")[-1]
@@ -169,6 +174,8 @@ def read_netlist(path):
         fail(f"{path} is missing")
     gated_nets = {}
     clocked = {}
+    buffers = {}
+    others = {}
     statement = []
     start = 0
     with open(path) as netlist:
@@ -198,14 +205,43 @@ def read_netlist(path):
                 pins[connection.group(1)] = plain(connection.group(2))
                 position = connection.end()
 
-            # Keep the clock pins of the gates and registers
+            # Keep the clock pins of the gates and registers, and the nets of buffers and inverters
             if cell.startswith("ICG"):
-                gated_nets[name] = pins.get("GCLK", "")
+                gated_nets[name] = pins.pop("GCLK", "")
             elif cell.startswith("SDFH"):
-                clocked.setdefault(pins.get("CLK", ""), []).append(name)
+                clocked.setdefault(pins.pop("CLK", ""), []).append(name)
+            elif cell.startswith(CLOCK_CELLS):
+                buffers.setdefault(pins.pop("A", ""), []).append((name, pins.pop("Y", "")))
+
+            # Keep one other pin of each net, to name what a gated clock must not reach
+            for pin, net in pins.items():
+                if net and net not in others:
+                    others[net] = (name, cell, pin)
     if statement:
         fail(f"{path} line {start}: statement without an end")
-    return gated_nets, clocked
+    return gated_nets, clocked, buffers, others
+
+
+def follow_clock(gate, net, clocked, buffers, others):
+    registers = []
+    passed = []
+    visited = set()
+    pending = [net] if net else []
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            fail(f"the clock of {gate} reaches net {net} twice")
+        visited.add(net)
+        if net in others:
+            name, cell, pin = others[net]
+            fail(f"the clock of {gate} reaches pin {pin} of {name} ({cell}), which is no register clock, "
+                 f"buffer or inverter")
+        registers.extend(clocked.get(net, []))
+        for name, output in buffers.get(net, []):
+            passed.append(name)
+            if output:
+                pending.append(output)
+    return registers, passed
 
 
 def power_row(label, unit, total, standard):
@@ -221,7 +257,7 @@ def duty_rows(summary):
     rows = []
     for key, entry in sorted(summary.items(), key=lambda item: mean(item[1])):
         values = entry["duties"]
-        rows.append([key, entry["copies"], entry["missing"],
+        rows.append([key, entry["kept"], entry["copies"], entry["missing"],
                      f"{sum(values) / len(values):.3f}" if values else "none",
                      f"{min(values):.3f} to {max(values):.3f}" if values else "none",
                      entry["registers"], f"{1e3 * entry['load']:.3f}", f"{1e3 * entry['own']:.3f}"])
@@ -242,7 +278,7 @@ def main():
     parser.add_argument("power", help="folder of the power check (instances.tsv)")
     parser.add_argument("report", help="report.json of the same run")
     parser.add_argument("activity", help="activity.tcl of the same run")
-    parser.add_argument("netlist", help="final netlist, for the registers behind each clock gate")
+    parser.add_argument("netlist", help="final netlist, for the registers and buffers behind each clock gate")
     arguments = parser.parse_args()
 
     # Read the four inputs
@@ -260,9 +296,28 @@ def main():
     with open(unannotated_path) as unannotated:
         unannotated_pins = sum(1 for line in unannotated if line.strip())
     print(f"Pins that the power check found without workload activity: {unannotated_pins} ({unannotated_path})")
-    gated_nets, clocked = read_netlist(arguments.netlist)
+    gated_nets, clocked, buffers, others = read_netlist(arguments.netlist)
     netlist_registers = {name for names in clocked.values() for name in names}
-    print(f"Read {len(gated_nets)} clock gates and {len(netlist_registers)} registers from {arguments.netlist}")
+    kept_count = sum(1 for name in gated_nets if not COPY.search(name))
+    print(f"Read {kept_count} kept clock gates, {len(gated_nets) - kept_count} gate copies, "
+          f"{sum(len(cells) for cells in buffers.values())} buffers and inverters and "
+          f"{len(netlist_registers)} registers from {arguments.netlist}")
+
+    # Follow each gate's clock through buffers and inverters to its registers
+    behind = {}
+    owner = {}
+    below_kept = set()
+    for gate, net in sorted(gated_nets.items()):
+        registers, passed = follow_clock(gate, net, clocked, buffers, others)
+        for register in registers:
+            if register in owner:
+                fail(f"{register} is behind two clock gates, {owner[register]} and {gate}")
+            owner[register] = gate
+        behind[gate] = registers
+        if not COPY.search(gate):
+            below_kept.update(passed)
+    print(f"Followed the clocks of {len(gated_nets)} gates to {len(owner)} registers, "
+          f"through {len(below_kept)} buffers and inverters below kept gates")
     print()
 
     # Sort every instance into a group
@@ -277,11 +332,13 @@ def main():
             group = group_of(name, cell)
             if group is None:
                 fail(f"{name} ({cell}) fits no group")
+            if name in below_kept:
+                group = BELOW_KEPT.get(group, group)
             unit = unit_of(name) if group in UNIT_GROUPS else ""
             total = sums.setdefault((group, unit), [0, 0.0, 0.0, 0.0, 0.0])
             if group == "registers":
                 register_power[name] = power[3]
-            elif group == "clock gate copies":
+            elif group in ("clock gate copies", "kept clock gates"):
                 gates.append((name, power[3]))
         total[0] += 1
         for i in range(4):
@@ -329,22 +386,21 @@ def main():
             fail(f"{arguments.netlist} and instances.tsv differ in their {group}: "
                  f"{len(listed - names)} only in the netlist, {len(names - listed)} only in instances.tsv")
 
-    # Find each gate copy's enable duty and registers
+    # Find each gate's enable duty and registers
     units = {}
     by_gate = {}
     missing = []
-    behind_gates = set()
     for name, own_power in gates:
-        registers = clocked.get(gated_nets[name], []) if gated_nets[name] else []
-        behind_gates.update(registers)
+        registers = behind[name]
+        kind = "copies" if COPY.search(name) else "kept"
         value = duty.get(name.replace("/", ".") + ".ENA")
         if value is None:
             missing.append(name)
         load = sum(register_power[register] for register in registers)
-        for table_key, summary in ((unit_of(name), units), (re.sub(r"_leaf\d+$", "", name), by_gate)):
-            entry = summary.setdefault(table_key, {"copies": 0, "duties": [], "missing": 0,
+        for table_key, summary in ((unit_of(name), units), (COPY.sub("", name), by_gate)):
+            entry = summary.setdefault(table_key, {"kept": 0, "copies": 0, "duties": [], "missing": 0,
                                                    "registers": 0, "load": 0.0, "own": 0.0})
-            entry["copies"] += 1
+            entry[kind] += 1
             entry["registers"] += len(registers)
             entry["load"] += load
             entry["own"] += own_power
@@ -354,29 +410,29 @@ def main():
                 entry["duties"].append(value)
 
     # Print the duty tables
-    columns = ["Copies", "No value", "Mean duty", "Range", "Registers", "Registers mW", "Copies mW"]
+    columns = ["Kept", "Copies", "No value", "Mean duty", "Range", "Registers", "Registers mW", "Gates mW"]
     print("Clock gate enable duty by unit (ENA static probability, workload activity)")
     print()
     print_table(["Unit"] + columns, duty_rows(units))
     print("Clock gate enable duty by gate")
     print()
     print_table(["Gate"] + columns, duty_rows(by_gate))
-    print(f"Gate copies without an ENA value in the activity: {len(missing)} of {len(gates)}")
+    print(f"Clock gates without an ENA value in the activity: {len(missing)} of {len(gates)}")
     for name in missing[:10]:
         print(f"  no value: {name}")
-    print(f"Registers behind gate copies: {len(behind_gates)} of {len(register_power)}, "
-          f"{1e3 * sum(register_power[name] for name in behind_gates):.3f} of "
+    print(f"Registers behind clock gates: {len(owner)} of {len(register_power)}, "
+          f"{1e3 * sum(register_power[name] for name in owner):.3f} of "
           f"{1e3 * sum(register_power.values()):.3f} mW")
     print()
 
     # Print the ungated registers by unit
     ungated = {}
     for name, power in register_power.items():
-        if name not in behind_gates:
+        if name not in owner:
             entry = ungated.setdefault(unit_of(name), [0, 0.0])
             entry[0] += 1
             entry[1] += power
-    print("Registers behind no gate copy")
+    print("Registers behind no clock gate")
     print()
     print_table(["Unit", "Registers", "mW"], [[unit, entry[0], f"{1e3 * entry[1]:.3f}"] for unit, entry in
                                               sorted(ungated.items(), key=lambda item: -item[1][1])])
