@@ -28,25 +28,39 @@ all 9 of the project's own checks passing.
 Release 1.1 is to cut the standard-cell power on the sustained workload from
 55.06 mW to at most 47.0 mW (`cell_power_mw`, a goal in `signoff/mtp.toml`
 and pending until it is met) in the same outline, pins and timing. The
-commits after `v1.0.1` change the flow for it, and no back-end run has
-taken them to GDS yet, so every layout figure in this README is still
+commits after `v1.0.1` change the flow and the RTL for it. No back-end run
+has taken them to GDS yet, so every layout figure in this README is still
 release 1.0.1's, and `make signoff` at these commits rebuilds from
-synthesis:
+synthesis. The record check is pending until that run renews
+runs/signoff.csv.
 
 - flow/power_breakdown.py gives the power by group and unit and the clock
   gates' enable duty (`make power-breakdown`, also run by `make signoff`).
   On release 1.0 the clock network draws 18.49 mW, the 928 tree buffers
-  alone 11.67 mW (runs/2026-12-21-power-breakdown-1.0.rst).
+  alone 11.67 mW (runs/2026-12-21-power-breakdown-1.0.rst). It now follows
+  each gate's clock through buffers, so that kept gates count their
+  registers.
 - Every signal pin is placed from flow/pin_map.tsv, written by
   `make pin-map` from release 1.0's final database, and the floorplan check
   holds every pin to it.
-- The clock tree is built without dummy loads, and its leaf buffers, which
-  drive only gate copies once the gates are back at the leaves, are BUFx6f.
-  At the clock-tree stage of run 6's stitched database this took the
-  standard cells from 55.70 to 50.64 mW at the same setup slack
-  (runs/2026-12-21-clock-tree-power.rst). Keeping the low-duty gates above
-  their subtrees would save 4.56 mW more, but more than doubled the hold
-  buffers and missed hold at FF, so it is not taken.
+- The clock tree is built without dummy loads. The 26 clock gates that are
+  enabled in 2% to 21% of the workload's cycles stay above their own
+  subtrees, and the other 11 are copied to the leaves as before. The
+  ungated registers of a leaf are split into groups at most 40 um wide,
+  each behind a buffer sized for it, and leaf buffers that drive only gate
+  copies and such buffers are BUFx4f.
+- Three new clock gates in the RTL: the streamer's spare and output data
+  registers (1,027 bits, enabled in 61% of the cycles) and the decoder's 64
+  end-of-batch flags. The locked testbench, the latency and four-state
+  checks and `signoff run --only lock,design,bench,coverage,mutants` pass
+  on the new RTL. The output data register now holds its last beat while
+  `m_axis_tvalid` is low.
+- At the clock-tree stage of back-end run 8 (placement parasitics, the
+  workload activity of that stage's netlist, scratch measurement), the
+  standard cells come to 46.36 mW against 49.21 mW with the tree of
+  release 1.0.1's scripts, at +8.8 ps setup and +8.0 ps hold after repair,
+  with 7,154 hold buffers against 2,134. This is an estimate, and routing
+  has added about 0.4 mW in earlier runs.
 
 ## Release 1.0.1
 
