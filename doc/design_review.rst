@@ -6,7 +6,12 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix taken
 into the specification (or the reason for none) and the test or run that
 covers it. Rows R1 to R10 come from the first review, rows S1 to S6 from a
-second reading of the plan.
+second reading of the plan. Rows T1 and T2 come from a review of release
+1.1's clock change (26 low-duty gates kept above their own subtrees, and new
+gates on the streamer's spare and output data registers and the decoder's end
+flags), made from the requirements, the specification and the change alone,
+with the bench run on the changed RTL and a trial clock-tree database read at
+SS, FF and TT.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +145,23 @@ second reading of the plan.
      - A row queue in front of each cluster RAM write port; its cycle counted
        in the latency; swap only after the last row is written.
      - runs alternating, bankfill
+   * - T1
+     - A leaf of a kept gate's subtree (``descriptor_entry[0].u_low_gate``)
+       groups 22 registers over 15 x 77 um. One BUFx12f in their middle gives
+       53.1 ps of clock-pin slew at TT on placement wires, and routing added
+       about half again in release 1.0, against the 60 ps limit.
+     - medium
+     - The ungated registers of each leaf are split across their longer side
+       until each group is at most 40 um wide (half perimeter), each behind
+       its own buffer. The trial's worst register clock pin then fell to
+       35.0 ps at TT on placement wires, with none over 40 ps.
+     - sign-off clocks check on the routed database of release 1.1
+   * - T2
+     - The specification's clock arrival table and its SRAM offset (about
+       75 ps) still give back-end run 5's tree. The trial tree clocks the
+       registers at 392 to 463 ps at SS, about 35 ps later, and the level
+       table about 116 ps ahead of the registers' mean.
+     - low
+     - The table is taken again from the clock report of release 1.1's
+       clock-tree database.
+     - ``make clock-report`` on release 1.1's run
