@@ -68,3 +68,7 @@ two drc runs of 4 threads each.
 ``make ci`` on a clean clone of c1dbd7f, which places the pins from the pin
 map and leaves out the first global placement pass, passed in 10 minutes 40
 seconds (``ci: 9 passed, 0 failed``), beside back-end run 7 at 8 threads.
+
+``make ci`` on a clean clone of e848174, which adds the three RTL clock
+gates and the clock-tree scripts of release 1.1, passed in 10 minutes 22
+seconds (``ci: 9 passed, 0 failed``) at 8 threads.
