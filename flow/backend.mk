@@ -94,8 +94,11 @@ signoff:
 	step power-breakdown; \
 	finish
 
+# A release whose change moves the main figures runs it once with SIGNOFF_ARGS=--record, which
+# writes runs/signoff.csv anew; every other run compares with that file.
+SIGNOFF_ARGS ?=
 signoff-run: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES)
+	signoff run signoff/mtp.toml --out $(SIGNOFF_DIR)/mtp -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Standard-cell power by group and the clock gates' enable duty, from the whole signoff run
 power-breakdown:
