@@ -24,10 +24,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Opened [llength $loops] scan loops"
 
-# Keep the repair off SLVT
-# Synthesis leaves about 24% of the cells SLVT against a limit of 25%, so the repair sizes and
-# swaps into LVT and RVT only.
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+# SLVT is open to the repair
+# Synthesis leaves about 22% of the cells SLVT against a limit of 25%, and the timing-driven
+# placement's own repair takes that to about 18%. On release 1.1's netlist, a repair kept to LVT
+# and RVT left -23.7 ps on triangle setup's edge adders, and one open to SLVT met timing (+1.7 ps)
+# with 7 more cells and the SLVT share unchanged at 17.7%. The floorplan check holds the limit.
 
 # Repair setup with ideal clocks
 estimate_parasitics -placement
