@@ -72,3 +72,9 @@ seconds (``ci: 9 passed, 0 failed``), beside back-end run 7 at 8 threads.
 ``make ci`` on a clean clone of e848174, which adds the three RTL clock
 gates and the clock-tree scripts of release 1.1, passed in 10 minutes 22
 seconds (``ci: 9 passed, 0 failed``) at 8 threads.
+
+``make ci`` on a clean clone of fb97daf, whose global placement is
+timing-driven, passed in 59 minutes (``ci: 9 passed, 0 failed``) at 8
+threads, beside the release run's placement and clock tree. Each of the
+placer's two net reweights repairs the whole netlist on one thread for about
+25 minutes, which is now most of the critical chain.
