@@ -12,7 +12,8 @@ COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 LIMIT_PERCENT = 0.5
 
 GROUPS = ("clock tree buffers", "clock tree buffers below kept gates", "clock tree loads",
-          "ungated leaf buffers", "leaf buffers below kept gates", "SRAM clock buffers", "kept clock gates",
+          "ungated leaf buffers", "leaf buffers below kept gates", "useful skew buffers",
+          "SRAM clock buffers", "kept clock gates",
           "clock gate copies", "registers", "combinational", "repair buffers, ports",
           "repair buffers, resizer", "hold buffers", "fill, tap and decap")
 UNIT_GROUPS = ("registers", "combinational")
@@ -20,12 +21,15 @@ BELOW_KEPT = {"clock tree buffers": "clock tree buffers below kept gates",
               "ungated leaf buffers": "leaf buffers below kept gates"}
 
 # Leaf-name prefixes of the cells that placement, the clock tree and the repairs add
+# The tree builder names the buffers of a kept gate's subtree after its net, which holds the
+# module's path, so those names are matched over the rest of the instance name.
 NAMED = ((re.compile(r"clkbuf_gate_\d+$"), "ungated leaf buffers"),
-         (re.compile(r"clkbuf_\w+$"), "clock tree buffers"),
+         (re.compile(r"(clkbuf|delaybuf)_[\w\[\].]+(/[\w\[\].]+)*$"), "clock tree buffers"),
+         (re.compile(r"skew_\d+$"), "useful skew buffers"),
          (re.compile(r"clkload\d+$"), "clock tree loads"),
          (re.compile(r"\w+_clock_buffer$"), "SRAM clock buffers"),
          (re.compile(r"(input|output)\d+$"), "repair buffers, ports"),
-         (re.compile(r"(wire|load_slew|rebuffer|split|clone|max_length)\d+$"), "repair buffers, resizer"),
+         (re.compile(r"(wire|load_slew|rebuffer|split|clone|max_length|place)\d+$"), "repair buffers, resizer"),
          (re.compile(r"hold\d+$"), "hold buffers"))
 SYNTHESIZED = re.compile(r"_\d+_$")
 SEQUENTIAL = re.compile(r"(ICG|DFF|SDF|DHL|DLL)")
@@ -70,10 +74,12 @@ def group_of(name, cell):
         return "clock gate copies" if COPY.search(name) else "kept clock gates"
     if cell.startswith("SDFH"):
         return "registers"
-    leaf = name.split("/")[-1]
-    for pattern, group in NAMED:
-        if pattern.match(leaf):
-            return group
+    parts = name.split("/")
+    for start in range(len(parts)):
+        for pattern, group in NAMED:
+            if pattern.match("/".join(parts[start:])):
+                return group
+    leaf = parts[-1]
     if SYNTHESIZED.match(leaf) and not SEQUENTIAL.match(cell):
         return "combinational"
     return None
