@@ -11,7 +11,11 @@ second reading of the plan. Rows T1 and T2 come from a review of release
 gates on the streamer's spare and output data registers and the decoder's end
 flags), made from the requirements, the specification and the change alone,
 with the bench run on the changed RTL and a trial clock-tree database read at
-SS, FF and TT.
+SS, FF and TT. Rows T3 and T4 come from a review of the useful skew that the
+clock-tree stage adds (dc316bb), made in the same way, with release 1.1's
+clock-tree database read at SS, FF and TT on placement wires. Routed and
+extracted wires, mode shift's own constraints and ``cfg_clk`` were not part of
+that review.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +169,32 @@ SS, FF and TT.
      - The table is taken again from the clock report of release 1.1's
        clock-tree database.
      - ``make clock-report`` on release 1.1's run
+   * - T3
+     - ``insert_buffer`` appends its own index to the name that it is given, so
+       the skew buffers are named ``skew_110442`` to ``skew_610447``. No
+       pattern of the power breakdown matched them, so its step in
+       ``make signoff`` would have stopped with "fits no group" after the
+       sign-off run. The timing-driven placement's ``placeN`` buffers and the
+       kept gates' subtree buffers, whose names hold their module's path,
+       fitted no group either.
+     - medium
+     - The breakdown has a group for the skew buffers, counts ``placeN`` with
+       the resizer's buffers and matches clock buffer names over the rest of
+       the instance name (a2ab29b). Every one of the 123,420 cell instances
+       of release 1.1's clock-tree database then fits a group.
+     - ``make power-breakdown`` in release 1.1's ``make signoff``
+   * - T4
+     - The step does not leave out registers on port paths, which sign-off
+       holds within 45.45 ps of the mean clock arrival. The output stream's
+       registers capture with +15.3 to +18.3 ps at SS and launch their output
+       paths with about 250 ps to spare, because the output budget counts from
+       the mean and not from the register's own clock. If the repair left one
+       under 10 ps, two or three buffers would take it past the bound. In
+       release 1.1's run one buffer put ``edge_j[63]`` 30.8 ps and two put
+       ``edge_j[64]`` 54.2 ps after the mean at SS. That run delayed no port
+       register.
+     - medium
+     - Leave out the registers on port paths, found once before the first
+       round, or limit each register's added delay to the bound less its
+       present offset from the mean. Not done in release 1.1.
+     - open, the sign-off clocks check of every run catches it

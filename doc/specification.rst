@@ -662,6 +662,14 @@ of its registers is moved there. The scan chains are reordered by clock leaf
 after the tree, and the port budgets count from the mean clock arrival at the
 registers.
 
+The kept gates' subtrees spread as widely as their registers, up to 186 x
+124 um, so a register at the early end of one can capture a path that the
+repair cannot shorten. After the tree's setup repair, every register that
+captures a path with less than the repair's 10 ps margin gets a BUFx2 (RVT)
+in front of its clock pin, about 18 ps at SS, when the paths that it launches
+keep at least 30 ps. This is repeated up to three times, and hold is repaired
+after it.
+
 ==========================================  ===============  ===============
 Clock arrival at register and SRAM pins     SS               FF
 ==========================================  ===============  ===============

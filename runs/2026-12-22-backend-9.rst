@@ -1,0 +1,119 @@
+Back-end run 9, 2026-12-22
+==========================
+
+Back-end run 9 is release 1.1's run. It takes the RTL with the three new
+clock gates (173f8db) from synthesis to GDS and through the whole
+``signoff`` run, in a clean clone at 8 threads, with the clock tree that
+keeps the 26 low-duty gates above their own subtrees. An earlier start of
+this run, from 981a7da on the machine before this one, was stopped by a
+machine restart at the clock tree. Every timing figure rests on the
+typical-only SRAM views, so it is an estimate.
+
+Placement
+---------
+
+With the scripts of e848174, the new netlist placed triangle setup's edge
+adders across about 180 um of the block, and the repair after placement left
+-55.9 ps with ideal clocks, where release 1.0's netlist had left -1.4 ps
+(back-end run 8, the same triangle setup netlist). The worst path runs from
+``product_carry[33]`` through 27 cells to ``edge_j[64]`` and
+``span[1].high[30]``, and starts with 75 ps of wire buffers::
+
+    86.2   86.2 v u_triangle_setup/product_carry[33]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    35.4  121.5 v u_triangle_setup/wire1762/Y (BUFx6f_ASAP7_75t_SL)
+    39.3  160.8 v u_triangle_setup/wire1761/Y (BUFx12f_ASAP7_75t_L)
+    ...
+    34.8  915.2 v u_triangle_setup/_25797_/Y (BUFx6f_ASAP7_75t_SL)
+                 -55.9   slack (VIOLATED)
+
+The cells of triangle setup lay between x = 21 and 226 um, its
+``product_carry`` registers between x = 40 and 117 um and its ``edge_j``
+registers between x = 53 and 223 um. Global placement was not timing-driven,
+because it had once taken half an hour a net reweight, so nothing held a
+critical net short.
+
+Three trials placed the scan database of that build again (8 threads unless
+given):
+
+=====================================  ==========  ==========  =========  =====
+Global placement                       Time (min)  WNS (ps)    Cells      SLVT
+=====================================  ==========  ==========  =========  =====
+Routability only (as before)           5           -55.9       110,566    22.5%
+Timing-driven, reweights at 63% and    47          -23.7       105,139    17.8%
+19% overflow (the tool's default)
+Timing-driven, one reweight at 20%     46          -34.4       105,000    17.8%
+overflow, 6 threads
+Timing-driven as above, repair after   47          +1.7        105,146    17.7%
+placement open to SLVT
+=====================================  ==========  ==========  =========  =====
+
+Each reweight repairs the whole netlist on one thread for about 25 minutes,
+and keeps its repair, which leaves about 5,400 fewer cells and fewer of them
+cells SLVT. The repair after placement had been kept to LVT and RVT, because
+synthesis leaves about 22% of the cells SLVT against the limit of 25%. With
+the share at 17.8% after the timing-driven placement, that restriction left
+-23.7 ps on the same adders, and lifting it met timing with 7 more cells and
+no change in the share. Both changes are in the release (d758953, fb97daf).
+The release run reproduced the last trial's placement exactly (the same
+database, +1.7 ps).
+
+Clock tree
+----------
+
+Scan stitching took setup to -4.3 ps. The first clock tree left -11.3 ps
+after its repair, into ``edge_j[64]``, whose clock comes through the kept gate
+``u_triangle_setup/u_edge_j_gate``. The launching register was clocked at
+427.1 ps and ``edge_j[64]`` at 372.7 ps, 54 ps earlier, and every cell of the
+data path was already SLVT::
+
+    1136.7 ^ u_triangle_setup/u_edge_j_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+    1191.8 ^ clkbuf_1_1_0_u_triangle_setup/edge_j_clk/Y (BUFx12f_ASAP7_75t_L)
+    1259.7 ^ clkbuf_leaf_17_u_triangle_setup/edge_j_clk/Y (BUFx4f_ASAP7_75t_L)
+    1281.7 ^ u_triangle_setup/edge_j[64]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 -11.3   slack (VIOLATED)
+
+The kept gates' subtrees spread widely. At SS the registers behind
+``u_edge_j_gate`` span 174.5 x 110.7 um, and those behind
+``u_triangle_setup/u_record_gate`` 186.5 x 123.7 um, against a register spread
+of 382.1 to 470.3 ps over the whole clock.
+
+The run was stopped during global routing, and the clock tree stage now gives
+every register that captures a path within the setup margin (10 ps) a later
+clock, by a BUFx2 in front of its clock pin, when the paths that it launches
+have at least 30 ps to spare (flow/useful_skew.tcl, dc316bb). A trial on the
+first tree's database took the worst setup slack from -11.3 to +8.7 ps with 5
+buffers. In the release run the stage delayed 6 clock pins, all in triangle
+setup::
+
+    Capture u_triangle_setup/edge_j[64]$_DFF_P_: setup -13.9 ps, its launched paths 600.1 ps, clock delayed
+    Capture u_triangle_setup/span[1].high[30]$_DFF_P_: setup -7.0 ps, its launched paths 175.2 ps, clock delayed
+    Capture u_triangle_setup/edge_j[65]$_DFF_P_: setup 2.1 ps, its launched paths 603.2 ps, clock delayed
+    Capture u_triangle_setup/edge_j[63]$_DFF_P_: setup 3.6 ps, its launched paths 569.9 ps, clock delayed
+    Capture u_triangle_setup/span[1].high[31]$_DFF_P_: setup 8.7 ps, its launched paths 270.8 ps, clock delayed
+    Capture u_triangle_setup/edge_j[64]$_DFF_P_: setup 7.0 ps, its launched paths 574.8 ps, clock delayed
+
+and ended at +11.6 ps setup and +7.3 ps hold.
+
+Power at the clock tree
+-----------------------
+
+The power check of ``signoff``, run alone on the clock-tree database
+(``-D stage=4_2_cts``), stops at extraction because nothing is routed, but it
+writes the workload's activity for every pin of that netlist. A scratch
+OpenROAD session read the TT views, that activity and placement parasitics,
+and summed ``report_power`` by instance (not committed):
+
+===========================  ==========
+Group                        mW
+===========================  ==========
+Registers                    15.782
+Clock gates (kept, copies)   4.568
+Clock buffers                5.892
+Hold buffers                 0.565
+Everything else              18.392
+Standard cells               45.199
+===========================  ==========
+
+The same session gave 1,011 gate copies and kept gates, 8,816 hold buffers
+and 14,927 registers. The figure is an estimate for the routed block, and in
+earlier runs routing added about 0.4 mW.

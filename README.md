@@ -28,39 +28,50 @@ all 9 of the project's own checks passing.
 Release 1.1 is to cut the standard-cell power on the sustained workload from
 55.06 mW to at most 47.0 mW (`cell_power_mw`, a goal in `signoff/mtp.toml`
 and pending until it is met) in the same outline, pins and timing. The
-commits after `v1.0.1` change the flow and the RTL for it. No back-end run
-has taken them to GDS yet, so every layout figure in this README is still
-release 1.0.1's, and `make signoff` at these commits rebuilds from
-synthesis. The record check is pending until that run renews
-runs/signoff.csv.
+commits after `v1.0.1` change the flow and the RTL for it. Back-end run 9,
+release 1.1's run, has taken them through the clock tree
+(runs/2026-12-22-backend-9.rst) but not yet to GDS, so every layout and
+sign-off figure in this README is still release 1.0.1's, and `make signoff`
+at these commits rebuilds from synthesis. runs/signoff.csv still holds
+release 1.0's figures, so the record check of a whole `signoff` run fails
+until release 1.1's run renews it (`make signoff SIGNOFF_ARGS=--record`).
 
 - flow/power_breakdown.py gives the power by group and unit and the clock
   gates' enable duty (`make power-breakdown`, also run by `make signoff`).
   On release 1.0 the clock network draws 18.49 mW, the 928 tree buffers
-  alone 11.67 mW (runs/2026-12-21-power-breakdown-1.0.rst). It now follows
+  alone 11.67 mW (runs/2026-12-21-power-breakdown-1.0.rst). It follows
   each gate's clock through buffers, so that kept gates count their
-  registers.
+  registers, and it groups the buffers that the new placement and tree
+  steps add.
 - Every signal pin is placed from flow/pin_map.tsv, written by
   `make pin-map` from release 1.0's final database, and the floorplan check
   holds every pin to it.
+- Global placement is timing-driven, and the repair after it may use SLVT.
+  Without both, the new netlist left -55.9 ps after placement on triangle
+  setup's edge adders (-23.7 ps with the first alone); with both it meets
+  timing (+1.7 ps) with 105,146 cells, 17.7% of them SLVT. The placer's two
+  net reweights take about 25 minutes each on one thread, which made
+  `make ci` take 59 minutes.
 - The clock tree is built without dummy loads. The 26 clock gates that are
   enabled in 2% to 21% of the workload's cycles stay above their own
   subtrees, and the other 11 are copied to the leaves as before. The
   ungated registers of a leaf are split into groups at most 40 um wide,
   each behind a buffer sized for it, and leaf buffers that drive only gate
   copies and such buffers are BUFx4f.
+- After the tree's setup repair, a register that captures a path within the
+  10 ps margin gets a buffer in front of its clock pin when the paths that
+  it launches have room (flow/useful_skew.tcl). In run 9 this delayed six
+  clock pins of triangle setup and took the stage from -11.3 ps to +11.6 ps.
 - Three new clock gates in the RTL: the streamer's spare and output data
   registers (1,027 bits, enabled in 61% of the cycles) and the decoder's 64
   end-of-batch flags. The locked testbench, the latency and four-state
   checks and `signoff run --only lock,design,bench,coverage,mutants` pass
   on the new RTL. The output data register now holds its last beat while
   `m_axis_tvalid` is low.
-- At the clock-tree stage of back-end run 8 (placement parasitics, the
-  workload activity of that stage's netlist, scratch measurement), the
-  standard cells come to 46.36 mW against 49.21 mW with the tree of
-  release 1.0.1's scripts, at +8.8 ps setup and +8.0 ps hold after repair,
-  with 7,154 hold buffers against 2,134. This is an estimate, and routing
-  has added about 0.4 mW in earlier runs.
+- At the clock-tree stage of run 9 (placement parasitics, the workload
+  activity of that stage's netlist from the power check, scratch
+  measurement) the standard cells come to 45.20 mW. This is an estimate,
+  and routing has added about 0.4 mW in earlier runs.
 
 ## Release 1.0.1
 
