@@ -117,3 +117,28 @@ Standard cells               45.199
 The same session gave 1,011 gate copies and kept gates, 8,816 hold buffers
 and 14,927 registers. The figure is an estimate for the routed block, and in
 earlier runs routing added about 0.4 mW.
+
+Global route
+------------
+
+The global route had no overflow, with 21.7% of the resources used (M2
+41.4%, M3 36.8%) and 1,004,709 um of wire. On the routed wires the repair
+took setup to +2.5 ps with 810 resized cells (571 by flavor) and 29
+buffers, and then found 1,101 endpoints with hold misses, the worst -33.5 ps
+at ``u_record_decoder/beat_data[182]``, against +7.3 ps on placement wires.
+It put in 465 hold buffers, and the port hold repair 106 more::
+
+    [INFO RSZ-0046] Found 1101 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 465 hold buffers.
+    Port hold of clk repaired with 5.0 ps more on inputs and 11.3 ps more on outputs
+    [INFO RSZ-0032] Inserted 106 hold buffers.
+    worst slack max -8.2
+    worst slack min -0.6
+
+Each hold buffer routes its nets again incrementally, so the stage took 1 h
+40 min against 42 min in run 6. The hold repair cost setup. The worst path
+ends at the level table's address (``u_level_ram/u_macro/addr_in[6]``) from
+``u_triangle_setup/phase_valid[4]``, an SDFHx1 of LVT that drives 13 loads at
+147 ps of slew, through four hold buffers that keep the SRAM's 50 ps of hold.
+Eight of its cells are LVT or RVT, so the ECO's flavor swaps have room. Why
+the hold misses grew from placement to routed wires was not traced.

@@ -29,12 +29,14 @@ Release 1.1 is to cut the standard-cell power on the sustained workload from
 55.06 mW to at most 47.0 mW (`cell_power_mw`, a goal in `signoff/mtp.toml`
 and pending until it is met) in the same outline, pins and timing. The
 commits after `v1.0.1` change the flow and the RTL for it. Back-end run 9,
-release 1.1's run, has taken them through the clock tree
-(runs/2026-12-22-backend-9.rst) but not yet to GDS, so every layout and
-sign-off figure in this README is still release 1.0.1's, and `make signoff`
-at these commits rebuilds from synthesis. runs/signoff.csv still holds
-release 1.0's figures, so the record check of a whole `signoff` run fails
-until release 1.1's run renews it (`make signoff SIGNOFF_ARGS=--record`).
+release 1.1's run (`make signoff` in a clean clone at 8 threads), has taken
+them through the global route into detailed routing
+(runs/2026-12-22-backend-9.rst), but not yet to GDS or a whole `signoff`
+run. Every layout and sign-off figure in this README is therefore still
+release 1.0.1's, and `make signoff` at these commits rebuilds from
+synthesis. The goal and the record stand in `signoff/pending` until a whole
+run judges them. That run renews runs/signoff.csv with
+`make signoff SIGNOFF_ARGS=--record`, once the record's row is dropped.
 
 - flow/power_breakdown.py gives the power by group and unit and the clock
   gates' enable duty (`make power-breakdown`, also run by `make signoff`).
@@ -62,6 +64,11 @@ until release 1.1's run renews it (`make signoff SIGNOFF_ARGS=--record`).
   10 ps margin gets a buffer in front of its clock pin when the paths that
   it launches have room (flow/useful_skew.tcl). In run 9 this delayed six
   clock pins of triangle setup and took the stage from -11.3 ps to +11.6 ps.
+- The global route of run 9 had no overflow, but its hold repair found
+  1,101 endpoints short of hold on the routed wires (+7.3 ps on placement
+  wires), took 1 h 40 min with its incremental routing, and left setup at
+  -8.2 ps into the level table's address, which the ECO's flavor swaps are
+  to close.
 - Three new clock gates in the RTL: the streamer's spare and output data
   registers (1,027 bits, enabled in 61% of the cycles) and the decoder's 64
   end-of-batch flags. The locked testbench, the latency and four-state
