@@ -142,3 +142,51 @@ ends at the level table's address (``u_level_ram/u_macro/addr_in[6]``) from
 147 ps of slew, through four hold buffers that keep the SRAM's 50 ps of hold.
 Eight of its cells are LVT or RVT, so the ECO's flavor swaps have room. Why
 the hold misses grew from placement to routed wires was not traced.
+
+Detailed route and ECO
+----------------------
+
+The router ended with no violation after its sixth pass, in 1 h 55 min 45 s
+at a peak of 39.0 GB (run 6: 1 h 28 min, 39.2 GB)::
+
+    [INFO DRT-0199]   Number of violations = 39870.   (pass 0, 33 min 34 s, peak 38.1 GB)
+    [INFO DRT-0199]   Number of violations = 5373.
+    [INFO DRT-0199]   Number of violations = 3757.
+    [INFO DRT-0199]   Number of violations = 122.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the extracted wires the ECO started from setup -22.8 ps, hold -5.9 ps and
+-28.9 ps of total setup slack, swapped 2 slow drivers and 3 cells on hold
+paths, and was still at its flavor swaps when the session ended. The ECO's
+result, the final stage, the GDS and the whole ``signoff`` run were not
+reached, so this run has no signed-off figure.
+
+Stage times
+-----------
+
+=====================  ===========  ====================================================
+Stage                  Time         Result
+=====================  ===========  ====================================================
+Synthesis              6 min        identical netlist to the trial build's
+Floorplan to PDN       1 min
+Scan swap, global      41 min       timing-driven, two net reweights
+placement
+Detailed placement     15 min       with the placement checks, WNS +1.7 ps, hold -15.4 ps
+Scan stitching         7 min        WNS -4.3 ps
+Clock tree             14 min       useful skew on 6 pins, setup +11.6 ps, hold +7.3 ps
+Global route           1 h 40 min   no overflow, setup -8.2 ps, hold -0.6 ps, 571 hold
+                                    buffers more
+Detailed route         2 h 4 min    no violation, router 1 h 55 min 45 s, peak 39.0 GB
+ECO                    not ended    from setup -22.8 ps, hold -5.9 ps on extracted wires
+=====================  ===========  ====================================================
+
+``make signoff`` was started at 22:16 on d758953, and the clone was moved
+forward before detailed placement (fb97daf, the SLVT repair) and stopped
+after the first clock tree. It was started again at 23:59 on dc316bb, with
+the useful skew, from the clock tree on, and the clone was moved forward
+again to take the power breakdown's fix and the pending rows, which no stage
+reads. Each stage of the run therefore ran once with its inputs' content at
+the last of those commits, apart from the first clock tree and 40 minutes of
+global route that were discarded. From a clean checkout, one
+``make signoff`` now needs about 5 h 30 min to reach the ECO, so it cannot
+run and be recorded within one session.

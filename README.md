@@ -30,9 +30,8 @@ Release 1.1 is to cut the standard-cell power on the sustained workload from
 and pending until it is met) in the same outline, pins and timing. The
 commits after `v1.0.1` change the flow and the RTL for it. Back-end run 9,
 release 1.1's run (`make signoff` in a clean clone at 8 threads), has taken
-them through the global route into detailed routing
-(runs/2026-12-22-backend-9.rst), but not yet to GDS or a whole `signoff`
-run. Every layout and sign-off figure in this README is therefore still
+them through detailed routing, which ended clean, into the ECO
+(runs/2026-12-22-backend-9.rst), but not to GDS or a whole `signoff` run. Every layout and sign-off figure in this README is therefore still
 release 1.0.1's, and `make signoff` at these commits rebuilds from
 synthesis. The goal and the record stand in `signoff/pending` until a whole
 run judges them. That run renews runs/signoff.csv with
@@ -67,8 +66,13 @@ run judges them. That run renews runs/signoff.csv with
 - The global route of run 9 had no overflow, but its hold repair found
   1,101 endpoints short of hold on the routed wires (+7.3 ps on placement
   wires), took 1 h 40 min with its incremental routing, and left setup at
-  -8.2 ps into the level table's address, which the ECO's flavor swaps are
-  to close.
+  -8.2 ps into the level table's address. Detailed routing ended with no
+  violation in 1 h 56 min at a peak of 39.0 GB. On the extracted wires the
+  ECO starts from -22.8 ps setup and -5.9 ps hold. Its result was not
+  reached.
+- One `make signoff` from a clean checkout now takes about 5 h 30 min to
+  reach the ECO at 8 threads, because of the timing-driven placement, the
+  global route's hold repair and the longer detailed route.
 - Three new clock gates in the RTL: the streamer's spare and output data
   registers (1,027 bits, enabled in 61% of the cycles) and the decoder's 64
   end-of-batch flags. The locked testbench, the latency and four-state
