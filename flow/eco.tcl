@@ -72,6 +72,15 @@ proc repair_and_reroute {} {
     dict set before [$inst getName] [cell_layout $inst]
   }
 
+  # Give each load of a tie cell a tie of its own
+  # The floorplan does not split tie nets, so synthesis's ties reach up to 144 buffers. On run 9's
+  # routed wires, ties in the block gather and the cluster packer drove nets spanning 198 and
+  # 139 um, 490 ps of slew against a 320 ps limit.
+  foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
+  }
+
   # Repair slew, setup and hold on the extracted wires
   # Cells that these add or move get new wires below. The hold margin is smaller than the flow's
   # 10 ps, because these are extracted wires, and a larger one would touch thousands of nets that

@@ -65,6 +65,9 @@ proc slow_hold_paths {corner margin reserve} {
 }
 
 # Speed up the drivers of pins over their slew limit
+# Tie cells are left alone: their nets are too long rather than too weakly driven, and the ECO
+# splits them (repair_and_reroute). On run 9's routed database the two ties over the limit were
+# swapped here, and the session crashed (signal 11) two steps later.
 proc speed_slow_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -73,7 +76,10 @@ proc speed_slow_drivers {} {
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
-        dict set insts [sta::sta_to_db_inst [$driver instance]] 1
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+          dict set insts $inst 1
+        }
       }
     }
   }
