@@ -63,6 +63,65 @@ proc cell_layout {inst} {
   list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]
 }
 
+# Split every tie net with more than one load
+# The load nearest the tie stays on its net. Each other load gets a new tie of the same cell, placed
+# on the load and legalized with the other new cells, named tieN in the module of the old tie.
+proc split_tie_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out $iterm
+      }
+    }
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set net [$out getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      error "tie [$inst getName] drives a port"
+    }
+    lassign [$inst getLocation] tie_x tie_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $out} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $tie_x) + abs($y - $tie_y)}] $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    lappend ::split_nets $net
+    set module [expr {[string first / [$inst getName]] >= 0 ? "[file dirname [$inst getName]]/" : ""}]
+    foreach load [lrange [lsort -integer -index 0 $loads] 1 end] {
+      set load [lindex $load 1]
+      incr ::tie_count
+      while {[$block findInst ${module}tie$::tie_count] ne "NULL"} {
+        incr ::tie_count
+      }
+      set tie [odb::dbInst_create $block $master ${module}tie$::tie_count]
+      set tie_net [odb::dbNet_create $block ${module}tie_net$::tie_count]
+      $tie_net setSigType SIGNAL
+      [$tie findITerm [[$out getMTerm] getName]] connect $tie_net
+      $load disconnect
+      $load connect $tie_net
+      $tie setLocation {*}[[$load getInst] getLocation]
+      $tie setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "Split tie nets with $count new ties"
+}
+set ::tie_count 0
+set ::split_nets {}
+
 proc repair_and_reroute {} {
   # Note every cell's layout and place
   # A flavor swap keeps the layout, so it does not count as a change below.
@@ -75,17 +134,18 @@ proc repair_and_reroute {} {
   # Give each load of a tie cell a tie of its own
   # The floorplan does not split tie nets, so synthesis's ties reach up to 144 buffers. On run 9's
   # routed wires, ties in the block gather and the cluster packer drove nets spanning 198 and
-  # 139 um, 490 ps of slew against a 320 ps limit.
-  foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-    set lib_cell [lindex [get_lib_cells */$cell] 0]
-    repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
-  }
+  # 139 um, 490 ps of slew against a 320 ps limit. The resizer's repair_tie_fanout, which removes
+  # the old tie and its net inside the incremental global route, was followed by a crash (signal
+  # 11) in the next repair_design, so the split is made here without removing any net.
+  split_tie_nets
 
   # Repair slew, setup and hold on the extracted wires
   # Cells that these add or move get new wires below. The hold margin is smaller than the flow's
   # 10 ps, because these are extracted wires, and a larger one would touch thousands of nets that
   # the global-route repair left between 2 and 10 ps.
-  repair_design
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design
+  }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 3
 
@@ -122,6 +182,11 @@ proc repair_and_reroute {} {
         dict set touched [$net getName] $net
       }
     }
+  }
+
+  # The split tie nets keep one load, so their old wires reach loads that are no longer theirs
+  foreach net $::split_nets {
+    dict set touched [$net getName] $net
   }
 
   # Take the wires off those nets and route them again

@@ -30,7 +30,8 @@ NAMED = ((re.compile(r"clkbuf_gate_\d+$"), "ungated leaf buffers"),
          (re.compile(r"\w+_clock_buffer$"), "SRAM clock buffers"),
          (re.compile(r"(input|output)\d+$"), "repair buffers, ports"),
          (re.compile(r"(wire|load_slew|rebuffer|split|clone|max_length|place)\d+$"), "repair buffers, resizer"),
-         (re.compile(r"hold\d+$"), "hold buffers"))
+         (re.compile(r"hold\d+$"), "hold buffers"),
+         (re.compile(r"tie\d+$"), "tie cells"))
 SYNTHESIZED = re.compile(r"_\d+_$")
 SEQUENTIAL = re.compile(r"(ICG|DFF|SDF|DHL|DLL)")
 COPY = re.compile(r"_leaf\d+$")
