@@ -4,13 +4,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] vt_swaps.tcl]
 set ::clock_tree_built 1
+
+# Extract the routed wires in a session of its own, and read them into each corner
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
 load_stage 5_2_detail_route
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-
-# Extract the routed wires, and read them into each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/5_3_eco_start.spef
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::flow_dir/5_3_eco_start.spef
