@@ -1,4 +1,4 @@
-# Flavor swaps on the routed database
+# ECO, second session: flavor swaps on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $flow_dir/5_2_detail_route.odb
@@ -32,4 +32,4 @@ if {![design_is_routed -verbose]} {
   error "some nets are not routed"
 }
 
-save_stage 5_3_eco
+save_stage 5_3_eco_swapped

@@ -1,0 +1,48 @@
+# ECO, first session: flavor swaps for setup, slew and hold on the extracted wires
+# The swaps are written to 5_3_eco_swaps.txt, and eco_swaps.tcl makes them on the routed database
+# in a session of its own: the incremental global route takes the wires off the nets of every cell
+# that the resizer swaps, so this session's database is not saved.
+
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] vt_swaps.tcl]
+load_stage 5_2_detail_route
+read_parasitics
+report_state "Before the ECO:"
+
+# Swap flavors
+# Without an incremental global route open, a swap crashes in the global router's callback. The
+# resizer estimates the nets of the cells that it swaps, so the later steps see those few nets on
+# estimated wires; the next session judges all of them on the extracted wires again.
+set layout [layout_signature]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental
+unset_dont_use [get_lib_cells *]
+repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+speed_slow_drivers
+slow_hold_paths fast 2 30
+repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+if {[layout_signature] ne $layout} {
+  error "a flavor swap changed a cell's layout, place or nets"
+}
+
+# Write the swaps
+set swaps [open $flow_dir/5_3_eco_swaps.txt w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $swaps [list [$inst getName] $master]
+    incr count
+  }
+}
+close $swaps
+puts "Wrote $count flavor swaps"
