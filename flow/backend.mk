@@ -11,10 +11,12 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Route with jemalloc
 # On the global route of back-end run 3 at 8 threads, the first fifth of detailed routing's first
 # pass took 8 min 26 s with it against 10 min 40 s with the C library's allocator, at the same
-# memory.
+# memory. The ECO runs without it: run 9's ECO crashed (signal 11) five times with it, once with
+# jemalloc's frames in the trace, after flavor swaps inside the incremental global route, while a
+# session of its repair step without it did not.
 JEMALLOC = /lib/x86_64-linux-gnu/libjemalloc.so.2
-$(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_DIR)/5_3_eco.stamp: private export LD_PRELOAD = $(JEMALLOC)
-$(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_DIR)/5_3_eco.stamp: $(JEMALLOC)
+$(FLOW_DIR)/5_2_detail_route.stamp: private export LD_PRELOAD = $(JEMALLOC)
+$(FLOW_DIR)/5_2_detail_route.stamp: $(JEMALLOC)
 
 .PHONY: stitch cts global-route route eco final gds views check-scan check-scan-broken clock-report signoff signoff-run picture-final
 .PHONY: power-breakdown
