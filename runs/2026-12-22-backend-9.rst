@@ -157,9 +157,63 @@ at a peak of 39.0 GB (run 6: 1 h 28 min, 39.2 GB)::
 
 On the extracted wires the ECO started from setup -22.8 ps, hold -5.9 ps and
 -28.9 ps of total setup slack, swapped 2 slow drivers and 3 cells on hold
-paths, and was still at its flavor swaps when the session ended. The ECO's
-result, the final stage, the GDS and the whole ``signoff`` run were not
-reached, so this run has no signed-off figure.
+paths, and then crashed (signal 11) before the stop of 2026-12-23; the log
+ends in a two-frame stack trace, so its first record here, "still at its
+flavor swaps", was wrong.
+
+ECO attempts
+------------
+
+The two slow drivers were tie cells. Three of synthesis's ties drive 66, 144
+and 104 buffers, because the floorplan does not split tie nets; on the routed
+wires those of the block gather and the cluster packer span 198 and 139 um
+(half perimeter) and give 490.4 ps of slew against the 320 ps limit, on about
+150 pins. A flavor swap cannot help there. Each attempt below ran the ECO stage
+of ``make signoff`` in the same clone, from the same detailed-route database,
+at 8 threads:
+
+==============  ==================================================  ==============================================
+Commit          Change                                              Result
+==============  ==================================================  ==============================================
+(first)         one session: extract, swap, read SPEF again, ...    signal 11 on reading the SPEF again, after the
+                                                                    hold swaps
+39dade8         ties left out of the flavor swaps;                  passed the swaps (+12.9 ps setup, -4.3 ps
+                repair_tie_fanout before the repair                 hold); 318 ties inserted; signal 11 in the next
+                                                                    repair_design, freeing a block in
+                                                                    findMaxWireLength, jemalloc's frames on the
+                                                                    stack
+47eb8d2         ties split by odb, keeping every net;               signal 11 on reading the SPEF again, after the
+                repair_design only on a slew or capacitance miss    hold swaps
+8b4a359         extraction in a session of its own                  signal 11 on reading the SPEF again, after the
+                                                                    first swap
+e9c865b         one session a step, the SPEF read once in each      signal 11 in the swap search, after the first
+                                                                    swap, before any SPEF read
+101045c         the ECO without jemalloc                            see below
+==============  ==================================================  ==============================================
+
+A scratch session of the repair step alone (4 threads, without jemalloc, on
+the detailed-route database without the swaps) split the ties, repaired hold
+with 5 buffers and reached the reroute of 324 nets, which showed the repair
+path working before the stage got there. The crash was not traced further: it
+came at different steps, always after a flavor swap inside the incremental
+global route, and the stage now runs each step in its own session and without
+jemalloc.
+
+At 101045c the stage ran its four sessions. The swap search swapped one cell
+for setup (to +12.9 ps) and three on hold paths, and wrote four swaps; the
+second session made them on the routed database with every wire kept. The
+repair session judged that database on the extracted wires::
+
+    After the flavor swaps:
+    worst slack max 12.9
+    worst slack min -4.3
+    157 endpoints and pins still fail, so cells are added and moved
+    Split tie nets with 311 new ties
+    [INFO RSZ-0046] Found 4 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    total displacement        245.7 u
+    max displacement            5.4 u
+    Rerouting 322 nets
 
 Stage times
 -----------
