@@ -4,11 +4,35 @@
 # - eco_search.tcl finds flavor swaps for setup, slew and hold on them (5_3_eco_swaps.txt);
 # - eco_swaps.tcl makes the swaps on the routed database, which keeps every wire
 #   (5_3_eco_swapped);
-# - eco_repair.tcl judges that database on the extracted wires, and repairs what fails by new and
-#   moved cells, whose nets it routes again (5_3_eco).
+# - eco_repair.tcl judges that database on the extracted wires, and either saves it as 5_3_eco or
+#   repairs what fails by new and moved cells and routes their nets globally (5_3_eco_grt);
+# - eco_route.tcl then routes those nets in detail (5_3_eco), with jemalloc as in the
+#   detailed-route stage.
+# Run 9's ECO, in one session, crashed (signal 11) five times after flavor swaps inside the
+# incremental global route; the sessions before the router run without jemalloc.
 
-foreach script {eco_extract eco_search eco_swaps eco_repair} {
+set flow_dir $::env(FLOW_DIR)
+proc eco_step {script {preload ""}} {
   puts "ECO step $script"
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] $script.tcl] >@ stdout 2>@ stderr
+  set command [list $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::script_dir $script.tcl]]
+  if {$preload ne ""} {
+    set command [list env LD_PRELOAD=$preload {*}$command]
+  }
+  exec {*}$command >@ stdout 2>@ stderr
 }
+set script_dir [file dirname [file normalize [info script]]]
+file delete -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_grt.odb
+foreach script {eco_extract eco_search eco_swaps eco_repair} {
+  eco_step $script
+}
+if {[file exists $flow_dir/5_3_eco_grt.odb]} {
+  eco_step eco_route $::env(JEMALLOC)
+}
+if {![file exists $flow_dir/5_3_eco.odb]} {
+  error "the ECO wrote no database"
+}
+
+# Count the router's violations
+set report [exec cat $flow_dir/reports/5_3_route_drc.rpt]
+puts "Router violations after the ECO: [llength [regexp -all -inline {violation type:} $report]]"

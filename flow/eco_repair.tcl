@@ -149,37 +149,36 @@ proc repair_and_reroute {} {
     }
     puts "Rerouting [dict size $touched] nets"
     global_route -end_incremental -congestion_report_file $::report_dir/5_3_congestion.rpt
-    detailed_route -output_drc $::report_dir/5_3_route_drc.rpt -droute_end_iter 8 -verbose 1
-    set antenna_nets [check_antennas -report_file $::report_dir/5_3_antennas.rpt]
-    if {![string is integer -strict $antenna_nets] || $antenna_nets > 0} {
-      error "$antenna_nets nets break antenna rules"
-    }
-  } else {
-    puts "No cell changed, so no net is rerouted"
-    file copy -force $::report_dir/5_2_route_drc.rpt $::report_dir/5_3_route_drc.rpt
+    return 1
   }
+  puts "No cell changed, so no net is rerouted"
+  return 0
 }
 
 # Leave the wires alone when the swaps were enough
+# Where cells were added or moved, the database goes to the detailed router with its new global
+# route (5_3_eco_grt); eco_route.tcl routes it in a session of its own, without this session's
+# timing data. In this session the router was killed for memory at 36.5 GB in its first pass, with
+# other jobs on the machine; the detailed-route stage peaked at 39.0 GB.
 set violations [violation_count]
-if {$violations == 0} {
-  puts "No violation is left, so no cell moves and no net is rerouted"
-  file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
-} else {
+set reroute 0
+if {$violations > 0} {
   puts "$violations endpoints and pins still fail, so cells are added and moved"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2-M3 0.5
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
   global_route -start_incremental
-  repair_and_reroute
+  set reroute [repair_and_reroute]
+} else {
+  puts "No violation is left, so no cell moves and no net is rerouted"
+}
+if {$reroute} {
+  save_stage 5_3_eco_grt
+} else {
   if {![design_is_routed]} {
     error "some nets are not routed"
   }
+  file copy -force $report_dir/5_2_route_drc.rpt $report_dir/5_3_route_drc.rpt
+  save_stage 5_3_eco
 }
-save_stage 5_3_eco
-
-# Count the router's violations
-set report [exec cat $report_dir/5_3_route_drc.rpt]
-puts "Router violations after the ECO: [llength [regexp -all -inline {violation type:} $report]]"
-report_design_area
