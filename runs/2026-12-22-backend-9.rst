@@ -215,6 +215,27 @@ repair session judged that database on the extracted wires::
     max displacement            5.4 u
     Rerouting 322 nets
 
+The resizer read the 311 new tie nets and the hold buffers' nets on wire-load
+estimates (EST-0027), since they have no extracted wires yet. The legalizer
+moved the 315 new cells by at most 5.4 um. In the same attempt, the router
+within the repair session was killed for memory at 36.5 GB in its first
+pass: two OpenROAD sessions of the earlier attempts were still running after
+their crash (10 GB between them) and a CI rehearsal had started beside it.
+At da9510b the router runs in a fifth session of its own, with jemalloc, and
+this ECO (started 07:35) is the one that the run keeps::
+
+    [INFO DRT-0199]   Number of violations = 267.    (pass 0, 25 min 49 s)
+    [INFO DRT-0199]   Number of violations = 189.    (pass 1, 24 min 5 s)
+    [INFO DRT-0199]   Number of violations = 188.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 800486 um.
+    [INFO DRT-0267] cpu time = 07:03:01, elapsed time = 00:56:32, memory = 5075.79 (MB), peak = 38692.86 (MB)
+    Router violations after the ECO: 0
+
+The router takes up every worker region of the block in each pass, so 322
+nets cost 56 min at 38.7 GB, about half of the first detailed route. The
+whole ECO stage took 1 h 31 min.
+
 Stage times
 -----------
 
