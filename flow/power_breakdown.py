@@ -15,7 +15,7 @@ GROUPS = ("clock tree buffers", "clock tree buffers below kept gates", "clock tr
           "ungated leaf buffers", "leaf buffers below kept gates", "useful skew buffers",
           "SRAM clock buffers", "kept clock gates",
           "clock gate copies", "registers", "combinational", "repair buffers, ports",
-          "repair buffers, resizer", "hold buffers", "fill, tap and decap")
+          "repair buffers, resizer", "hold buffers", "tie cells", "fill, tap and decap")
 UNIT_GROUPS = ("registers", "combinational")
 BELOW_KEPT = {"clock tree buffers": "clock tree buffers below kept gates",
               "ungated leaf buffers": "leaf buffers below kept gates"}
@@ -29,7 +29,7 @@ NAMED = ((re.compile(r"clkbuf_gate_\d+$"), "ungated leaf buffers"),
          (re.compile(r"clkload\d+$"), "clock tree loads"),
          (re.compile(r"\w+_clock_buffer$"), "SRAM clock buffers"),
          (re.compile(r"(input|output)\d+$"), "repair buffers, ports"),
-         (re.compile(r"(wire|load_slew|rebuffer|split|clone|max_length|place)\d+$"), "repair buffers, resizer"),
+         (re.compile(r"(wire|load_slew|rebuffer|split|clone|max_length|place)\d*$"), "repair buffers, resizer"),
          (re.compile(r"hold\d+$"), "hold buffers"),
          (re.compile(r"tie\d+$"), "tie cells"))
 SYNTHESIZED = re.compile(r"_\d+_$")
