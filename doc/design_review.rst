@@ -159,7 +159,8 @@ that review.
        until each group is at most 40 um wide (half perimeter), each behind
        its own buffer. The trial's worst register clock pin then fell to
        35.0 ps at TT on placement wires, with none over 40 ps.
-     - sign-off clocks check on the routed database of release 1.1
+     - sign-off clocks check on the routed database of release 1.1: 36.6 ps
+       at TT, no pin over (run 9)
    * - T2
      - The specification's clock arrival table and its SRAM offset (about
        75 ps) still give back-end run 5's tree. The trial tree clocks the
@@ -167,8 +168,9 @@ that review.
        table about 116 ps ahead of the registers' mean.
      - low
      - The table is taken again from the clock report of release 1.1's
-       clock-tree database.
-     - ``make clock-report`` on release 1.1's run
+       final database, with its extracted wires (run 9): registers 341.8 to
+       453.1 ps at SS, SRAMs about 35 ps ahead of the registers' mean.
+     - ``make clock-report CHECK_STAGE=6_final`` on release 1.1's run
    * - T3
      - ``insert_buffer`` appends its own index to the name that it is given, so
        the skew buffers are named ``skew_110442`` to ``skew_610447``. No
@@ -181,7 +183,10 @@ that review.
      - The breakdown has a group for the skew buffers, counts ``placeN`` with
        the resizer's buffers and matches clock buffer names over the rest of
        the instance name (a2ab29b). Every one of the 123,420 cell instances
-       of release 1.1's clock-tree database then fits a group.
+       of release 1.1's clock-tree database then fits a group. On the final
+       database one more name fitted none, the resizer's ``split`` without a
+       number; the resizer's pattern takes it since, and the ECO's ties
+       (``tieN``) have a group of their own.
      - ``make power-breakdown`` in release 1.1's ``make signoff``
    * - T4
      - The step does not leave out registers on port paths, which sign-off

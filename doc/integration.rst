@@ -9,16 +9,20 @@ configured through a four-phase register port on its north edge. What the
 ports do is in the interface description. This guide covers what you need to
 place, power, clock and time the block at the chip level.
 
-The views are those of release 1.0.1. They come from the final database of
-back-end run 6 (stage scripts of aaa0bf0, RTL of 5dcfe82), which is not
-signed off, and were written by the view scripts of release 1.0.1. The sign-off run on its
-GDS ends in SIGNOFF OPEN: every check passes but rtl, which finds 745
-registers whose next state differs from the RTL while it proves all outputs
-equal, and which stands in the pending list as a fault of the check. A
-figure marked "run 6" was measured on that database,
-mostly by ``make views`` and its check, and one marked "sign-off, run 6"
-comes from the sign-off run on its GDS. Every timing figure rests on the
-typical-only SRAM views, so it is an estimate.
+The views are those of release 1.1. They come from the final database of
+back-end run 9 (runs/2026-12-22-backend-9.rst), which is not signed off, and
+were written by ``make views`` in that run's ``make signoff``. The sign-off
+run on its GDS fails two checks: clocks, because 191 of the 822 port
+registers of ``clk`` lie more than 45.45 ps from the mean clock arrival (up
+to 57.6 ps at SS, a miss of release 1.1 listed in the pending list), and
+rtl, which finds 745 registers whose next state differs from the RTL while it
+proves all outputs equal, and which stands in the pending list as a fault of
+the check. A figure marked "run 9" was measured on that database, mostly by
+``make views`` and its check, and one marked "sign-off, run 9" comes from the
+sign-off run on its GDS. A figure marked "run 6" is release 1.0's and was not
+measured again; the pins are held to release 1.0's positions by the
+floorplan check, which passed on run 9's final database. Every timing figure
+rests on the typical-only SRAM views, so it is an estimate.
 
 Views
 =====
@@ -62,7 +66,7 @@ clocks, resets and scan       north  M5     37    x 1.980 to 274.092    0.816 le
 
 Along the north edge, ``clk`` is at x = 266.796 um, ``cfg_clk`` at
 189.996 um, ``rst_n`` at 199.020 um, ``cfg_rst_n`` at 187.884 um and
-``scan_en`` at 170.700 um (pin centers, run 6). Every M5 pin center lies on
+``scan_en`` at 170.700 um (pin centers, run 9). Every M5 pin center lies on
 x = 0.012 + n x 0.048 um and every M6 pin center on y = 0.016 + n x 0.064 um,
 the platform's track grids, so in R0 the pins are on your tracks when the
 block's origin is on a multiple of 0.048 um in x and 0.064 um in y.
@@ -106,10 +110,10 @@ each strap.
 =====  ==========  ===  ======  ======  =======  ============================  ======
 Layer  Direction   Net  Straps  Width   Pitch    First strap, extent           Source
 =====  ==========  ===  ======  ======  =======  ============================  ======
-M9     vertical    VSS  28      1.6 um  10.8 um  x = 2.28, y 1.071 to 190.089  run 6
-M9     vertical    VDD  28      1.6 um  10.8 um  x = 4.28, y 1.071 to 190.089  run 6
-M8     horizontal  VSS  18      1.6 um  10.8 um  y = 2.28, x 1.080 to 304.938  run 6
-M8     horizontal  VDD  18      1.6 um  10.8 um  y = 4.28, x 1.080 to 304.938  run 6
+M9     vertical    VSS  28      1.6 um  10.8 um  x = 2.28, y 1.071 to 190.089  run 9
+M9     vertical    VDD  28      1.6 um  10.8 um  x = 4.28, y 1.071 to 190.089  run 9
+M8     horizontal  VSS  18      1.6 um  10.8 um  y = 2.28, x 1.080 to 304.938  run 9
+M8     horizontal  VDD  18      1.6 um  10.8 um  y = 4.28, x 1.080 to 304.938  run 9
 =====  ==========  ===  ======  ======  =======  ============================  ======
 
 The straps stop 1.08 um inside the outline, and the abstract blocks M8 and M9
@@ -119,15 +123,15 @@ through V9 from straps on the Pad layer that cross the block, with vias at
 each crossing of the same net along the whole strap. Run your M8 and M9 around
 the block, not over it.
 
-The static drop inside the block was 0.85% on VDD and 0.74% on VSS
-(sign-off, run 6), with the supply fed over every M9 pin shape. Because the
-drops of block and chip add, your grid has 2.15% on VDD and 2.26% on VSS left
+The static drop inside the block was 0.80% on VDD and 1.13% on VSS
+(sign-off, run 9), with the supply fed over every M9 pin shape. Because the
+drops of block and chip add, your grid has 2.20% on VDD and 1.87% on VSS left
 of the 3% per rail, from the bump to the block's M9 pins. The block's figure
 holds only if you feed every M9 strap along its length, so count it as a
 lower bound. The flow's own estimate at its default switching activity was
 4.22% on VDD and 4.34% on VSS (run 6), so the figure depends on the activity
-assumed. The block draws 108.2 mW at TT on the sustained workload (sign-off,
-run 6).
+assumed. The block draws 98.8 mW at TT on the sustained workload (sign-off,
+run 9), 45.7 mW of it in standard cells.
 
 Clocks
 ======
@@ -149,16 +153,21 @@ derate. Measured from an ideal edge at the pin, the arrivals are:
 Clock        Corner  Registers          Mean      Reference, early     Source
                                                   and late
 ===========  ======  =================  ========  ===================  ======
-``clk``      SS      227.4 to 362.5 ps  313.6 ps  287.8 and 339.4 ps   run 6
-``clk``      FF      152.1 to 241.5 ps  205.4 ps  190.0 and 220.8 ps   run 6
-``cfg_clk``  SS      79.6 to 93.9 ps    86.5 ps   78.9 and 94.1 ps     run 6
-``cfg_clk``  FF      48.7 to 56.7 ps    52.8 ps   48.7 and 56.8 ps     run 6
+``clk``      SS      274.9 to 415.3 ps  362.8 ps  320.4 and 373.0 ps   run 9
+``clk``      FF      180.8 to 287.1 ps  230.1 ps  207.9 and 239.7 ps   run 9
+``cfg_clk``  SS      77.6 to 90.9 ps    95.0 ps   77.6 and 92.0 ps     run 9
+``cfg_clk``  FF      46.8 to 55.6 ps    55.9 ps   47.2 and 54.9 ps     run 9
 ===========  ======  =================  ========  ===================  ======
 
 The range is the model's ``min_clock_tree_path`` and ``max_clock_tree_path``,
-and the reference's arrivals are in each model's library comment. The clock
+and the reference's arrivals are in each model's library comment. The mean
+is sign-off's; for ``cfg_clk`` it lies above the model's range, which was not
+traced. In release 1.1 the input stream's registers on the west edge are
+clocked up to 57.6 ps after the mean of ``clk`` at SS, more than the 45.45
+ps that the budgets assume; the models carry each register's own arrival,
+so time the block from the models and not from the budgets alone. The clock
 pins load your tree with 11.9 fF (``clk``) and 3.9 fF (``cfg_clk``) at SS
-(run 6). Time the block with propagated clocks. With an ideal clock,
+(run 6, not measured again). Time the block with propagated clocks. With an ideal clock,
 OpenSTA places the model's registers at the edge through the whole clock
 tree range, taking the early end for capture and the late end for launch,
 so every interface path looks about 135 ps worse at SS than it is.
@@ -168,8 +177,8 @@ Port budgets
 
 The budgets are those of the interface description, and ``mtp_func.sdc``
 gives them port by port. At the pin, an input of the input stream may arrive
-up to 410 + 339.4 = 749.4 ps after the ``clk`` edge at SS, and must stay until
-190.0 ps after it at FF (run 6).
+up to 410 + 373.0 = 783.0 ps after the ``clk`` edge at SS, and must stay until
+207.9 ps after it at FF (run 9).
 
 The models carry the block's own derates. Apply your chip's 5% cell-delay
 derate (0.95 early, 1.05 late) to the ``mtp`` instances as to any cell, and
@@ -184,25 +193,25 @@ The table gives the worst slack of each port group, once from the models in
 a top like yours, with the budgets moved to the pin by the reference's
 arrivals, and once from the netlist with ``mtp.spef`` and ``mtp_func.sdc``.
 Setup is at SS and hold at FF, and the other two checks agree as closely
-(runs/2026-12-21-views-1.0.1.rst).
+(``make views`` of run 9; the method is in runs/2026-12-21-views-1.0.1.rst).
 
 =====================  ======  ===============  ==============  ==============  =============  ======
 Group                  Budget  Setup SS, model  Setup SS, flat  Hold FF, model  Hold FF, flat  Source
 =====================  ======  ===============  ==============  ==============  =============  ======
-input stream in        410 ps  +84.1 ps         +84.6 ps        +14.3 ps        +14.4 ps       run 6
-``s_axis_tready``      410 ps  +250.5 ps        +332.1 ps       +51.3 ps        +51.3 ps       run 6
-output stream out      365 ps  +138.0 ps        +221.1 ps       +52.4 ps        +52.3 ps       run 6
-``m_axis_tready``      365 ps  +35.6 ps         +36.1 ps        +20.3 ps        +20.4 ps       run 6
-register port in       2 ns    +1684.2 ps       +1684.3 ps      +15.5 ps        +15.3 ps       run 6
-register port out      2 ns    +1817.2 ps       +1835.6 ps      +45.5 ps        +45.7 ps       run 6
-scan in, ``clk``       364 ps  +258.7 ps        +259.2 ps       +12.6 ps        +12.7 ps       run 6
-scan out, ``clk``      364 ps  +132.7 ps        +217.6 ps       +32.2 ps        +32.1 ps       run 6
-scan in, ``cfg_clk``   1.6 ns  +2231.8 ps       +2231.9 ps      +20.4 ps        +20.1 ps       run 6
-scan out, ``cfg_clk``  1.6 ns  +2248.1 ps       +2270.3 ps      +37.6 ps        +37.8 ps       run 6
+input stream in        410 ps  +28.7 ps         +28.2 ps        +17.2 ps        +16.8 ps       run 9
+``s_axis_tready``      410 ps  +207.9 ps        +290.3 ps       +89.9 ps        +90.2 ps       run 9
+output stream out      365 ps  +92.9 ps         +177.6 ps       +51.5 ps        +51.8 ps       run 9
+``m_axis_tready``      365 ps  +25.9 ps         +25.4 ps        +34.2 ps        +33.9 ps       run 9
+register port in       2 ns    +1575.5 ps       +1575.4 ps      +14.1 ps        +14.2 ps       run 9
+register port out      2 ns    +1811.8 ps       +1830.6 ps      +47.1 ps        +47.0 ps       run 9
+scan in, ``clk``       364 ps  +182.0 ps        +181.6 ps       +14.0 ps        +13.7 ps       run 9
+scan out, ``clk``      364 ps  +225.8 ps        +316.8 ps       +34.9 ps        +35.2 ps       run 9
+scan in, ``cfg_clk``   1.6 ns  +2228.5 ps       +2228.4 ps      +21.1 ps        +21.1 ps       run 9
+scan out, ``cfg_clk``  1.6 ns  +2246.5 ps       +2268.7 ps      +38.1 ps        +38.1 ps       run 9
 =====================  ======  ===============  ==============  ==============  =============  ======
 
 Every group meets its budget, and no group's model is more than 0.5 ps more
-optimistic than the flat netlist at either corner (run 6).
+optimistic than the flat netlist at either corner (run 9).
 
 Resets
 ======
@@ -231,15 +240,15 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the clocks.
 ===================================  =======  ==========  ======
 Chains                               Clock    Flip-flops  Source
 ===================================  =======  ==========  ======
-0, 3, 7, 11                          clk      985 each    run 6
-1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14  clk      986 each    run 6
-15                                   cfg_clk  141         run 6
+0, 3, 7, 11                          clk      985 each    run 9
+1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14  clk      986 each    run 9
+15                                   cfg_clk  141         run 9
 ===================================  =======  ==========  ======
 
 That is 14,927 flip-flops in all, and a full load takes 986 shift cycles. In
 mode shift, ``scan_en`` is high and both clocks run at 10 ns (100 MHz). The
 shift simulation passed 256 bits through every chain of the final netlist
-(run 6).
+(run 9).
 
 Time shift mode at the chip level with the same SS and FF models. Their scan
 arcs (setup and hold on ``scan_in``, clock to output on ``scan_out``) do not
@@ -251,9 +260,9 @@ budgets.
 
 ``scan_en`` has no arcs in the models, because they are written with it
 held low. Bring it to the pin within 4 ns of the edge that launches it.
-Inside the block it reaches its 14,927 flip-flops and 1,821 clock gate
-copies within 2.53 ns of the pin at SS and 1.79 ns at FF (run 6), so the
-block's shift setup is +3583.0 ps at SS (sign-off, run 6).
+Inside the block it reaches its 14,927 flip-flops and 1,011 clock gates
+within 945.8 ps of the pin at SS and 580.8 ps at FF (run 9), so the block's
+shift setup is +4764.1 ps at SS (sign-off, run 9).
 
 To time shift flat, read ``mtp.v``, ``mtp.spef`` and ``mtp_shift.sdc``.
 The constraints hold the SE pins of the scan flip-flops at 1, not
@@ -266,10 +275,10 @@ sign-off's figures within 0.4 ps:
 =====  ======  ==========  =============  ======
 Check  Corner  Views       Sign-off       Source
 =====  ======  ==========  =============  ======
-setup  SS      +3583.4 ps  +3583.0 ps     run 6
-hold   SS      +12.3 ps    +12.3 ps       run 6
-setup  FF      +4301.8 ps  +4301.7 ps     run 6
-hold   FF      +4.2 ps     +4.2 ps        run 6
+setup  SS      +4763.7 ps  +4764.1 ps     run 9
+hold   SS      +11.3 ps    +11.3 ps       run 9
+setup  FF      +5256.4 ps  +5256.5 ps     run 9
+hold   FF      +3.3 ps     +3.3 ps        run 9
 =====  ======  ==========  =============  ======
 
 Monitor keep-out
@@ -314,9 +323,9 @@ Keep these limits in mind:
   5 fF loads. A much slower driver or a far larger load moves the flat
   slack in ways that single-valued checks cannot follow.
 - The models hold only the paths that reach a port. The block's own paths
-  meet sign-off with +5.8 ps of setup at SS and +4.2 ps of hold at FF, with
-  no failing endpoint (sign-off, run 6), and the flat check of the views in
-  mode func gives the same figures (run 6).
+  meet sign-off with +12.7 ps of setup at SS and +3.3 ps of hold at FF, with
+  no failing endpoint (sign-off, run 9), and the flat check of the views in
+  mode func gives the same figures (run 9).
 - The models have no power or noise data.
 
 Rebuilding the views

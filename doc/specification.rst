@@ -654,8 +654,8 @@ about 30 ps ahead of its registers. The SRAM clock pins are taken off the
 clock net while the tree is built, because the tree builder would otherwise
 clock them on a macro tree well ahead of the registers. Each is then driven
 by a copy of the buffer three stages above the nearest ungated leaf, placed
-beside that buffer. The SRAMs are therefore clocked about 75 ps ahead of the
-registers' mean at SS, because the fakeram views hold every input 50 ps after
+beside that buffer. The SRAMs are therefore clocked ahead of the
+registers' mean at SS (about 35 ps in release 1.1's run 9), because the fakeram views hold every input 50 ps after
 the clock at every corner, which a register writing an SRAM misses when both
 are clocked alike. A leaf buffer that stands more than 10 um from the middle
 of its registers is moved there. The scan chains are reordered by clock leaf
@@ -673,15 +673,22 @@ after it.
 ==========================================  ===============  ===============
 Clock arrival at register and SRAM pins     SS               FF
 ==========================================  ===============  ===============
-``clk``, registers                          361 to 429 ps    230 to 284 ps
-``clk``, SRAMs                              304 to 369 ps    197 to 265 ps
-``clk``, clock gate copies                  342 to 393 ps    219 to 264 ps
-``cfg_clk``, registers                      104 to 113 ps    61 to 66 ps
+``clk``, registers                          341.8 to 453.1   216.7 to 308.1
+                                            ps               ps
+``clk``, SRAMs                              317.4 to 410.3   203.0 to 295.5
+                                            ps               ps
+``clk``, clock gates (kept and copies)      189.3 to 419.2   128.6 to 284.6
+                                            ps               ps
+``cfg_clk``, registers                      98.4 to 106.8    57.0 to 63.7 ps
+                                            ps
 ==========================================  ===============  ===============
 
-These figures come from the clock-tree database of back-end run 5
-(``make clock-report``), with placement parasitics, so they are estimates
-for the routed block.
+These figures come from the final database of back-end run 9, release 1.1's
+run, with its extracted wires (``make clock-report CHECK_STAGE=6_final``).
+The kept gates are the early end of the gate row: each is clocked 92 to
+185 ps ahead of its registers at SS. The registers and SRAMs spread by 135.7
+ps at SS, and the port registers of ``clk`` by up to 57.6 ps from their
+mean, over the 45.45 ps that sign-off allows (a miss of release 1.1).
 
 Derived sizes
 -------------

@@ -252,7 +252,11 @@ Clock tree             14 min       useful skew on 6 pins, setup +11.6 ps, hold 
 Global route           1 h 40 min   no overflow, setup -8.2 ps, hold -0.6 ps, 571 hold
                                     buffers more
 Detailed route         2 h 4 min    no violation, router 1 h 55 min 45 s, peak 39.0 GB
-ECO                    not ended    from setup -22.8 ps, hold -5.9 ps on extracted wires
+ECO                    1 h 31 min   from setup -22.8 ps, hold -5.9 ps; 4 swaps, 311 ties,
+                                    4 hold buffers, 322 nets rerouted in 56 min, no violation
+Final stage to GDS     2 min        setup +12.7 ps, hold +3.3 ps (the stage's own report)
+Views, own checks and  55 min       SIGNOFF FAIL on clocks (port skew), rtl open
+whole ``signoff``
 =====================  ===========  ====================================================
 
 ``make signoff`` was started at 22:16 on d758953, and the clone was moved
@@ -260,8 +264,78 @@ forward before detailed placement (fb97daf, the SLVT repair) and stopped
 after the first clock tree. It was started again at 23:59 on dc316bb, with
 the useful skew, from the clock tree on, and the clone was moved forward
 again to take the power breakdown's fix and the pending rows, which no stage
-reads. Each stage of the run therefore ran once with its inputs' content at
-the last of those commits, apart from the first clock tree and 40 minutes of
-global route that were discarded. From a clean checkout, one
-``make signoff`` now needs about 5 h 30 min to reach the ECO, so it cannot
-run and be recorded within one session.
+reads. On 2026-12-23 the clone was moved forward for each ECO attempt above
+(stages before the ECO stayed current by their content stamps), and the last,
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at da9510b, ran from the
+ECO to the end in 2 h 28 min 7 s at a peak of 39.6 GB (the ECO's router).
+Each stage of the run therefore ran once with its inputs' content at the
+last of those commits, apart from the discarded attempts. From a clean
+checkout, one ``make signoff`` now needs about 5 h 30 min to reach the ECO
+and about 8 h in all, so it cannot run and be recorded within one session.
+
+Sign-off
+--------
+
+The whole ``signoff`` run with ``--record`` wrote runs/signoff.csv and ended::
+
+    FAIL  clocks       13 of 16 items passed, 2376 s
+        fail port_skew/func/SS/clk: 0.057643 ns (at most 0.04545), u_record_decoder/beat_data[73]$_DFF_P_/CLK at 0.4205, mean 0.3628; 191 of 822 port registers over
+        fail port_skew/func/TT/clk: 0.056413 ns (at most 0.04545), ... 183 of 822 port registers over
+        fail port_skew/func/FF/clk: 0.056526 ns (at most 0.04545), ... 186 of 822 port registers over
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mtp (not signed off): 25 passed; failed: clocks; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The input stream's registers sit on the west edge, and their clock passes 13
+buffers from the ``clk`` port: two repair buffers on the root net, a delay
+buffer, nine tree levels, a BUFx4f leaf and an ungated leaf buffer (BUFx6f
+for ``beat_data[73]``). Release 1.0 held every port register within 25.9 ps
+of the mean. Why this tree puts them late was not traced, and the tree is not
+mended in 1.1. The miss stands in signoff/pending as
+``mtp:clocks:port_skew/*``, and ``signoff run`` was made once more at
+6814eb0 (``make signoff-run NUM_CORES=8``), on the same GDS, to compare with
+the new record; its result is below.
+
+Figures of the run against release 1.0's run 6:
+
+====================================  ==============  ==============
+Figure                                1.0 (run 6)     1.1 (run 9)
+====================================  ==============  ==============
+``cell_power_mw`` (TT, workload)      55.07           45.69
+``power_mw``                          108.22          98.81
+``clock_power_mw``                    18.51           10.78
+``sequential_power_mw``               16.59           15.83
+``combinational_power_mw``            19.96           19.08
+setup at SS                           +5.8 ps         +12.7 ps
+hold at FF                            +4.2 ps         +3.3 ps
+clock skew (signoff)                  76.5 ps         102.4 ps
+port registers from the mean (SS)     25.9 ps         57.6 ps (miss)
+hold buffers                          2,925           11,584
+cells placed                          119,984         120,364
+cells after synthesis                 110,351         108,477
+SLVT share                            19.5%           16.1%
+wire length                           857,273 um      800,487 um
+IR drop (workload, worst rail)        0.85%           1.13%
+====================================  ==============  ==============
+
+The drop at the flow's default activity was not measured in this run.
+
+The worst setup path at SS (sign-off, func) runs from triangle setup's
+``phase_valid[5]`` to the level table's address, through four hold buffers
+that keep the SRAM's 50 ps of hold; the SRAM is clocked three tree levels
+above the register's leaf::
+
+       0.4220 ^ u_triangle_setup/phase_valid[5]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+       0.6338 ^ u_triangle_setup/place8280/Y (BUFx3_ASAP7_75t_L)      14 loads, 100.5 ps slew
+       0.9267 v u_triangle_setup/hold20487/Y (BUFx2_ASAP7_75t_R)
+       0.9794 ^ u_record_decoder/hold20488/Y (BUFx2_ASAP7_75t_R)
+       1.1341 ^ u_level_ram/hold22180/Y (BUFx2_ASAP7_75t_R)
+       1.1764 ^ u_level_ram/hold13134/Y (BUFx2_ASAP7_75t_R)
+       1.1769 ^ u_level_ram/u_macro/addr_in[6] (fakeram7_256x32)
+       1.2374 ^ u_level_ram/u_macro/clk (capture, after 0.9090)
+                                        0.0127   slack (MET)
+
+Router and DRC counts: 0 violations after the ECO's reroute, 0 opens and 0
+shorts in 122,516 signal nets, the kit's deck clean on 124 of 620 windows
+(258 rules; 75,865 markers in 20 rules that stock blocks break too are not
+judged), LVS clean.

@@ -31,6 +31,7 @@ Back end, run 3   6_final    -22.6     -0.048    -14.8      0         4    17,55
 Back end, run 4   5_2_route  -10.5     -0.043    -3.6       0         0    17,199     363b6fa
 Back end, run 5   5_1_grt    +25.0     0         +10.0      0         -    -          8fdd59e
 Back end, run 6   6_final    +5.8      0         +4.2       0         0    17,277     aaa0bf0
+Back end, run 9   6_final    +12.7     0         +3.3       0         0    17,054     da9510b
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
@@ -61,4 +62,12 @@ time, 2026-12-21.
 Release 1.0.1 keeps run 6's layout and writes its views again with new
 model and shift scripts (Views of release 1.0.1, 2026-12-21). The drc check
 on two further draws of windows is recorded in DRC on other windows,
+2026-12-21.
+
+Back-end run 9 is release 1.1's run: the RTL with three new clock gates and
+the clock tree with kept gates and useful skew, from synthesis to GDS in one
+clone at 8 threads, moved forward between attempts (runs/2026-12-22-backend-9.rst).
+Its figures at 6_final are those of the whole ``signoff`` run on its GDS, at
+da9510b for the stages, and its power by group is in Power breakdown of
+release 1.1, 2026-12-23; release 1.0's is in Power breakdown of release 1.0,
 2026-12-21.

@@ -12,77 +12,77 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 
 ![Final layout, cells colored by unit](runs/final.png)
 
-**The block is not signed off.** Back-end run 6 took the frozen RTL from
-synthesis to GDS in an empty build folder, and `signoff` on its GDS passes
-every check but rtl: setup +5.8 ps at SS, hold +4.2 ps at FF, no slew,
-capacitance or clock-tree miss, no router or DRC violation, LVS clean, and
-gatesim bit-exact on the final netlist. rtl stands in `signoff/pending` as a
-fault of the check: it finds 745 registers whose next states differ from the
-RTL, while it proves all 550 outputs equal and equiv proves every register of
-the final netlist equal to the synthesized one. `make signoff` at 8a02658
-ends in SIGNOFF OPEN (28 checks pass with the lock present, rtl open) with
-all 9 of the project's own checks passing.
+**The block is not signed off.** Release 1.1 is back-end run 9
+(runs/2026-12-22-backend-9.rst): the RTL with three new clock gates and a
+clock tree that keeps its low-duty gates above their own subtrees, taken
+from synthesis to GDS by `make signoff` at 8 threads. Its standard cells
+draw 45.69 mW on the sustained workload at TT, against 55.06 mW in release
+1.0 and the 47.0 mW aimed at. `signoff` on its GDS passes every check but
+two: setup +12.7 ps at SS, hold +3.3 ps at FF, no slew, capacitance or
+router miss, DRC and LVS clean, and gatesim bit-exact on the final netlist.
+clocks fails on port skew: 191 of the 822 port registers of `clk` lie more
+than 45.45 ps from the mean clock arrival at SS (worst +57.6 ps, the input
+stream's registers), a miss of this release that stands in
+`signoff/pending`. rtl stays open as a fault of the check, as in 1.0. The
+figures below come from run 9's whole `signoff` run with `--record`, made at
+da9510b, unless marked 1.0.
 
-## Toward release 1.1
+## Release 1.1
 
-Release 1.1 is to cut the standard-cell power on the sustained workload from
-55.06 mW to at most 47.0 mW (`cell_power_mw`, a goal in `signoff/mtp.toml`
-and pending until it is met) in the same outline, pins and timing. The
-commits after `v1.0.1` change the flow and the RTL for it. Back-end run 9,
-release 1.1's run (`make signoff` in a clean clone at 8 threads), has taken
-them through detailed routing, which ended clean, into the ECO
-(runs/2026-12-22-backend-9.rst), but not to GDS or a whole `signoff` run. Every layout and sign-off figure in this README is therefore still
-release 1.0.1's, and `make signoff` at these commits rebuilds from
-synthesis. The goal and the record stand in `signoff/pending` until a whole
-run judges them. That run renews runs/signoff.csv with
-`make signoff SIGNOFF_ARGS=--record`, once the record's row is dropped.
+Release 1.1 cuts the standard-cell power on the sustained workload by 17%,
+in the same outline, pins, clock, latency and rates. Against 1.0.1 it
+changes:
 
-- flow/power_breakdown.py gives the power by group and unit and the clock
-  gates' enable duty (`make power-breakdown`, also run by `make signoff`).
-  On release 1.0 the clock network draws 18.49 mW, the 928 tree buffers
-  alone 11.67 mW (runs/2026-12-21-power-breakdown-1.0.rst). It follows
-  each gate's clock through buffers, so that kept gates count their
-  registers, and it groups the buffers that the new placement and tree
-  steps add.
-- Every signal pin is placed from flow/pin_map.tsv, written by
-  `make pin-map` from release 1.0's final database, and the floorplan check
-  holds every pin to it.
-- Global placement is timing-driven, and the repair after it may use SLVT.
-  Without both, the new netlist left -55.9 ps after placement on triangle
-  setup's edge adders (-23.7 ps with the first alone); with both it meets
-  timing (+1.7 ps) with 105,146 cells, 17.7% of them SLVT. The placer's two
-  net reweights take about 25 minutes each on one thread, which made
-  `make ci` take 59 minutes.
+- Standard-cell power (`cell_power_mw`, `power_mw` less `macro_power_mw`) is
+  45.69 mW against 55.06 mW, within the goal of at most 47.0 mW in
+  `signoff/mtp.toml`; total power is 98.81 mW against 108.22 mW. The clock
+  tree above the gates draws 5.96 mW against 13.64 mW, combinational logic
+  14.02 mW against 17.65 mW and the registers 15.83 mW against 16.59 mW
+  (runs/2026-12-23-power-breakdown-1.1.rst, by flow/power_breakdown.py,
+  which `make signoff` runs after the whole `signoff` run).
 - The clock tree is built without dummy loads. The 26 clock gates that are
-  enabled in 2% to 21% of the workload's cycles stay above their own
+  enabled in 1.7% to 20.6% of the workload's cycles stay above their own
   subtrees, and the other 11 are copied to the leaves as before. The
   ungated registers of a leaf are split into groups at most 40 um wide,
   each behind a buffer sized for it, and leaf buffers that drive only gate
   copies and such buffers are BUFx4f.
 - After the tree's setup repair, a register that captures a path within the
   10 ps margin gets a buffer in front of its clock pin when the paths that
-  it launches have room (flow/useful_skew.tcl). In run 9 this delayed six
-  clock pins of triangle setup and took the stage from -11.3 ps to +11.6 ps.
-- The global route of run 9 had no overflow, but its hold repair found
-  1,101 endpoints short of hold on the routed wires (+7.3 ps on placement
-  wires), took 1 h 40 min with its incremental routing, and left setup at
-  -8.2 ps into the level table's address. Detailed routing ended with no
-  violation in 1 h 56 min at a peak of 39.0 GB. On the extracted wires the
-  ECO starts from -22.8 ps setup and -5.9 ps hold. Its result was not
-  reached.
-- One `make signoff` from a clean checkout now takes about 5 h 30 min to
-  reach the ECO at 8 threads, because of the timing-driven placement, the
-  global route's hold repair and the longer detailed route.
+  it launches have room (flow/useful_skew.tcl); six clock pins of triangle
+  setup in run 9. Reviewed as rows T3 and T4 of doc/design_review.rst.
 - Three new clock gates in the RTL: the streamer's spare and output data
   registers (1,027 bits, enabled in 61% of the cycles) and the decoder's 64
-  end-of-batch flags. The locked testbench, the latency and four-state
-  checks and `signoff run --only lock,design,bench,coverage,mutants` pass
-  on the new RTL. The output data register now holds its last beat while
-  `m_axis_tvalid` is low.
-- At the clock-tree stage of run 9 (placement parasitics, the workload
-  activity of that stage's netlist from the power check, scratch
-  measurement) the standard cells come to 45.20 mW. This is an estimate,
-  and routing has added about 0.4 mW in earlier runs.
+  end-of-batch flags. The locked testbench, the vectors and the model's
+  outputs are unchanged, and the output data register now holds its last
+  beat while `m_axis_tvalid` is low.
+- Global placement is timing-driven, and the repair after it may use SLVT.
+- Every signal pin is placed from flow/pin_map.tsv, written by
+  `make pin-map` from release 1.0's final database, and the floorplan check
+  holds every pin to it.
+- The ECO runs in five OpenROAD sessions (extraction, flavor swap search,
+  swaps on the routed database, repair, detailed routing), because in one
+  session it crashed five times after flavor swaps inside the incremental
+  global route. It now splits synthesis's tie nets, which reached up to 144
+  buffers and 490 ps of slew on routed wires, into one tie a load.
+
+Missed or worse in 1.1, each listed:
+
+- Port skew (above), in `signoff/pending` as `mtp:clocks:port_skew/*`. The
+  timing views carry each register's own clock arrival, and every port group
+  of the views check meets its budget at SS and FF.
+- Clock skew over the registers and SRAMs is 135.7 ps at SS (clock report)
+  and 102.4 ps in `signoff`, against 76.5 ps in 1.0 and 60 ps aimed at, and
+  the tree stage's hold repair added 8,816 buffers: 11,584 hold buffers in
+  all, against 2,925 in 1.0 and well under 3,000 aimed at. They draw 0.72
+  mW.
+- Port registers are not left out of the useful skew (review row T4, open).
+- One `make signoff` from a clean checkout takes about 8 h at 8 threads
+  (global placement 41 min, global route 1 h 40 min, detailed route 2 h 4
+  min, ECO 1 h 31 min), beyond one session. Run 9 was made as one clone
+  moved forward between attempts, each stage kept only while its inputs'
+  content was unchanged (the run record says which commit each stage ran
+  at). `make ci` takes about 70 minutes, mostly the placer's two
+  single-thread net reweights.
 
 ## Release 1.0.1
 
@@ -144,45 +144,47 @@ integrator would. The block is released with rtl open, as above.
 ## Targets and results
 
 Timing figures rest on the typical-only SRAM views, so they are estimates.
-"signoff, run 6" is the whole `signoff` run on the GDS of back-end run 6
-(runs/2026-12-21-backend-6.rst).
+"signoff, run 9" is the whole `signoff` run with `--record` on the GDS of
+back-end run 9, release 1.1's run (runs/2026-12-22-backend-9.rst); "run 6"
+is release 1.0's (runs/2026-12-21-backend-6.rst).
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +5.8 ps (block register to a lane); +168.7 ps at TT, +234.9 ps at FF | signoff, run 6 |
-| Hold at FF and TT | 8 ps uncertainty | worst slack +4.2 ps at FF, +10.2 ps at TT, +12.3 ps at SS | signoff, run 6 |
-| Slew and capacitance | Liberty's limits | no pin over; worst slew 298.3 ps of 320 at SS | signoff, run 6 |
-| Clock tree | clock-pin slew 60 ps at TT, port registers within 45.45 ps of the mean | 58.8 ps at TT; port registers within 25.9 ps of the mean at SS | signoff, run 6 |
-| Clock skew and hold buffers | 60 ps at SS, well under 3,000 hold buffers (own aims) | 76.5 ps over the registers at SS (missed); 2,925 hold buffers | signoff and clock report, run 6 |
-| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 110,351 after synthesis, 119,984 placed | signoff, run 6 |
-| SLVT share | at most 25% of cells | 19.5% (23,370 of 119,977 cells) on the final database | floorplan check, run 6, 6_final |
-| Outline | die 58,380 to 58,620 um2, 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (58,498 um2, 1.601:1), 47.07% | floorplan check, run 6 |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | floorplan check, run 6, 6_final |
-| Pins, macros | pins by edge, macros turned as planned, stacked SRAMs apart | 894 pins on their edges, 9 macros as planned, 0.048 um between stacked SRAMs | floorplan check, run 6 |
-| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 857,273 um, no violation, no open | signoff, run 6 |
-| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules) on the 124 of 620 windows that the check draws, and on two other draws of 124 (261 of 620 windows in all); LVS clean | signoff, run 6; runs/2026-12-21-drc-seeds.rst |
-| Static IR drop | 3% per rail | 0.85% on VDD, 0.74% on VSS, at the workload's power, fed over the M9 pins | signoff, run 6 |
-| Power | estimate on the sustained workload | 108.2 mW at TT | signoff, run 6 |
-| Level-3 block rate | at most 12 cycles a block | 12.000 | signoff bench, run 6 |
-| Small-triangle rate | at most 4 cycles a triangle | 3.929 | signoff bench, run 6 |
-| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | signoff bench, run 6 |
-| Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | latency check, this commit |
-| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and final netlists (gatesim, 24 of 24) | signoff, run 6 |
-| Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | specification, Status age; bench |
-| Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | four-state check, this commit |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20; mutant 23 proved harmless | signoff mutants and formal check, run 6 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | signoff, run 6 |
-| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all 550 outputs equal) | signoff, run 6 |
-| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one | scan check, run 6, 6_final |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 6's final database; no port group's model more than 0.5 ps more optimistic than the flat netlist at SS or FF, in setup or hold; mode shift times every endpoint, within 0.4 ps of sign-off | views check, run 6, release 1.0.1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass with the lock present (27 without it, when lock is not applicable), rtl open and pending as a fault of the check; the project's own checks pass (9 of 9) | `make signoff`, run 6, 8a02658 |
+| Target | Specification | Result, release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +12.7 ps; +111.7 ps at TT, +147.1 ps at FF | +5.8 ps | signoff, run 9 |
+| Hold at FF and TT | 8 ps uncertainty | worst slack +3.3 ps at FF, +7.8 ps at TT, +11.3 ps at SS | +4.2 ps at FF | signoff, run 9 |
+| Slew and capacitance | Liberty's limits | no pin over; worst slew 303.3 ps of 320 at SS, worst load 14.83 fF of 23.04 | no pin over | signoff, run 9 |
+| Clock tree | clock-pin slew 60 ps at TT, port registers within 45.45 ps of the mean | 36.6 ps at TT; port registers up to 57.6 ps from the mean at SS, 191 of 822 over (missed, pending) | 58.8 ps; 25.9 ps | signoff, run 9 |
+| Clock skew and hold buffers | 60 ps at SS, well under 3,000 hold buffers (own aims) | 102.4 ps in signoff, 135.7 ps over registers and SRAMs in the clock report (missed); 11,584 hold buffers (missed) | 76.5 ps; 2,925 | signoff and clock report, run 9 |
+| Standard-cell power | at most 47.0 mW on the sustained workload at TT (goal of release 1.1) | 45.69 mW | 55.07 mW | signoff, run 9 |
+| Power | estimate on the sustained workload | 98.81 mW at TT, of which SRAMs 53.13 mW (Liberty 28.13 and the specification's 25) | 108.22 mW | signoff, run 9 |
+| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 108,477 after synthesis, 120,364 placed | 110,351; 119,984 | signoff, run 9 |
+| SLVT share | at most 25% of cells | 16.1% (19,292 of 120,046 cells) on the final database | 19.5% | floorplan check, run 9, 6_final |
+| Outline | die 58,380 to 58,620 um2, 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (58,498 um2, 1.601:1), 46.88% | same die, 47.07% | floorplan check, run 9 |
+| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | same | floorplan check, run 9, 6_final |
+| Pins, macros | pins by edge and at release 1.0's positions, macros turned as planned, stacked SRAMs apart | 894 pins on their edges and on the pin map, 9 macros as planned, 0.048 um between stacked SRAMs | same | floorplan check, run 9 |
+| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 800,487 um, no violation, no open, no short | 857,273 um | signoff, run 9 |
+| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules) on the 124 of 620 windows that the check draws; LVS clean | same; 261 of 620 windows over three draws | signoff, run 9 |
+| Static IR drop | 3% per rail | 0.80% on VDD, 1.13% on VSS, at the workload's power, fed over the M9 pins | 0.85%, 0.74% | signoff, run 9 |
+| Level-3 block rate | at most 12 cycles a block | 12.000 | 12.000 | signoff bench, run 9 |
+| Small-triangle rate | at most 4 cycles a triangle | 3.929 | 3.929 | signoff bench, run 9 |
+| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | 15.000 | signoff bench, run 9 |
+| Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | 12 | latency check, run 9 |
+| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and final netlists (gatesim, 24 of 24) | same | signoff, run 9 |
+| Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | same | specification, Status age; bench |
+| Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | same | four-state check, run 9 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20; mutant 23 proved harmless | same | signoff mutants and formal check, run 9 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | same | signoff, run 9 |
+| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all outputs equal) | same | signoff, run 9 |
+| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one (260 errors) | same | scan check, run 9, 6_final |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 9's final database; every port group meets its budget at SS and FF, none more than 0.5 ps more optimistic than the flat netlist | same | views check, run 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF_RESULT | SIGNOFF OPEN (rtl) | `make signoff`, run 9 |
 
 ## Status
 
-Figures come from back-end run 6 (runs/2026-12-21-backend-6.rst) and the
-whole `signoff` run on its GDS, made with the stage scripts that this commit
-keeps, and the views from release 1.0.1's scripts. Earlier runs are in
-runs/README.rst. The CI figures come from the clean-clone rehearsals of
+Figures come from back-end run 9 (runs/2026-12-22-backend-9.rst), release
+1.1's run, and the whole `signoff` run on its GDS, made with the stage
+scripts that this commit keeps, unless marked as release 1.0's run 6.
+Earlier runs are in runs/README.rst. The CI figures come from the clean-clone rehearsals of
 3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
 
 Closed:
@@ -203,31 +205,36 @@ Closed:
   47 GB machine), and 3 h 12 min 51 s at a peak of 40.2 GB in one process
   for the release run of 108420c (2026-12-21, on the release run's
   machine), whose report equals run 6's in every figure. The last
-  `make signoff` (8a02658, 30 min with every stage current, peak 12.9 GB)
-  ended in SIGNOFF OPEN with only rtl open.
+  `make signoff` of release 1.0 (8a02658, 30 min with every stage current,
+  peak 12.9 GB) ended in SIGNOFF OPEN with only rtl open. Release 1.1's
+  `make signoff` needs about 8 h from an empty folder (run 9).
 - Timing on the extracted wires: setup, hold, slew and capacitance met at
   every corner in both modes. A slew margin of 30% and a port hold margin at
   the global route, and one flavor swap in the ECO, closed the misses of
   run 4 (setup -10.5 ps, hold -3.6 ps, 11 slew pins) without rerouting.
-- Clock tree: one tree with the gates at its leaves, the SRAMs three stages
-  above their leaf and the far leaf buffers moved, so clock-pin slew (58.8
-  ps at TT) and the port registers (within 25.9 ps of the mean) pass.
+- Clock tree: one tree, the 26 low-duty gates above their own subtrees and
+  the other gates at its leaves, the SRAMs three stages above their leaf and
+  the far leaf buffers moved; clock-pin slew 36.6 ps at TT (run 9).
 - Routing: a gap of one M4 pitch between stacked SRAMs cleared the last
   violations; run 6 routed clean in 1 h 28 min at 8 threads, on a machine
   that runs the router's passes in about half the time of run 3's (3 h 23
   min).
 - Power grid: the flow's estimate and `signoff`'s figure are reconciled in
-  runs/2026-12-21-power-grid.rst; `signoff` gives 0.85% and 0.74%.
+  runs/2026-12-21-power-grid.rst; `signoff` gives 0.80% and 1.13% (run 9).
+- Standard-cell power 45.69 mW on the workload, the goal of release 1.1
+  (runs/2026-12-23-power-breakdown-1.1.rst).
 - Mutants: mutant 23 is proved to change no index row write under the
   packer's input protocol (tests/formal, `make check-formal`), and its
   proof fails on a packer with a weakened stall.
-- Hand-off views, their check as an integrator would read them, and the
-  integration guide, all from run 6. Since release 1.0.1 the models match
-  the flat netlist port by port, and mode shift is timed from the views.
+- Hand-off views and their check as an integrator would read them, from
+  run 9; the integration guide's timing figures are run 9's. Since release
+  1.0.1 the models match the flat netlist port by port, and mode shift is
+  timed from the views.
 - CI: `make ci` passed on a clean clone of 3bc2ff9 in 14 minutes 52
   seconds at 8 threads, beside a `make signoff` and two drc runs, on
   e11aedd in 12 minutes 49 seconds and on ec473d4 in 16.5 minutes
-  (runs/2026-12-21-ci.rst).
+  (runs/2026-12-21-ci.rst). With the timing-driven placement it takes about
+  70 minutes (4,265 s on the CI of 144e0ba).
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
@@ -239,9 +246,14 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   listed as a fault of the check, with rtl on the placed database, equiv and
   gatesim standing in. Listing the 26 registers that synthesis removes as
   retimed left the same 745 on the stitched and final databases.
-- Clock skew: 76.5 ps over the registers at SS against the 60 ps aimed at
-  (an own aim, not a `signoff` limit).
-- The router's peak memory is 39.2 GB against the 32 GB aimed at.
+- Port skew (release 1.1): 191 of 822 port registers of `clk` more than
+  45.45 ps from the mean clock arrival at SS, worst +57.6 ps on the input
+  stream's registers (runs/2026-12-22-backend-9.rst, Sign-off).
+- Clock skew: 102.4 ps in `signoff` and 135.7 ps over the registers and
+  SRAMs in the clock report at SS (run 9), against the 60 ps aimed at (an
+  own aim); 11,584 hold buffers against well under 3,000 aimed at.
+- The router's peak memory is 39.0 GB in detailed routing and 38.7 GB in the
+  ECO's reroute of 322 nets, against the 32 GB aimed at.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
   both rates (runs/2026-12-20-sizing.rst).
@@ -260,8 +272,8 @@ Known weaknesses, found by the checks and by reading:
 - The status age checks cannot reach the 52 ns bound in simulation, because
   the synchronizers' late resolution is not modelled, and TRIANGLE_COUNT's
   age is bounded only loosely from the ports.
-- The setup slack at SS is only +5.8 ps, on the block register's fan-out to
-  the lanes, a known risk of the requirements.
+- The setup slack at SS is only +12.7 ps (run 9; +5.8 ps in 1.0), a known
+  risk of the requirements.
 - The detailed router's first pass leaves about 35,000 violations, two
   thirds of them end-of-line keep-outs on M2 at the cell pins, so pin access
   in the densest rows, not the cell count, sets its time.
@@ -277,8 +289,11 @@ Known weaknesses, found by the checks and by reading:
   follow a much slower driver.
 - The drc check has run the deck on 261 of the die's 620 windows over three
   draws; the others have not been checked.
-- The ECO's repair with new cells reroutes the whole block, as long as the
-  detailed route; run 6 needed only a flavor swap, so it did not run.
+- The ECO's detailed route takes up every worker region of the block in
+  each pass: 322 nets took 56 minutes in run 9. Its crash after flavor
+  swaps inside the incremental global route was avoided by separate
+  sessions and no jemalloc, not traced to its cause.
+- The floorplan does not split tie nets; the ECO does, after routing.
 - The unit benches in tests/unit are development benches that `make` does
   not run.
 
@@ -297,7 +312,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check-formal` | the proof (SymbiYosys) that mutant 23 changes no index row write, and its runs on a copy with a weakened stall, which must fail |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
 | `make check-pdn`, `make check-global-place` | the supply checks of the power grid, and the constraint, supply and macro checks of global placement, each on its saved database (`make floorplan`, `make global-place` and `make place` run them too) |
-| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree, global and detailed routing, the ECO on the extracted wires, fill and the final database, and the GDS |
+| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree with its useful skew, global and detailed routing, the ECO on the extracted wires (flavor swaps, tie splitting, repair and reroute, each in a session of its own), fill and the final database, and the GDS |
 | `make power-breakdown` | standard-cell power by group and unit, and the clock gates' enable duty, from the whole `signoff` run's power check |
 | `make pin-map` | writes flow/pin_map.tsv from the final database; meant for release 1.0's only |
 | `make views` | the hand-off views in `build/flow/views/` (GDS, abstract LEF, Liberty at SS and FF in mode func, the netlists for simulation and LVS, SPEF, the SDC of each mode), then their check as an integrator would read them (doc/integration.rst) |
@@ -310,13 +325,14 @@ The test command is `make ci`, which `.ci/run` calls.
 `build/` holds every result and is never committed. A stage is rebuilt when
 the hash of its inputs changes, not their dates. All runs use 8 threads
 unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
-The stages of back-end run 6 took, at 8 threads: synthesis 6.5 minutes,
-floorplan to global placement 7 and their checks 5, detailed placement 4,
-scan stitching 4.5, the clock tree 10, global routing 42, detailed routing
-1 h 36 min at a peak of 39.2 GB, the ECO 8, the final stage and the GDS 6,
-and the whole `signoff` run 37 (`-j 8`), beside the views (27) and the scan
-simulations. One `make signoff` from a clean checkout therefore takes about
-3 h 47 min. Do not run it beside another routing run: each router needs up
+The stages of back-end run 9 (release 1.1) took, at 8 threads: synthesis
+6 minutes, floorplan to PDN 1, scan swap and the timing-driven global
+placement 41, detailed placement with its checks 15, scan stitching 7, the
+clock tree 14, global routing 1 h 40 min, detailed routing 2 h 4 min at a
+peak of 39.0 GB, the ECO 1 h 31 min (its reroute peaks at 38.7 GB), the
+final stage and the GDS 2, and the views, own checks and whole `signoff`
+run 55 (`-j 8`). One `make signoff` from a clean checkout therefore takes
+about 8 h. Do not run it beside another routing run: each router needs up
 to 40 GB.
 
 The project needs these tools, all installed on the machine and checked by
@@ -324,7 +340,7 @@ The project needs these tools, all installed on the machine and checked by
 sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys
 with `read_slang`; SymbiYosys with Yices; Verilator; Icarus Verilog; KLayout's
 Python module; Python 3.
-Detailed routing and the ECO also need Debian's jemalloc
+Detailed routing and the ECO's reroute also need Debian's jemalloc
 (`/lib/x86_64-linux-gnu/libjemalloc.so.2`), which CI does not use.
 
 ## Documents
