@@ -296,6 +296,20 @@ mended in 1.1. The miss stands in signoff/pending as
 6814eb0 (``make signoff-run NUM_CORES=8``), on the same GDS, to compare with
 the new record; its result is below.
 
+The second ``signoff run`` (6814eb0, the same GDS, ``-j 8``) took 1 h 6 min
+at a peak of 14.4 GB, beside a CI rehearsal, and ended::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN mtp (not signed off): 26 passed; open: rtl, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+In ``make signoff`` the own checks ran beside the first sign-off run: views,
+floorplan (and its damaged copy, which failed as it must), scan shift,
+broken-chain scan (260 errors, as it must), latency, four-state reset and the
+mutant 23 proof, 8 of 8 passing; the power breakdown step did not run after
+the failing sign-off step and was run by hand on its copied output
+(runs/2026-12-23-power-breakdown-1.1.rst).
+
 Figures of the run against release 1.0's run 6:
 
 ====================================  ==============  ==============

@@ -177,7 +177,7 @@ is release 1.0's (runs/2026-12-21-backend-6.rst).
 | Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all outputs equal) | same | signoff, run 9 |
 | Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one (260 errors) | same | scan check, run 9, 6_final |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 9's final database; every port group meets its budget at SS and FF, none more than 0.5 ps more optimistic than the flat netlist | same | views check, run 9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF_RESULT | SIGNOFF OPEN (rtl) | `make signoff`, run 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (lock not applicable in the clone), record 19 of 19; rtl (a fault of the check) and clocks (port skew, a miss of 1.1) open and pending; the project's own checks pass except that `make signoff` stopped at the sign-off step before the pending row was added | SIGNOFF OPEN (rtl) | `signoff run` at 6814eb0 on run 9's GDS |
 
 ## Status
 
@@ -234,7 +234,8 @@ Closed:
   seconds at 8 threads, beside a `make signoff` and two drc runs, on
   e11aedd in 12 minutes 49 seconds and on ec473d4 in 16.5 minutes
   (runs/2026-12-21-ci.rst). With the timing-driven placement it takes about
-  70 minutes (4,265 s on the CI of 144e0ba).
+  70 minutes (4,265 s on the CI of 144e0ba); a clean-clone rehearsal of
+  9e628e8 passed (ci: 9 passed) in 64 minutes beside a whole `signoff` run.
 
 Open (each failing `signoff` item stands in `signoff/pending`):
 
