@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] vt_swaps.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 load_stage 5_2_detail_route
 read_parasitics
 report_state "Before the ECO:"
@@ -24,6 +25,14 @@ set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
 unset_dont_use [get_lib_cells *]
+
+# Bring the registers on the paths of the stream, scan and reset ports within 35 ps of the mean
+# clock arrival at SS, against sign-off's 45.45 ps; the flow reads run 9's arrivals about 8% later
+# than sign-off does. Buffers above 1,300 registers are left alone, so that the tree's trunk keeps
+# its flavor. On run 9's routed database, six rounds swapped 47 buffers and took the worst port
+# register from 62.5 to 34.2 ps after the mean (a trial session on that database).
+balance_port_registers clk {s_axis_* m_axis_* scan_in* scan_out* rst_n} 35 1300 8
+
 repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 speed_slow_drivers
