@@ -34,7 +34,7 @@ $(eval $(call flow_stage,4_2_cts,cts,4_1_scan_stitch,flow/macro_clocks.tcl flow/
 $(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts,))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,5_1_global_route,))
 $(eval $(call flow_stage,5_3_eco,eco,5_2_detail_route,flow/clock_leaves.tcl flow/vt_swaps.tcl flow/eco_common.tcl flow/port_clocks.tcl flow/eco_extract.tcl flow/eco_search.tcl flow/eco_swaps.tcl flow/eco_repair.tcl flow/eco_route.tcl))
-$(eval $(call flow_stage,6_final,final,5_3_eco,flow/macro_clocks.tcl flow/netlist.tcl))
+$(eval $(call flow_stage,6_final,final,5_3_eco,flow/macro_clocks.tcl flow/netlist.tcl flow/port_clocks.tcl))
 
 # Stream out through the platform's merge
 # The merge finds its LEF files from the DEF's folder, so the DEF is copied to the folder for

@@ -26,12 +26,16 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_
 global_route -start_incremental
 unset_dont_use [get_lib_cells *]
 
-# Bring the registers on the paths of the stream, scan and reset ports within 35 ps of the mean
-# clock arrival at SS, against sign-off's 45.45 ps; the flow reads run 9's arrivals about 8% later
-# than sign-off does. Buffers above 1,300 registers are left alone, so that the tree's trunk keeps
-# its flavor. On run 9's routed database, six rounds swapped 47 buffers and took the worst port
-# register from 62.5 to 34.2 ps after the mean (a trial session on that database).
-balance_port_registers clk {s_axis_* m_axis_* scan_in* scan_out* rst_n} 35 1300 8
+# Bring the registers on the paths of the stream, scan and reset ports within 40 ps of the mean
+# clock latency at both corners, against sign-off's 45.45 ps. Buffers above 1,300 registers keep
+# their flavor, so that the tree's trunk and the mean stay where they are. On run 9's routed
+# database eight rounds swapped 50 buffers, and the worst port register went from 57.4 to 24.0 ps
+# at SS but only from 56.3 to 44.8 ps at FF, where most of its lateness is the wire of one
+# branch net (a trial session).
+set late [balance_port_registers clk {s_axis_* m_axis_* scan_in* scan_out* rst_n} 40 1300 10]
+if {$late > 0} {
+  puts "Warning: $late port registers of clk stay more than 40 ps after the mean"
+}
 
 repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 set ::clock_tree_built 1
 load_stage 5_3_eco
 
@@ -36,6 +37,10 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/final_hold.rpt
+
+# Report the port registers' clock latencies against the mean
+report_port_registers clk {s_axis_* m_axis_* scan_in* scan_out* rst_n} 45.45
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -1,45 +1,16 @@
 # Clock arrival at the registers on port paths
 #
 # Sign-off holds every register on a port path within 5% of the period (45.45 ps) of the mean
-# clock arrival at the registers, at every corner. Run 9's tree met it everywhere but on the west
-# edge: the input stream's registers hang on ungated leaves at the far end of the register tree,
-# and 191 of the 822 port registers of clk came 45.5 to 57.6 ps after the mean at SS. The steps
-# below pull such registers earlier by moving the buffers of their clock paths to a faster flavor,
-# which keeps every cell's layout and wire.
-
-# Return the late rising clock arrival at a pin at the given corner, in ps, or "" if it has none
-proc clock_arrival {pin clock corner} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner name]
-        && $name eq $clock && $path_corner eq $corner} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$found eq "" || $time > $found} {
-        set found $time
-      }
-    }
-  }
-  $paths finish
-  return $found
-}
+# clock arrival at the registers, at every corner. Run 9's tree put the input stream's registers on
+# the west edge 57.6 ps after the mean at SS and 56.5 ps at FF, because they hang on ungated leaves
+# at the far end of the register tree. The steps below pull such registers earlier by moving the
+# buffers of their clock paths to a faster flavor, which keeps every cell's layout and wire.
+# Latencies are those of the constraints' own helper (midway between early and late, macros left
+# out), at each corner that the session has loaded.
 
 # Return 1 for a register: a sequential cell that is neither a macro nor a clock gate
 proc is_register {master} {
   expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
-}
-
-# Return the clock pins of every register whose clock net is of the given clock, as STA pins
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1"] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[is_register [$inst getMaster]] && [clock_arrival $pin $clock slow] ne ""} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 # Return the clock pins of the registers that the given ports reach, or are reached from, through
@@ -117,65 +88,79 @@ proc clock_path_cells {pin} {
   return $cells
 }
 
-# Return the mean clock arrival at the given pins, in ps
-proc mean_arrival {pins clock} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $clock slow]}]
+# Return, for each corner, the mean latency of the clock's registers and the worst offset, in ps,
+# and the names of the given registers more than target ps after the mean at any corner
+proc port_register_offsets {clock port_pins target} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set names {}
+  foreach pin $port_pins {
+    dict set names [get_full_name $pin] 1
   }
-  return [expr {$sum / [llength $pins]}]
+  set late {}
+  set figures {}
+  dict for {corner mean} $means {
+    set worst -1e9
+    set over 0
+    dict for {pin corners} $latencies {
+      set pin_name [get_full_name $pin]
+      if {![dict exists $names $pin_name] || ![dict exists $corners $corner]} {
+        continue
+      }
+      set offset [expr {([dict get $corners $corner] - $mean) * 1e12}]
+      set worst [expr {max($worst, abs($offset))}]
+      if {$offset > $target} {
+        dict set late $pin_name 1
+        incr over
+      }
+    }
+    lappend figures $corner [expr {$mean * 1e12}] $worst $over
+  }
+  return [list $figures [dict keys $late]]
+}
+
+# Print the port registers' offsets at each corner, and return how many are over target ps late
+proc report_port_registers {clock port_patterns target} {
+  set pins [port_register_pins $port_patterns]
+  lassign [port_register_offsets $clock $pins $target] figures late
+  foreach {corner mean worst over} $figures {
+    puts [format "Port registers of %s at %s: %d, mean latency %.1f ps, worst offset %.1f ps, %d over %.1f ps" \
+      $clock $corner [llength $pins] $mean $worst $over $target]
+  }
+  return [llength $late]
 }
 
 # Move clock buffers to a faster flavor until every port register of the clock comes within
-# target ps of the mean arrival at the slow corner, or the rounds run out. Each round takes, for
+# target ps after the mean latency at each corner, or the rounds run out. Each round takes, for
 # each register still late, the buffer nearest to it on its clock path that is not yet of the
 # fastest flavor, among buffers with at most max_sinks registers below them. Returns the number of
 # port registers still late.
 proc balance_port_registers {clock port_patterns target max_sinks rounds} {
-  sta::redirect_string_begin
-  report_worst_slack -max
-  sta::redirect_string_end
-  set registers [register_clock_pins $clock]
-  set ports {}
-  foreach pin [port_register_pins $port_patterns] {
-    if {[clock_arrival $pin $clock slow] ne ""} {
-      lappend ports $pin
-    }
-  }
-  puts "[llength $ports] registers of $clock on paths of the ports $port_patterns, [llength $registers] registers"
+  set ports [port_register_pins $port_patterns]
+  puts "[llength $ports] registers on paths of the ports $port_patterns"
 
   # Count the registers below each cell of the tree
   set below {}
-  foreach pin $registers {
-    foreach inst [clock_path_cells $pin] {
-      dict incr below [$inst getName]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1"] {
+    if {[is_register [[sta::sta_to_db_inst [$pin instance]] getMaster]]} {
+      foreach inst [clock_path_cells $pin] {
+        dict incr below [$inst getName]
+      }
     }
   }
 
   set swapped 0
   for {set round 1} {1} {incr round} {
-    # The path iterator reads the arrivals as they stand, so bring the timing up to date first
-    sta::redirect_string_begin
-    report_worst_slack -max
-    sta::redirect_string_end
-    set mean [mean_arrival $registers $clock]
-    set late {}
-    set worst -1e9
-    foreach pin $ports {
-      set offset [expr {[clock_arrival $pin $clock slow] - $mean}]
-      set worst [expr {max($worst, abs($offset))}]
-      if {$offset > $target} {
-        lappend late $pin
-      }
+    lassign [port_register_offsets $clock $ports $target] figures late
+    foreach {corner mean worst over} $figures {
+      puts [format "Port registers of %s, round %d, %s: mean latency %.1f ps, worst offset %.1f ps, %d over %.1f ps" \
+        $clock $round $corner $mean $worst $over $target]
     }
-    puts [format "Port registers of %s, round %d: mean arrival %.1f ps, worst offset %.1f ps, %d over %.1f ps" \
-      $clock $round $mean $worst [llength $late] $target]
     if {[llength $late] == 0 || $round > $rounds} {
       break
     }
     set insts {}
-    foreach pin $late {
-      foreach inst [clock_path_cells $pin] {
+    foreach name $late {
+      foreach inst [clock_path_cells [get_pins $name]] {
         set master [$inst getMaster]
         if {[string match BUF* [$master getName]] && [dict get $below [$inst getName]] <= $max_sinks
             && [vt_twin $master 1] ne "NULL"} {
@@ -185,7 +170,7 @@ proc balance_port_registers {clock port_patterns target max_sinks rounds} {
       }
     }
     if {[dict size $insts] == 0} {
-      puts "No buffer left to speed up"
+      puts "No buffer left to speed up for [llength $late] port registers"
       break
     }
     foreach inst [dict keys $insts] {
