@@ -13,6 +13,21 @@ proc read_parasitics {} {
   }
 }
 
+# Read a stage database with its extracted wires ahead of the constraints
+# The constraints take the register nearest the mean clock arrival as the ports' reference pin,
+# and pick it on the wires that the session has when they are read. In run 10, read ahead of the
+# wires, they chose a register for which s_axis_tuser[1] kept +11.3 ps, while sign-off's choice
+# left -1.0 ps on the same path (-0.3 ps in a session that read the wires first).
+proc load_extracted_stage {name} {
+  read_db $::flow_dir/$name.odb
+  read_parasitics
+  read_constraints
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 proc report_state {title} {
   puts $title
   report_worst_slack -max -digits 1

@@ -4,9 +4,8 @@
 
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
-load_stage 5_3_eco_swapped
+load_extracted_stage 5_3_eco_swapped
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-read_parasitics
 report_state "After the flavor swaps:"
 
 # Repair on the extracted wires by new and moved cells, and reroute their nets

@@ -6,8 +6,7 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] vt_swaps.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
-load_stage 5_2_detail_route
-read_parasitics
+load_extracted_stage 5_2_detail_route
 report_state "Before the ECO:"
 
 # Swap flavors
