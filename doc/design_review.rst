@@ -15,7 +15,10 @@ SS, FF and TT. Rows T3 and T4 come from a review of the useful skew that the
 clock-tree stage adds (dc316bb), made in the same way, with release 1.1's
 clock-tree database read at SS, FF and TT on placement wires. Routed and
 extracted wires, mode shift's own constraints and ``cfg_clk`` were not part of
-that review.
+that review. Rows T5 to T7 come from a review, made in the same way, of
+the ECO step that moves the clock buffers above the port registers of
+``clk`` to a faster flavor (e1df8c4), read against run 9's databases and
+sign-off report without a new timing session.
 
 .. list-table::
    :header-rows: 1
@@ -202,4 +205,43 @@ that review.
      - Leave out the registers on port paths, found once before the first
        round, or limit each register's added delay to the bound less its
        present offset from the mean. Not done in release 1.1.
-     - open, the sign-off clocks check of every run catches it
+     - open. The sign-off clocks check of every run catches it, and since
+       570dd3f the ECO moves a late port register's clock buffers to a
+       faster flavor.
+   * - T5
+     - The first version of the ECO's port-register step judged the late
+       clock arrival at SS alone. Sign-off takes the latency midway between
+       early and late and checks SS, TT and FF. Run 9's worst port register
+       (``u_record_decoder/beat_data[73]``) lay +57.6 ps after the mean at SS
+       and +56.5 ps at FF, because most of its lateness is wire. A flavor
+       swap removes cell delay only, so the first version would have left
+       about 47 ps at FF while reporting none over its target.
+     - high
+     - The step measures with the constraints' own helper at both corners
+       (570dd3f). With every buffer under its cap swapped it reaches 24.0 ps
+       at SS and 44.8 ps at FF on run 9's routed database, so FF keeps less
+       than 1 ps of margin. The wire of the west branch
+       (``clknet_3_2_0_clk_regs``, 74.8 ps into ``clkbuf_5_10_0_clk_regs`` at
+       FF) has to come out in the clock-tree stage.
+     - partly closed. Back-end run 10's sign-off passes port skew at SS, TT
+       and FF, with 45.0 ps at FF against 45.45 ps. The west branch's wire is
+       not mended in the tree stage.
+   * - T6
+     - The step moves the record decoder's block RAM write registers earlier
+       and leaves most SRAM clock copies at their flavor. The fakeram views
+       hold every input 50 ps after the clock, so hold at those SRAM inputs
+       shrinks by about 8 ps at FF and 13 ps at TT. The flow repairs hold at
+       FF only, while sign-off also checks TT.
+     - medium
+     - The ECO's hold repair mends what FF shows (10 hold buffers in run
+       10). Counting the SRAM clock pins below each buffer, or timing the
+       SRAM inputs after each round, is not done.
+     - open. Run 10's sign-off holds +3.8 ps at FF and +13.1 ps at TT.
+   * - T7
+     - The step's count of registers still late was dropped, and nothing
+       measured the port registers after the repair and reroute.
+     - medium
+     - The ECO prints a warning with the count, and the final stage reports
+       the offsets at both corners on the extracted wires (570dd3f). The
+       flow does not stop on a late register, and sign-off judges it.
+     - closed by 570dd3f, seen in run 10's final stage (45.0 ps at FF).

@@ -32,6 +32,7 @@ Back end, run 4   5_2_route  -10.5     -0.043    -3.6       0         0    17,19
 Back end, run 5   5_1_grt    +25.0     0         +10.0      0         -    -          8fdd59e
 Back end, run 6   6_final    +5.8      0         +4.2       0         0    17,277     aaa0bf0
 Back end, run 9   6_final    +12.7     0         +3.3       0         0    17,054     da9510b
+Back end, run 10  6_final    -1.0      -0.001    +3.8       0         0    17,055     570dd3f
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
@@ -71,3 +72,8 @@ Its figures at 6_final are those of the whole ``signoff`` run on its GDS, at
 da9510b for the stages, and its power by group is in Power breakdown of
 release 1.1, 2026-12-23; release 1.0's is in Power breakdown of release 1.0,
 2026-12-21.
+
+Back-end run 10 takes run 9's detailed-route database through a new ECO that
+moves the port registers' clock buffers to a faster flavor, and its figures
+at 6_final are those of the whole ``signoff`` run on its GDS
+(runs/2026-12-23-backend-10.rst).

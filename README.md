@@ -27,6 +27,44 @@ stream's registers), a miss of this release that stands in
 figures below come from run 9's whole `signoff` run with `--record`, made at
 da9510b, unless marked 1.0.
 
+Back-end run 10 (runs/2026-12-23-backend-10.rst), made after the release at
+570dd3f, took run 9's routed database through an ECO that moves the clock
+buffers above the late port registers to a faster flavor. It passes port
+skew at every corner (45.0 ps at FF against 45.45 ps) but misses setup at SS
+by 1.0 ps on one input path, so its `signoff` run ends in SIGNOFF FAIL. The
+cause of that miss is fixed in bf404de, which has not run yet.
+
+## After release 1.1
+
+Back-end run 10 changes only the ECO stage. Its swap search finds the
+registers that the stream, scan and reset ports reach through logic, and
+moves the buffers on their clock paths to a faster flavor, nearest the
+register first, until each lies within 40 ps of the mean clock latency at
+both corners (flow/port_clocks.tcl). The final stage reports the offsets
+again. Run 9's worst port register (`u_record_decoder/beat_data[73]`) was
+late because one tree net, `clknet_3_2_0_clk_regs`, carries 111 um of wire
+to eight loads with the west branch at its far end: 90.7 ps at SS and 74.8
+ps at FF into `clkbuf_5_10_0_clk_regs`, against about 25 and 17 ps for the
+other stages. Rows T5 to T7 of doc/design_review.rst review the step.
+
+| Figure | Run 9 (release 1.1) | Run 10 |
+|---|---|---|
+| Port registers from the mean, SS and FF | 57.6 and 56.5 ps (miss) | 24.2 and 45.0 ps |
+| Setup at SS | +12.7 ps | -1.0 ps, `s_axis_tuser[1]` to `u_record_decoder/s_axis_tready` (miss) |
+| Hold at FF and TT | +3.3 and +7.8 ps | +3.8 and +13.1 ps |
+| Clock skew (signoff) | 102.4 ps | 94.8 ps |
+| `cell_power_mw` | 45.69 mW | 45.74 mW |
+| Hold buffers | 11,584 | 11,590 |
+
+The setup miss comes from the flow, not from the swaps alone. The
+constraints take the register nearest the mean clock arrival as the ports'
+reference pin, on the wires that the session holds when it reads them. The
+ECO read them ahead of the extracted wires, took another register than
+sign-off and saw +11.3 ps on the path. Since bf404de its search and repair
+sessions read the wires first, which shows -0.5 ps on the swapped database.
+The fix of the wire itself belongs in the clock-tree stage, which needs a
+full run from the tree on (about 6 h 30 min).
+
 ## Release 1.1
 
 Release 1.1 cuts the standard-cell power on the sustained workload by 17%,
@@ -67,15 +105,17 @@ changes:
 
 Missed or worse in 1.1, each listed:
 
-- Port skew (above), in `signoff/pending` as `mtp:clocks:port_skew/*`. The
-  timing views carry each register's own clock arrival, and every port group
-  of the views check meets its budget at SS and FF.
+- Port skew (above). The timing views carry each register's own clock
+  arrival, and every port group of the views check meets its budget at SS
+  and FF. Back-end run 10 passes it, and misses setup instead (above), so
+  `signoff/pending` now lists that run's setup miss.
 - Clock skew over the registers and SRAMs is 135.7 ps at SS (clock report)
   and 102.4 ps in `signoff`, against 76.5 ps in 1.0 and 60 ps aimed at, and
   the tree stage's hold repair added 8,816 buffers: 11,584 hold buffers in
   all, against 2,925 in 1.0 and well under 3,000 aimed at. They draw 0.72
   mW.
 - Port registers are not left out of the useful skew (review row T4, open).
+  Since run 10 the ECO pulls any late one back.
 - One `make signoff` from a clean checkout takes about 8 h at 8 threads
   (global placement 41 min, global route 1 h 40 min, detailed route 2 h 4
   min, ECO 1 h 31 min), beyond one session. Run 9 was made as one clone
@@ -182,8 +222,11 @@ is release 1.0's (runs/2026-12-21-backend-6.rst).
 ## Status
 
 Figures come from back-end run 9 (runs/2026-12-22-backend-9.rst), release
-1.1's run, and the whole `signoff` run on its GDS, made with the stage
-scripts that this commit keeps, unless marked as release 1.0's run 6.
+1.1's run, and the whole `signoff` run on its GDS, unless marked as release
+1.0's run 6 or as back-end run 10 (570dd3f, runs/2026-12-23-backend-10.rst).
+This commit keeps run 9's stage scripts up to the ECO. Its ECO is run 10's
+with the constraints read after the extracted wires (bf404de), which has not
+run through a whole ECO.
 Earlier runs are in runs/README.rst. The CI figures come from the clean-clone rehearsals of
 3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
 
@@ -249,7 +292,12 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   retimed left the same 745 on the stitched and final databases.
 - Port skew (release 1.1): 191 of 822 port registers of `clk` more than
   45.45 ps from the mean clock arrival at SS, worst +57.6 ps on the input
-  stream's registers (runs/2026-12-22-backend-9.rst, Sign-off).
+  stream's registers (runs/2026-12-22-backend-9.rst, Sign-off). Run 10
+  passes it at every corner, with 0.45 ps to spare at FF, because the ECO's
+  flavor swaps recover little of the west branch's wire delay there.
+- Setup (run 10): -1.0 ps at SS on `s_axis_tuser[1]` to
+  `u_record_decoder/s_axis_tready`, in `signoff/pending`; its cause in the
+  ECO is fixed in bf404de, not yet run.
 - Clock skew: 102.4 ps in `signoff` and 135.7 ps over the registers and
   SRAMs in the clock report at SS (run 9), against the 60 ps aimed at (an
   own aim); 11,584 hold buffers against well under 3,000 aimed at.
@@ -313,7 +361,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check-formal` | the proof (SymbiYosys) that mutant 23 changes no index row write, and its runs on a copy with a weakened stall, which must fail |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
 | `make check-pdn`, `make check-global-place` | the supply checks of the power grid, and the constraint, supply and macro checks of global placement, each on its saved database (`make floorplan`, `make global-place` and `make place` run them too) |
-| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree with its useful skew, global and detailed routing, the ECO on the extracted wires (flavor swaps, tie splitting, repair and reroute, each in a session of its own), fill and the final database, and the GDS |
+| `make stitch`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement: scan stitching, the clock tree with its useful skew, global and detailed routing, the ECO on the extracted wires (flavor swaps for the port registers' clock and for timing, tie splitting, repair and reroute, each in a session of its own), fill and the final database, and the GDS |
 | `make power-breakdown` | standard-cell power by group and unit, and the clock gates' enable duty, from the whole `signoff` run's power check |
 | `make pin-map` | writes flow/pin_map.tsv from the final database; meant for release 1.0's only |
 | `make views` | the hand-off views in `build/flow/views/` (GDS, abstract LEF, Liberty at SS and FF in mode func, the netlists for simulation and LVS, SPEF, the SDC of each mode), then their check as an integrator would read them (doc/integration.rst) |
