@@ -116,8 +116,12 @@ wires, and so took another register than sign-off. A session on run 10's
 final database that read the wires first gave -0.3 ps on the path, and one
 that read them afterwards +11.3 ps. Since bf404de the ECO's search and repair
 sessions read the extracted wires first (-0.5 ps on the swapped database,
-which the search's 3 ps setup margin would repair). That change has not run
-through a whole ECO yet.
+which the search's 3 ps setup margin would repair). An ECO of bf404de on
+the same detailed-route database was started afterwards. Its search found
+three setup misses, ``s_axis_tready`` among them, and cleared them with two
+flavor swaps (+6.0 ps), and its repair session read +8.3 ps for setup after
+the swaps. That ECO had not finished its reroute when this record was
+written, so its sign-off is still to come.
 
 The own checks ran beside it and passed: views (and the nominal slow model,
 which fails as it must), floorplan (and its damaged copy), scan shift,

@@ -297,7 +297,9 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   flavor swaps recover little of the west branch's wire delay there.
 - Setup (run 10): -1.0 ps at SS on `s_axis_tuser[1]` to
   `u_record_decoder/s_axis_tready`, in `signoff/pending`; its cause in the
-  ECO is fixed in bf404de, not yet run.
+  ECO is fixed in bf404de. An ECO of bf404de on run 9's routed database
+  repaired the path in its swap search (+8.3 ps after the swaps), but had not
+  finished, nor been signed off, at this commit.
 - Clock skew: 102.4 ps in `signoff` and 135.7 ps over the registers and
   SRAMs in the clock report at SS (run 9), against the 60 ps aimed at (an
   own aim); 11,584 hold buffers against well under 3,000 aimed at.
