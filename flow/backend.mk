@@ -30,7 +30,7 @@ final: $(FLOW_DIR)/6_final.stamp
 gds: $(FLOW_DIR)/6_final.gds
 
 $(eval $(call flow_stage,4_1_scan_stitch,scan_stitch,3_3_place,flow/scan_chains.tcl))
-$(eval $(call flow_stage,4_2_cts,cts,4_1_scan_stitch,flow/macro_clocks.tcl flow/scan_chains.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/useful_skew.tcl))
+$(eval $(call flow_stage,4_2_cts,cts,4_1_scan_stitch,flow/macro_clocks.tcl flow/scan_chains.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/port_clocks.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts,))
 $(eval $(call flow_stage,5_2_detail_route,detail_route,5_1_global_route,))
 $(eval $(call flow_stage,5_3_eco,eco,5_2_detail_route,flow/clock_leaves.tcl flow/vt_swaps.tcl flow/eco_common.tcl flow/port_clocks.tcl flow/eco_extract.tcl flow/eco_search.tcl flow/eco_swaps.tcl flow/eco_repair.tcl flow/eco_route.tcl))

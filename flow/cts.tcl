@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 load_stage 4_1_scan_stitch
 
 # Let the repairs size the scan flip-flops
@@ -42,6 +43,7 @@ shrink_leaf_buffers BUFx4f_ASAP7_75t_L
 
 # Hang the SRAM clock pins on the register tree, three buffer stages ahead of the registers
 reconnect_sram_clocks 3
+separate_sram_branches
 
 # Reorder the chains by clock leaf
 set chains {}
@@ -76,7 +78,12 @@ report_worst_slack -min -digits 1
 # two captures that the repair left under 0 ps went from -11.3 and -4.3 ps to +7.1 and over +11 ps
 # with a buffer each, and the worst setup slack to +2.2 ps (a trial on the stage's database).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-puts "Delayed [delay_early_captures BUFx2_ASAP7_75t_R 25 5 $::env(SETUP_SLACK_MARGIN) 3] register clock pins"
+
+# Leave the port registers' clocks alone, since sign-off holds them within 45.45 ps of the mean
+set port_registers [lmap pin [port_register_pins {s_axis_* m_axis_* scan_in* scan_out* rst_n}] {
+  get_full_name [$pin instance]
+}]
+puts "Delayed [delay_early_captures BUFx2_ASAP7_75t_R 25 5 $::env(SETUP_SLACK_MARGIN) 3 $port_registers] register clock pins"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 optimize_mirroring
@@ -96,6 +103,7 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
+report_port_registers clk {s_axis_* m_axis_* scan_in* scan_out* rst_n} 45.45
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -5,19 +5,26 @@ source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
 set ::clock_tree_built 1
-load_stage 5_3_eco
+
+# Read the database without the constraints
+# The constraints take the register nearest the mean clock arrival as the ports' reference pin, on
+# the wires that the session holds when they are read, so they are read after the extraction.
+read_db $flow_dir/5_3_eco.odb
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_supplies
 
-# Write the database, DEF, netlist and constraints
+# Write the database, DEF and netlist
 # The DEF is written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $flow_dir/6_final.def
 write_netlist $flow_dir/6_final.v
-write_sdc -no_timestamp $flow_dir/6_final.sdc
 
 # Extract, and read the parasitics into each corner
 define_process_corner -ext_model_index 0 X
@@ -26,6 +33,10 @@ write_spef $flow_dir/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $flow_dir/6_final.spef
 }
+
+# Read and write the constraints
+read_constraints
+write_sdc -no_timestamp $flow_dir/6_final.sdc
 
 # Report timing at both corners
 check_constraints

@@ -128,3 +128,42 @@ proc buffer_input {inst} {
   }
   error "[$inst getName] has no input"
 }
+
+# Move the SRAM clock copies onto a branch of their own
+# Each copy adds a BUFx12f input to a trunk net that the tree builder balanced without it. In
+# release 1.1, four copies doubled the loads of clknet_3_2_0_clk_regs, whose far end leads to the
+# input stream's registers, and after routing that stage took 90.7 ps at SS against about 25 ps for
+# the others. The copies that share an input net now hang on a copy of that net's driver, which
+# stands beside it, so the trunk net keeps the loads that the tree builder planned.
+proc separate_sram_branches {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [sram_instances] {
+    set net [[$inst findITerm clk] getNet]
+    set copy [[$net getFirstOutput] getInst]
+    set trunk [[buffer_input $copy] getNet]
+    dict lappend groups [$trunk getName] $copy
+  }
+  dict for {trunk_name copies} $groups {
+    set trunk [$block findNet $trunk_name]
+    set driver [[$trunk getFirstOutput] getInst]
+    set branch [odb::dbInst_create $block [$driver getMaster] [$driver getName]_sram]
+    $branch setLocation {*}[$driver getLocation]
+    $branch setOrient [$driver getOrient]
+    $branch setPlacementStatus PLACED
+    set input [buffer_input $driver]
+    [$branch findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    set net [odb::dbNet_create $block ${trunk_name}_sram]
+    $net setSigType CLOCK
+    foreach output [$branch getITerms] {
+      if {[$output isOutputSignal]} {
+        $output connect $net
+      }
+    }
+    foreach copy $copies {
+      [buffer_input $copy] disconnect
+      [buffer_input $copy] connect $net
+    }
+    puts "Moved [llength $copies] SRAM clock copies from $trunk_name to a copy of [$driver getName]"
+  }
+}

@@ -19,9 +19,14 @@ proc launch_slack {inst} {
 
 # Put a buffer of the given master in front of the clock pin of each register that captures a path
 # with less than the given setup slack, where the paths that the register launches keep more than
-# the buffer's delay and a margin. Repeat until no clock pin is delayed or the rounds run out, and
-# return the number of buffers put in. The caller legalizes them.
-proc delay_early_captures {buffer_master delay margin slack_limit rounds} {
+# the buffer's delay and a margin. Registers named in keep are left alone. Repeat until no clock pin
+# is delayed or the rounds run out, and return the number of buffers put in. The caller legalizes
+# them.
+proc delay_early_captures {buffer_master delay margin slack_limit rounds {keep {}}} {
+  set kept {}
+  foreach name $keep {
+    dict set kept $name 1
+  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -37,6 +42,10 @@ proc delay_early_captures {buffer_master delay margin slack_limit rounds} {
     set done 0
     foreach end $ends {
       lassign $end name slack
+      if {[dict exists $kept $name]} {
+        puts [format "Capture %s: setup %.1f ps, on a port path, not delayed" $name $slack]
+        continue
+      }
       set inst [get_cells $name]
       set room [launch_slack $inst]
       if {$room < $delay + $margin} {
