@@ -19,15 +19,35 @@ proc eco_step {script {preload ""}} {
   if {$preload ne ""} {
     set command [list env LD_PRELOAD=$preload {*}$command]
   }
-  exec {*}$command >@ stdout 2>@ stderr
+  exec {*}$command |& tee $::flow_dir/$script.log >@ stdout
 }
 set script_dir [file dirname [file normalize [info script]]]
-file delete -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_grt.odb
+set access_file $flow_dir/5_3_eco_access_pins.txt
+file delete -force $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_grt.odb $access_file
 foreach script {eco_extract eco_search eco_swaps eco_repair} {
   eco_step $script
 }
-if {[file exists $flow_dir/5_3_eco_grt.odb]} {
-  eco_step eco_route $::env(JEMALLOC)
+
+# Route, and repeat the repair when the router finds a pin without access
+# In back-end run 11 the router stopped in its third pass with DRT-1231 on the scan enable pin of
+# a flip-flop whose net the repair had not touched. The repair then runs again and reroutes the
+# nets of such pins from their global route.
+for {set attempt 1} {[file exists $flow_dir/5_3_eco_grt.odb]} {incr attempt} {
+  if {![catch {eco_step eco_route $::env(JEMALLOC)} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $flow_dir/eco_route.log]]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "the ECO's detailed route failed: $message"
+  }
+  set file [open $access_file a]
+  foreach {line pin} $pins {
+    puts $file $pin
+    puts "Pin without access: $pin"
+  }
+  close $file
+  file delete -force $flow_dir/5_3_eco_grt.odb
+  eco_step eco_repair
 }
 if {![file exists $flow_dir/5_3_eco.odb]} {
   error "the ECO wrote no database"

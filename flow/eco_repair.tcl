@@ -139,6 +139,25 @@ proc repair_and_reroute {} {
     dict set touched [$net getName] $net
   }
 
+  # Reroute the nets of the pins that the router found without access in an earlier attempt
+  # Reconnecting the pin marks the net for the incremental global route.
+  set access_file $::flow_dir/5_3_eco_access_pins.txt
+  if {[file exists $access_file]} {
+    foreach pin [split [string trim [exec cat $access_file]] \n] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for the pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      dict set touched [$net getName] $net
+      puts "Rerouting [$net getName] for the pin $pin"
+    }
+  }
+
   # Take the wires off those nets and route them again
   if {[dict size $touched] > 0} {
     foreach net [dict values $touched] {
