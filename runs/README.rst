@@ -33,6 +33,7 @@ Back end, run 5   5_1_grt    +25.0     0         +10.0      0         -    -    
 Back end, run 6   6_final    +5.8      0         +4.2       0         0    17,277     aaa0bf0
 Back end, run 9   6_final    +12.7     0         +3.3       0         0    17,054     da9510b
 Back end, run 10  6_final    -1.0      -0.001    +3.8       0         0    17,055     570dd3f
+Back end, run 11  6_final    +20.4     0         +3.8       0         0    16,860     1fffc95
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba

@@ -34,6 +34,14 @@ skew at every corner (45.0 ps at FF against 45.45 ps) but misses setup at SS
 by 1.0 ps on one input path, so its `signoff` run ends in SIGNOFF FAIL. The
 cause of that miss is fixed in bf404de, which has not run yet.
 
+Back-end run 11 (runs/2026-12-23-backend-11.rst) rebuilt release 1.1's RTL
+from an empty build folder with the scripts of 1fffc95. Its tree stage
+keeps the SRAM clock copies off the trunk nets, and its ECO reads the
+extracted wires ahead of the constraints. The final stage gives setup +20.4
+ps at SS, hold +3.8 ps at FF, and the port registers within 39.8 ps of the
+mean at SS and 39.2 ps at FF. Its whole `signoff` run had not ended at this
+commit.
+
 ## After release 1.1
 
 Back-end run 10 changes only the ECO stage. Its swap search finds the
