@@ -78,3 +78,8 @@ Back-end run 10 takes run 9's detailed-route database through a new ECO that
 moves the port registers' clock buffers to a faster flavor, and its figures
 at 6_final are those of the whole ``signoff`` run on its GDS
 (runs/2026-12-23-backend-10.rst).
+
+Back-end run 11 rebuilds release 1.1's RTL from an empty build folder with
+the SRAM clock copies off the tree's trunk nets and the ECO's reroute retry,
+at 1fffc95 (runs/2026-12-23-backend-11.rst). Its figures at 6_final are the
+final stage's own.
