@@ -205,9 +205,9 @@ sign-off report without a new timing session.
      - Leave out the registers on port paths, found once before the first
        round, or limit each register's added delay to the bound less its
        present offset from the mean. Not done in release 1.1.
-     - open. The sign-off clocks check of every run catches it, and since
-       570dd3f the ECO moves a late port register's clock buffers to a
-       faster flavor.
+     - closed by 34dd782: the step leaves out the 825 registers on port
+       paths. Back-end run 11 delayed 8 clock pins, none of them on a port
+       path, and its sign-off passes port skew at SS, TT and FF.
    * - T5
      - The first version of the ECO's port-register step judged the late
        clock arrival at SS alone. Sign-off takes the latency midway between
@@ -223,9 +223,10 @@ sign-off report without a new timing session.
        than 1 ps of margin. The wire of the west branch
        (``clknet_3_2_0_clk_regs``, 74.8 ps into ``clkbuf_5_10_0_clk_regs`` at
        FF) has to come out in the clock-tree stage.
-     - partly closed. Back-end run 10's sign-off passes port skew at SS, TT
-       and FF, with 45.0 ps at FF against 45.45 ps. The west branch's wire is
-       not mended in the tree stage.
+     - closed by 34dd782. The tree stage hangs the SRAM clock copies on a
+       copy of their trunk net's driver, so that ``clknet_3_2_0_clk_regs``
+       keeps four loads. Back-end run 11's sign-off passes port skew with
+       39.8 ps at SS and 39.3 ps at FF, after one flavor swap in the ECO.
    * - T6
      - The step moves the record decoder's block RAM write registers earlier
        and leaves most SRAM clock copies at their flavor. The fakeram views

@@ -103,3 +103,81 @@ stage, which now reads the constraints after its extraction, reported::
 
 Its drop at the flow's default activity is 3.94% on VDD and 3.95% on VSS at
 SS.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran in the clean clone
+from 21:50 to 03:24, about 5 h 34 min. That time holds 21 minutes with
+nothing running between scan stitching and the tree, and the 43 minutes of
+the first ECO attempt, which stopped on DRT-1231. The peak was 38.7 GB, in
+the detailed route. The views and the own checks passed (floorplan and its
+damaged copy, scan shift, broken-chain scan with 260 errors as it must,
+latency 9 of 9, four-state reset, the mutant 23 proof). Its ``signoff`` run
+ended in SIGNOFF FAIL on one item alone::
+
+    FAIL  slack        36 of 37 items passed, 505 s
+        fail pending/setup/func/SS: nothing fails under the pending row mtp:slack:setup/func/SS: remove the row
+
+The row of run 10's setup miss was then dropped from signoff/pending
+(30f41a4), and ``make signoff-run`` of that commit, on the same GDS in a
+second clone of the same build folder, ended::
+
+    PASS  slack        36 of 36 items passed, 691 s
+    PASS  clocks       16 of 16 items passed, 1364 s
+    OPEN  rtl          5 of 6 items passed, 1378 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF OPEN mtp (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+rtl is the check's known fault, with the same 745 registers. Port skew
+passes at every corner with 5.6 ps to spare at SS (``beat_data[253]``) and
+6.2 ps at FF (``beat_data[73]``)::
+
+    port_skew/func/SS/clk: 0.039815 ns (at most 0.04545), u_record_decoder/beat_data[253]$_DFF_P_/CLK at 0.3978, mean 0.358; 0 of 822 port registers over
+    port_skew/func/FF/clk: 0.03925 ns (at most 0.04545), u_record_decoder/beat_data[73]$_DFF_P_/CLK at 0.2657, mean 0.2265; 0 of 822 port registers over
+
+The worst setup path is triangle setup's edge adder again
+(``product_carry[33]`` to ``span[1].high[32]``, +20.4 ps), and the worst hold
+path a scan shift into the block register (+3.8 ps at FF). The run wrote
+runs/signoff.csv anew in its clone. The repository keeps release 1.1's
+record, because run 11 is not a release.
+
+Results
+-------
+
+Run 9's figures are those of release 1.1. The clock report and the power
+breakdown (flow/power_breakdown.py) were run on run 11's final database and
+sign-off output.
+
+====================================  ==============  ==============
+Figure                                Run 9           Run 11
+====================================  ==============  ==============
+port registers from the mean, SS      57.6 ps (miss)  39.8 ps
+port registers from the mean, FF      56.5 ps (miss)  39.3 ps
+setup at SS                           +12.7 ps        +20.4 ps
+hold at FF, TT                        +3.3, +7.8 ps   +3.8, +8.7 ps
+clock skew (signoff)                  102.4 ps        95.4 ps
+clock skew over registers and SRAMs   135.7 ps        136.5 ps
+(clock report, SS)
+hold buffers                          11,584          8,968
+``cell_power_mw`` (TT, workload)      45.69           45.55
+``power_mw``                          98.81           98.68
+``clock_power_mw``                    10.78           10.80
+cell area (flow)                      17,054 um2      16,860 um2
+wire length                           800,487 um      790,612 um
+IR drop (workload), VDD and VSS       0.80%, 1.13%    0.77%, 1.11%
+IR drop (flow's default activity, SS) 3.93%, 3.93%    3.94%, 3.95%
+====================================  ==============  ==============
+
+The hold buffers fall by 2,616: the tree stage put in 7,827 against about
+8,816 in run 9, and the global route 411 against 571. Which paths no longer
+need them was not traced. Their power falls from 0.718 to 0.582 mW.
+
+Not done
+--------
+
+The clock skew over registers and SRAMs stays at 136.5 ps against the 60 ps
+aimed at, and 8,968 hold buffers against well under 3,000. The integration
+guide's figures and the hand-off views of the repository remain run 9's,
+and no release tag was made from this run. The layout is run 9's placement,
+so no new picture was committed.

@@ -37,10 +37,11 @@ cause of that miss is fixed in bf404de, which has not run yet.
 Back-end run 11 (runs/2026-12-23-backend-11.rst) rebuilt release 1.1's RTL
 from an empty build folder with the scripts of 1fffc95. Its tree stage
 keeps the SRAM clock copies off the trunk nets, and its ECO reads the
-extracted wires ahead of the constraints. The final stage gives setup +20.4
-ps at SS, hold +3.8 ps at FF, and the port registers within 39.8 ps of the
-mean at SS and 39.2 ps at FF. Its whole `signoff` run had not ended at this
-commit.
+extracted wires ahead of the constraints. Its `signoff` run, on the pending
+list of 30f41a4, ends in SIGNOFF OPEN with only rtl open: port skew passes
+at every corner (39.8 ps at SS, 39.3 ps at FF), setup is +20.4 ps at SS,
+hold +3.8 ps at FF, and `cell_power_mw` 45.55 mW. Run 11 is not a release.
+The views, the integration guide and runs/signoff.csv remain run 9's.
 
 ## After release 1.1
 
@@ -55,14 +56,26 @@ to eight loads with the west branch at its far end: 90.7 ps at SS and 74.8
 ps at FF into `clkbuf_5_10_0_clk_regs`, against about 25 and 17 ps for the
 other stages. Rows T5 to T7 of doc/design_review.rst review the step.
 
-| Figure | Run 9 (release 1.1) | Run 10 |
-|---|---|---|
-| Port registers from the mean, SS and FF | 57.6 and 56.5 ps (miss) | 24.2 and 45.0 ps |
-| Setup at SS | +12.7 ps | -1.0 ps, `s_axis_tuser[1]` to `u_record_decoder/s_axis_tready` (miss) |
-| Hold at FF and TT | +3.3 and +7.8 ps | +3.8 and +13.1 ps |
-| Clock skew (signoff) | 102.4 ps | 94.8 ps |
-| `cell_power_mw` | 45.69 mW | 45.74 mW |
-| Hold buffers | 11,584 | 11,590 |
+| Figure | Run 9 (release 1.1) | Run 10 | Run 11 |
+|---|---|---|---|
+| Port registers from the mean, SS and FF | 57.6 and 56.5 ps (miss) | 24.2 and 45.0 ps | 39.8 and 39.3 ps |
+| Setup at SS | +12.7 ps | -1.0 ps, `s_axis_tuser[1]` to `u_record_decoder/s_axis_tready` (miss) | +20.4 ps |
+| Hold at FF and TT | +3.3 and +7.8 ps | +3.8 and +13.1 ps | +3.8 and +8.7 ps |
+| Clock skew (signoff) | 102.4 ps | 94.8 ps | 95.4 ps |
+| `cell_power_mw` | 45.69 mW | 45.74 mW | 45.55 mW |
+| Hold buffers | 11,584 | 11,590 | 8,968 |
+| Verdict | OPEN (port skew and rtl listed) | FAIL (setup) | OPEN (rtl listed) |
+
+Run 11 moves the fix into the tree stage. The tree builder balances the
+tree before the SRAM clock pins are hung on it, and run 9's stage then put
+four SRAM clock copies on `clknet_3_2_0_clk_regs`, doubling its loads. Now
+the copies that share a trunk net hang on a copy of that net's driver
+(`separate_sram_branches` in flow/macro_clocks.tcl), so the trunk keeps the
+tree builder's loads. On the routed wires the port registers then lay
+within 44.1 ps (SS) and 39.2 ps (FF) of the mean before the ECO, which
+needed a single flavor swap. The same run showed that the ECO's router can
+stop on a pin without access (DRT-1231) on a net that the repair did not
+touch. The ECO then runs the repair again with that net rerouted.
 
 The setup miss comes from the flow, not from the swaps alone. The
 constraints take the register nearest the mean clock arrival as the ports'
@@ -231,10 +244,9 @@ is release 1.0's (runs/2026-12-21-backend-6.rst).
 
 Figures come from back-end run 9 (runs/2026-12-22-backend-9.rst), release
 1.1's run, and the whole `signoff` run on its GDS, unless marked as release
-1.0's run 6 or as back-end run 10 (570dd3f, runs/2026-12-23-backend-10.rst).
-This commit keeps run 9's stage scripts up to the ECO. Its ECO is run 10's
-with the constraints read after the extracted wires (bf404de), which has not
-run through a whole ECO.
+1.0's run 6, as back-end run 10 (570dd3f, runs/2026-12-23-backend-10.rst) or
+as back-end run 11 (1fffc95, runs/2026-12-23-backend-11.rst). The stage
+scripts of this commit are run 11's.
 Earlier runs are in runs/README.rst. The CI figures come from the clean-clone rehearsals of
 3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
 
@@ -258,7 +270,9 @@ Closed:
   machine), whose report equals run 6's in every figure. The last
   `make signoff` of release 1.0 (8a02658, 30 min with every stage current,
   peak 12.9 GB) ended in SIGNOFF OPEN with only rtl open. Release 1.1's
-  `make signoff` needs about 8 h from an empty folder (run 9).
+  `make signoff` needed about 8 h from an empty folder (run 9). Run 11's
+  took 5 h 34 min at a peak of 38.7 GB on this session's machine, 43 minutes
+  of which went to an ECO attempt that stopped on DRT-1231.
 - Timing on the extracted wires: setup, hold, slew and capacitance met at
   every corner in both modes. A slew margin of 30% and a port hold margin at
   the global route, and one flavor swap in the ECO, closed the misses of
@@ -297,22 +311,22 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   rewires only SI and scan_out (runs/2026-12-21-rtl-stages.rst). It is
   listed as a fault of the check, with rtl on the placed database, equiv and
   gatesim standing in. Listing the 26 registers that synthesis removes as
-  retimed left the same 745 on the stitched and final databases.
-- Port skew (release 1.1): 191 of 822 port registers of `clk` more than
+  retimed left the same 745 on the stitched and final databases. Retried
+  with signoff 1.6d on run 11's stitched and final databases, it fails with
+  the same 745.
+- Port skew of release 1.1: 191 of 822 port registers of `clk` more than
   45.45 ps from the mean clock arrival at SS, worst +57.6 ps on the input
-  stream's registers (runs/2026-12-22-backend-9.rst, Sign-off). Run 10
-  passes it at every corner, with 0.45 ps to spare at FF, because the ECO's
-  flavor swaps recover little of the west branch's wire delay there.
-- Setup (run 10): -1.0 ps at SS on `s_axis_tuser[1]` to
-  `u_record_decoder/s_axis_tready`, in `signoff/pending`; its cause in the
-  ECO is fixed in bf404de. An ECO of bf404de on run 9's routed database
-  repaired the path in its swap search (+8.3 ps after the swaps), but had not
-  finished, nor been signed off, at this commit.
-- Clock skew: 102.4 ps in `signoff` and 135.7 ps over the registers and
-  SRAMs in the clock report at SS (run 9), against the 60 ps aimed at (an
-  own aim); 11,584 hold buffers against well under 3,000 aimed at.
+  stream's registers (runs/2026-12-22-backend-9.rst, Sign-off). Run 11
+  passes it at every corner (39.8 ps at SS, 39.3 ps at FF), but is not a
+  release yet: its views, the integration guide's figures, runs/signoff.csv
+  and a tag are still to come from one `make signoff` of the release commit.
+- Clock skew: 95.4 ps in `signoff` and 136.5 ps over the registers and
+  SRAMs in the clock report at SS (run 11), against the 60 ps aimed at (an
+  own aim); 8,968 hold buffers (11,584 in run 9) against well under 3,000
+  aimed at.
 - The router's peak memory is 39.0 GB in detailed routing and 38.7 GB in the
-  ECO's reroute of 322 nets, against the 32 GB aimed at.
+  ECO's reroute of 322 nets (run 9), and 38.7 GB and 38.3 GB in run 11,
+  against the 32 GB aimed at.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
   both rates (runs/2026-12-20-sizing.rst).
@@ -331,8 +345,8 @@ Known weaknesses, found by the checks and by reading:
 - The status age checks cannot reach the 52 ns bound in simulation, because
   the synchronizers' late resolution is not modelled, and TRIANGLE_COUNT's
   age is bounded only loosely from the ports.
-- The setup slack at SS is only +12.7 ps (run 9; +5.8 ps in 1.0), a known
-  risk of the requirements.
+- The setup slack at SS is only +12.7 ps in release 1.1 (+20.4 ps in run
+  11, +5.8 ps in 1.0), a known risk of the requirements.
 - The detailed router's first pass leaves about 35,000 violations, two
   thirds of them end-of-line keep-outs on M2 at the cell pins, so pin access
   in the densest rows, not the cell count, sets its time.
@@ -349,7 +363,10 @@ Known weaknesses, found by the checks and by reading:
 - The drc check has run the deck on 261 of the die's 620 windows over three
   draws; the others have not been checked.
 - The ECO's detailed route takes up every worker region of the block in
-  each pass: 322 nets took 56 minutes in run 9. Its crash after flavor
+  each pass: 322 nets took 56 minutes in run 9. In run 11 it stopped once on
+  a pin without access (DRT-1231) on a scan-enable net that the repair had
+  not touched; the ECO now repeats the repair with that net rerouted, which
+  routed clean, but why the pin lost its access was not found. Its crash after flavor
   swaps inside the incremental global route was avoided by separate
   sessions and no jemalloc, not traced to its cause.
 - The floorplan does not split tie nets; the ECO does, after routing.
