@@ -5,7 +5,7 @@ Back-end run 11 takes the RTL of release 1.1 from synthesis to GDS and
 through the whole ``signoff`` run with ``--record``, in a clean clone at 8
 threads, with a clock-tree stage that keeps the SRAM clock copies off the
 register tree's trunk nets. The machine of run 10 was replaced before this
-session, so every stage ran from an empty build folder. Every timing figure
+run, so every stage ran from an empty build folder. Every timing figure
 rests on the typical-only SRAM views, so it is an estimate.
 
 Cause

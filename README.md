@@ -271,7 +271,7 @@ Closed:
   `make signoff` of release 1.0 (8a02658, 30 min with every stage current,
   peak 12.9 GB) ended in SIGNOFF OPEN with only rtl open. Release 1.1's
   `make signoff` needed about 8 h from an empty folder (run 9). Run 11's
-  took 5 h 34 min at a peak of 38.7 GB on this session's machine, 43 minutes
+  took 5 h 34 min at a peak of 38.7 GB on the machine of that run, 43 minutes
   of which went to an ECO attempt that stopped on DRT-1231.
 - Timing on the extracted wires: setup, hold, slew and capacitance met at
   every corner in both modes. A slew margin of 30% and a port hold margin at
