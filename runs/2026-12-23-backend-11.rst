@@ -129,6 +129,12 @@ second clone of the same build folder, ended::
     PASS  goals        10 of 10 items passed, 0 s
     SIGNOFF OPEN mtp (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of 152159b, in a third
+clone of the same build folder with every stage current, then ran the views,
+the own checks, the whole ``signoff`` run and the power breakdown in 33 min
+33 s, with the same verdict (``signoff: 10 passed, 0 failed``) and the same
+recorded figures.
+
 rtl is the check's known fault, with the same 745 registers. Port skew
 passes at every corner with 5.6 ps to spare at SS (``beat_data[253]``) and
 6.2 ps at FF (``beat_data[73]``)::

@@ -40,7 +40,9 @@ keeps the SRAM clock copies off the trunk nets, and its ECO reads the
 extracted wires ahead of the constraints. Its `signoff` run, on the pending
 list of 30f41a4, ends in SIGNOFF OPEN with only rtl open: port skew passes
 at every corner (39.8 ps at SS, 39.3 ps at FF), setup is +20.4 ps at SS,
-hold +3.8 ps at FF, and `cell_power_mw` 45.55 mW. Run 11 is not a release.
+hold +3.8 ps at FF, and `cell_power_mw` 45.55 mW. A `make signoff` of
+152159b on run 11's build folder, with every stage current, gave the same
+verdict with every own check passing (33 min). Run 11 is not a release.
 The views, the integration guide and runs/signoff.csv remain run 9's.
 
 ## After release 1.1
