@@ -93,7 +93,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 # Scan enable in the flow
 if {$sdc_mode eq "flow"} {
   # Give scan_en the 6 ns that shift mode leaves it after its 4 ns budget. The flow times it at
-  # the functional period, in which it never switches, and both modes hold it constant.
+  # the functional period, in which it never switches.
   set_max_delay 6000 -from [get_ports scan_en]
 }
 
@@ -108,6 +108,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] $crossing_bound
 # No hold check from cfg_clk to clk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# Handshakes
+# The status age and limit bounds take one handshake round trip as one cfg_clk cycle, with
+# one late resolution. The side in clk spends 4 clk cycles of it, so the path into the clk
+# synchronizer and the path back into the cfg_clk one get Tf - 4 Tc (364 ps) together, half
+# each, from the launching clock pin to the first stage, setup included. The periods are the
+# functional ones in every mode.
+set handshake_bound [expr {(4000 - 4 * 909) / 2}]
+foreach crossing {u_config_crossing u_status_crossing} {
+  foreach signal {request acknowledge} {
+    set_max_delay -ignore_clock_latency -from [get_cells "$crossing/$signal\$*"] \
+      -to [get_cells "$crossing/u_${signal}_sync/first_stage*"] $handshake_bound
+  }
+}
 
 # Resets
 # rst_n and cfg_rst_n are asynchronous and enter a reset_sync directly. Each is tied to its clock

@@ -21,7 +21,7 @@ scan_en             in   1      -         north  scan shift enable, low in funct
 scan_in             in   16     -         north  scan chain inputs
 scan_out            out  16     -         north  scan chain outputs
 s_axis_tdata        in   256    clk       west   input record beat
-s_axis_tuser        in   2      clk       west   record kind on a record's first beat
+s_axis_tuser        in   2      clk       west   record kind
 s_axis_tlast        in   1      clk       west   last beat of a record
 s_axis_tvalid       in   1      clk       west   input beat valid
 s_axis_tready       out  1      clk       west   input beat accepted when high with tvalid
@@ -55,9 +55,10 @@ does not depend on the input in the same cycle.
 ``s_axis_tready`` is low while the core is in reset, until the first
 configuration has reached the core (STATUS bit 3), while the descriptor or
 block memory has no room, and while a level record waits for the descriptors
-before it to finish their level reads. With an always-ready sink and a
-saturated source, ``s_axis_tready`` stays high through a batch of small
-triangles whose levels are loaded.
+before it to finish their level reads. ``s_axis_tready`` rises at the ``clk``
+edge after config valid is set, unless another reason above holds it low.
+With an always-ready sink and a saturated source, ``s_axis_tready`` stays high
+through a batch of small triangles whose levels are loaded.
 
 Record order
 ------------
@@ -68,13 +69,17 @@ with its blocks, then an end-of-batch record. The block relies on this order
 and does not check it. It does check record lengths against
 ``s_axis_tlast`` (STATUS bit 1).
 
+Drive ``s_axis_tuser`` with the record's kind on both beats of a two-beat
+record. The decoder ignores it on a second beat, except while it discards.
+
 Output order
 ------------
 
-Clusters leave in the order in which they are closed, and a cluster's beats
-are consecutive. A cluster closes when a unit does not fit or at the end of a
-batch, so the last cluster of a batch leaves only after its end-of-batch
-record has been accepted.
+Clusters leave in the order in which they are closed. A cluster's beats are
+consecutive. No other beat comes between them, and ``m_axis_tvalid`` stays
+high from the first to the last. A cluster closes when a unit does not fit or
+at the end of a batch, so the last cluster of a batch leaves only after its
+end-of-batch record has been accepted.
 
 Registers
 =========
@@ -101,11 +106,13 @@ of the core, refreshed continuously through the status crossing, so a read
 returns a value a few ``cfg_clk`` cycles old.
 
 STATUS bit 0 (idle) is high when no accepted record is still being worked on
-and no cluster beat is waiting to leave. Bit 1 (framing error) is set when a
-beat's ``s_axis_tlast`` disagrees with its record's length and stays set until
-``rst_n``. Bit 2 (discarding) is high after a core reset until a level record
-with batch start arrives. Bit 3 (config valid) is high once the core holds a
-copy of the configuration.
+and no cluster beat is waiting to leave. Idle is low while a cluster is open,
+from a batch's first unit until the cluster that its end-of-batch record
+closes has left. Bit 1 (framing error) is set when a beat's ``s_axis_tlast``
+disagrees with its record's length and stays set until ``rst_n``. Bit 2
+(discarding) is high after a core reset until a level record with batch start
+arrives. Bit 3 (config valid) is high once the core holds a copy of the
+configuration.
 
 A new CLUSTER_LIMITS value reaches the core a few ``cfg_clk`` cycles after the
 write. The core uses it for every unit that it places after that, so change it
@@ -116,6 +123,11 @@ Resets
 
 Each reset acts on its own clock domain. Both clocks must run while a reset is
 asserted.
+
+``cfg_clk`` may stop between register accesses while neither reset is
+asserted. The streams go on with the core's copy of the limits. After
+``rst_n``, ``s_axis_tready`` waits for ``cfg_clk``, because config valid needs
+a configuration transfer.
 
 Register timing
 ---------------
@@ -128,22 +140,30 @@ with ``cfg_req``. ``cfg_rdata`` is loaded at that edge and stays valid while
 ``cfg_req`` low. An access therefore takes four ``cfg_clk`` cycles if you
 answer each edge at the next one.
 
-======================================================================  ================================
-Event                                                                   Bound
-======================================================================  ================================
-``cfg_ack`` after ``cfg_req`` is first sampled high                     1 ``cfg_clk`` cycle
-a CLUSTER_LIMITS write in use on ``clk``, after its acknowledge         10 ``cfg_clk`` cycles (40 ns)
-age of a count from its event, at the edge that acknowledges its read   13 ``cfg_clk`` cycles (52 ns)
-internal reset applied, after its pin falls                             4th edge of the domain's clock
-                                                                        (5th if the synchronizer
-                                                                        resolves late)
-internal reset released, after its pin rises                            6th edge (7th)
-config valid, after the later of ``rst_n`` and ``cfg_rst_n`` rises      17 ``cfg_clk`` cycles (68 ns)
-first status snapshot after ``cfg_rst_n`` rises                         17 ``cfg_clk`` cycles (68 ns)
-first status snapshot after ``rst_n`` rises                             10 ``cfg_clk`` cycles (40 ns)
-======================================================================  ================================
+=============================================================================================================  ================================
+Event                                                                                                          Bound
+=============================================================================================================  ================================
+``cfg_ack`` after ``cfg_req`` is first sampled high                                                            1 ``cfg_clk`` cycle
+a CLUSTER_LIMITS write in use on ``clk``, after its acknowledge                                                10 ``cfg_clk`` cycles (40 ns)
+age of a count from its event, at the edge that acknowledges its read                                          13 ``cfg_clk`` cycles (52 ns)
+age of a STATUS bit from the ``clk`` edge of the beat that changes it, at the edge that acknowledges its read  13 ``cfg_clk`` cycles (52 ns)
+internal reset applied, after its pin falls                                                                    4th edge of the domain's clock
+                                                                                                               (5th if the synchronizer
+                                                                                                               resolves late)
+logic running again, after its pin rises                                                                       6th edge (7th)
+config valid, after the later of ``rst_n`` and ``cfg_rst_n`` rises                                             17 ``cfg_clk`` cycles (68 ns)
+first status snapshot after ``cfg_rst_n`` rises, alone                                                         17 ``cfg_clk`` cycles (68 ns)
+first status snapshot after ``rst_n`` rises, alone                                                             10 ``cfg_clk`` cycles (40 ns)
+first status snapshot after the later rise, both resets                                                        17 ``cfg_clk`` cycles (68 ns)
+=============================================================================================================  ================================
 
-The bounds include one late synchronizer resolution per crossing.
+The bounds include one late synchronizer resolution per crossing, and rest on
+the constraints, which hold the path from each handshake flip-flop to the
+first stage of its synchronizer to 182 ps, clock-to-output and setup included.
+A reset is alone when the other reset pin stays high from 17 ``cfg_clk``
+cycles before its pin falls until the snapshot arrives. In every other case,
+for example when both resets are released within 17 ``cfg_clk`` cycles of
+each other, the row for both resets applies.
 
 Reset widths
 ------------
@@ -191,7 +211,7 @@ and hold them for at least five ``cfg_clk`` cycles (20 ns), so that the
 
 - ``cfg_ack`` falls at the edge that applies the internal reset, and no access
   is performed while it is applied. A request that you hold high through the
-  reset is performed at the first edge after the internal reset is released.
+  reset is performed at the edge at which the logic runs again.
   A request that you withdraw during the reset is not performed.
 - CLUSTER_LIMITS returns to 0x00004040, so a write acknowledged just before
   the reset may be lost. The configuration handshake restarts and carries the
@@ -200,7 +220,8 @@ and hold them for at least five ``cfg_clk`` cycles (20 ns), so that the
 - The ``cfg_clk`` side discards the first status transfer after the reset.
   STATUS, CLUSTER_COUNT and TRIANGLE_COUNT read 0 until a fresh snapshot
   arrives.
-- The core and both streams are not affected.
+- The streams go on without a break. Units that the core places once the
+  reset value has arrived are packed with limits 64 and 64.
 
 Handshakes in flight
 --------------------

@@ -106,7 +106,9 @@ level 3 or less has one block, level 4 has 4 and level 5 has 16. The 256
 level-table entries must cover every triangle of the batch and every neighbor
 that a descriptor of the batch names, including neighbors outside the batch,
 which get a level entry but no descriptor. An edge shared by two batches is
-therefore decimated alike on both sides.
+therefore decimated alike on both sides. An entry keeps its value until a
+level record writes it again, across batches and ``rst_n``, so a batch may
+rely on entries written before it. After power-up the entries are undefined.
 
 A level record may also come between the descriptors of a batch, and is then
 written into the table in stream order with respect to the descriptors: the decoder holds the input until every descriptor accepted
@@ -115,9 +117,10 @@ the entries. The result never depends on output back-pressure.
 
 After ``rst_n``, the decoder discards input. While it discards, it looks at
 every beat on its own, and the first beat with ``s_axis_tuser`` = 2 and bit 30
-set ends the discard and is taken as a level record. A core reset in the
-middle of a batch therefore drops the rest of that batch, and the fabric must
-restart with a new batch.
+set ends the discard and is taken as a level record. Batch start is read only
+to end the discard after ``rst_n``. Elsewhere it is ignored. A core reset in
+the middle of a batch therefore drops the rest of that batch, and the fabric
+must restart with a new batch.
 
 Numbers
 =======
@@ -293,9 +296,11 @@ Performance
 
 With an always-ready sink, the block sustains one level-3 block every 12
 cycles at four lanes and one base triangle of level 2 or less every 4 cycles
-over a batch whose levels are loaded. The level load is not part of that rate:
-each level-table entry costs one cycle, because the single-port level table is
-fully booked by the four level reads of each small triangle.
+over a batch whose levels are loaded. The level load is not part of that
+rate, because the single-port level table is fully booked by the four level
+reads of each small triangle. A level record holds ``s_axis_tready`` low for
+3 cycles plus one for each valid entry, once the descriptors before it have
+made their level reads.
 
 A level-3 unit here is the block of a level-3 base triangle. The testbench
 measures the rates at the output, from the cycles at which the
@@ -309,8 +314,8 @@ header beats (``m_axis_tuser[0]`` high, accepted) of clusters a and b appear:
 ``small_triangle_cycles``
     Over the clusters of one batch made only of units of level 2 or less,
     (cycle of header b - cycle of header a) divided by the number of units in
-    clusters a to b - 1, with a the second cluster of the batch and b the
-    last.
+    clusters a + 1 to b, with a the second cluster of the batch and b the
+    last cluster that a unit closed.
 
 ``alternating_pair_cycles``
     Over a stretch of clusters that alternate between one level-3 unit and one
@@ -519,10 +524,10 @@ Chain 15 holds every ``cfg_clk`` flip-flop and the other chains hold the
 ``cfg_clk`` and the others against ``clk``. Each scan port has 40% of its
 clock's period as its budget, 4 ns in mode ``shift``. In mode ``shift`` the
 stream and register ports keep their functional budgets. ``scan_en`` is
-constant in each mode (0 in ``func``, 1 in ``shift``), so it has no budget.
-During implementation it is bounded to 6 ns, the part of the shift period
-that its 4 ns budget leaves, so that the flow buffers it and repairs hold on
-the shift paths.
+constant in mode ``func``, so it has no budget there. In mode ``shift`` it is
+timed to the clock gates with a budget of 4 ns. During implementation it is
+bounded to 6 ns, the part of the shift period that its 4 ns budget leaves, so
+that the flow buffers it and repairs hold on the shift paths.
 
 Status age
 ----------
@@ -551,12 +556,22 @@ The request rises at the snapshot edge, the first synchronizer stage samples
 it at most one ``cfg_clk`` cycle later, and the capture follows two edges
 after that. Between two captures the acknowledge crosses to ``clk``, the
 request falls and crosses back, the acknowledge falls and crosses to ``clk``,
-and the next request crosses again. A crossing to ``clk`` takes at most 4 Tc
-(3.6 ns) even when it resolves late, which is less than Tf, so only the two
-crossings to ``cfg_clk`` add whole cycles. A read acknowledged at the edge of
-the next capture still returns the old snapshot. The largest age is therefore
-12 Tf + Tc (48.9 ns), within the 13 ``cfg_clk`` cycles (52 ns) that the
-interface description gives.
+and the next request crosses again. A crossing to ``clk`` spends at most
+4 Tc (3.6 ns) of ``clk`` edges even when it resolves late. The constraints
+hold the path from each request and acknowledge flip-flop to the first stage
+of its synchronizer to (Tf - 4 Tc) / 2 (182 ps), clock-to-output and setup
+included, so a round trip through ``clk`` fits one ``cfg_clk`` cycle and only
+the two crossings to ``cfg_clk`` add whole cycles. The bound of 10
+``cfg_clk`` cycles on a CLUSTER_LIMITS write rests on the same paths. A read
+acknowledged at the edge of the next capture still returns the old snapshot.
+The largest age is therefore 12 Tf + Tc (48.9 ns), within the 13 ``cfg_clk``
+cycles (52 ns) that the interface description gives.
+
+The STATUS bits travel in the same snapshot. A bit changes at most two ``clk``
+edges after the edge that takes the beat that changes it (idle rises two
+edges after the last beat of a batch leaves), so the first step takes 2 Tc
+and the age of a bit is at most 12 Tf + 2 Tc (49.8 ns), within the same 13
+cycles.
 
 A capture comes more than two ``cfg_clk`` cycles after its snapshot edge, the
 first read that returns it is acknowledged one cycle after the capture or
@@ -567,6 +582,29 @@ shows a younger event means that the held snapshot changed while its request
 was up. Triangle setup is not seen at the ports, so the testbench bounds
 TRIANGLE_COUNT from the descriptors taken and from the batches whose last
 cluster has left.
+
+The first snapshot after both resets comes latest when the ``cfg_clk`` side
+has taken no transfer since its reset, because it discards the first one. The
+status side runs again at the 6th ``clk`` edge after ``rst_n`` rises and
+raises its first request 15 edges later. The ``cfg_clk`` side runs again at
+the 6th ``cfg_clk`` edge after ``cfg_rst_n`` rises (7 Tf with a late
+resolution) and captures a request that is already waiting at that edge.
+
+=============================================================  =======  ===========
+Step                                                           Longest  With a late
+                                                                        resolution
+=============================================================  =======  ===========
+from the rise of ``rst_n`` to the first request                21 Tc    22 Tc
+from the request to the capture that is discarded              3 Tf     4 Tf
+from that capture to the next one                              6 Tf     8 Tf
+=============================================================  =======  ===========
+
+When ``rst_n`` rises last, the first snapshot therefore arrives at most
+22 Tc + 12 Tf (68.0 ns) after it. When ``cfg_rst_n`` rises last, the
+discarded capture comes at most 7 Tf after that rise or 22 Tc + 4 Tf after
+the earlier rise of ``rst_n``, whichever is later, and the bound is the same.
+Both fit the 17 ``cfg_clk`` cycles (68 ns) that the interface description
+gives for both resets.
 
 Floorplan
 =========

@@ -18,7 +18,8 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Synthesis
-# The stock adder map and the ABC delay script cost slack or SLVT share at this size, so both are off.
+# The stock adder map costs slack at this size, so it is off. Yosys's own ABC pass is skipped
+# (-noabc), and the flow maps once with its speed script (ABC_AREA = 0) to the 909 ps clock.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=

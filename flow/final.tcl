@@ -49,6 +49,25 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/final_hold.rpt
 
+# Report the four handshake paths at both corners
+# The status age and limit bounds rest on these paths, so a missing one stops the stage.
+set handshake_report $report_dir/final_handshakes.rpt
+file delete -force $handshake_report
+foreach crossing {u_config_crossing u_status_crossing} {
+  foreach signal {request acknowledge} {
+    set launch [get_cells "$crossing/$signal\$*"]
+    set first_stage [get_cells "$crossing/u_${signal}_sync/first_stage*"]
+    if {[llength $launch] != 1 || [llength $first_stage] != 1} {
+      error "handshake $crossing $signal: found [llength $launch] launching and [llength $first_stage] first-stage flops"
+    }
+    foreach scene {slow fast} {
+      report_checks -path_delay max -scenes $scene -from $launch -to $first_stage -format end -digits 1 \
+        >> $handshake_report
+    }
+  }
+}
+puts [exec cat $handshake_report]
+
 # Report the port registers' clock latencies against the mean
 report_port_registers clk {s_axis_* m_axis_* scan_in* scan_out* rst_n} 45.45
 

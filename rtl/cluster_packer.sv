@@ -350,20 +350,38 @@ module cluster_packer #(
   logic [255:0]          header_data;
 
   // Swap banks once every row of the packer's bank is written and the
-  // streamer has read all of its own
+  // streamer has read all of its own. Each RAM pair moves to the new bank as
+  // soon as its own rows of the old bank are written, so that the next
+  // cluster's rows of one RAM never wait for the other's. The streamer takes
+  // the old bank once both have moved.
   logic flip_pending;
-  logic pack_pending;
+  logic stream_done;
+  logic vertex_moved;
+  logic index_moved;
+  logic vertex_pending;
+  logic index_pending;
+  logic vertex_swap;
+  logic index_swap;
   logic swap;
-  logic write_bank;
+  logic vertex_pack_bank;
+  logic index_pack_bank;
+  logic vertex_write_bank;
+  logic index_write_bank;
 
   assign flip_pending = alloc_bank != pack_bank;
-  assign pack_pending = (vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank)
-                        || (part_dirty && part_bank == pack_bank)
-                        || (index_head != index_tail && index_bank[index_head] == pack_bank)
-                        || (index_dirty && index_part_bank == pack_bank)
-                        || (header_valid && header_bank == pack_bank);
-  assign swap = flip_pending && !pack_pending && stream_rows_left == 7'd0;
-  assign write_bank = swap ? alloc_bank : pack_bank;
+  assign stream_done = stream_rows_left == 7'd0;
+  assign vertex_pending = (vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank)
+                          || (part_dirty && part_bank == pack_bank);
+  assign index_pending = (index_head != index_tail && index_bank[index_head] == pack_bank)
+                         || (index_dirty && index_part_bank == pack_bank)
+                         || (header_valid && header_bank == pack_bank);
+  assign vertex_swap = flip_pending && !vertex_moved && !vertex_pending && stream_done;
+  assign index_swap = flip_pending && !index_moved && !index_pending && stream_done;
+  assign swap = flip_pending && (vertex_moved || vertex_swap) && (index_moved || index_swap);
+  assign vertex_pack_bank = vertex_moved ? alloc_bank : pack_bank;
+  assign index_pack_bank = index_moved ? alloc_bank : pack_bank;
+  assign vertex_write_bank = vertex_swap ? alloc_bank : vertex_pack_bank;
+  assign index_write_bank = index_swap ? alloc_bank : index_pack_bank;
 
   assign stream_handoff = swap;
   assign stream_handoff_bank = pack_bank;
@@ -385,17 +403,17 @@ module cluster_packer #(
   logic index_pop;
   logic index_part_write;
 
-  assign vertex_head_ready = vertex_head != vertex_tail && vertex_bank[vertex_head] == pack_bank;
-  assign part_ready = vertex_head == vertex_tail && part_dirty && part_bank == pack_bank;
-  assign header_ready = header_valid && header_bank == pack_bank;
-  assign index_head_ready = !header_ready && index_head != index_tail && index_bank[index_head] == pack_bank;
-  assign index_part_ready = !header_ready && index_head == index_tail && index_dirty && index_part_bank == pack_bank;
+  assign vertex_head_ready = vertex_head != vertex_tail && vertex_bank[vertex_head] == vertex_pack_bank;
+  assign part_ready = vertex_head == vertex_tail && part_dirty && part_bank == vertex_pack_bank;
+  assign header_ready = header_valid && header_bank == index_pack_bank;
+  assign index_head_ready = !header_ready && index_head != index_tail && index_bank[index_head] == index_pack_bank;
+  assign index_part_ready = !header_ready && index_head == index_tail && index_dirty && index_part_bank == index_pack_bank;
 
-  assign vertex_pop = vertex_head != vertex_tail && (vertex_head_ready || swap);
-  assign part_write = vertex_head == vertex_tail && part_dirty && (part_ready || swap);
-  assign header_write = header_valid && (header_ready || swap);
-  assign index_pop = !header_write && index_head != index_tail && (index_head_ready || swap);
-  assign index_part_write = !header_write && index_head == index_tail && index_dirty && (index_part_ready || swap);
+  assign vertex_pop = vertex_head != vertex_tail && (vertex_head_ready || vertex_swap);
+  assign part_write = vertex_head == vertex_tail && part_dirty && (part_ready || vertex_swap);
+  assign header_write = header_valid && (header_ready || index_swap);
+  assign index_pop = !header_write && index_head != index_tail && (index_head_ready || index_swap);
+  assign index_part_write = !header_write && index_head == index_tail && index_dirty && (index_part_ready || index_swap);
 
   // Allocate rows for the cluster that opens, and flip to the other bank when
   // the streamer is about to finish or this bank has too few rows left. The
@@ -436,11 +454,17 @@ module cluster_packer #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pack_bank <= 1'b0;
+      vertex_moved <= 1'b0;
+      index_moved <= 1'b0;
       alloc_bank <= 1'b0;
       cluster_base <= 6'd0;
       handoff_rows <= 7'd0;
     end else begin
-      pack_bank <= write_bank;
+      if (swap) begin
+        pack_bank <= alloc_bank;
+      end
+      vertex_moved <= !swap && (vertex_moved || vertex_swap);
+      index_moved <= !swap && (index_moved || index_swap);
       alloc_bank <= next_alloc_bank;
       cluster_base <= next_base;
       if (flip_now) begin
@@ -779,7 +803,7 @@ module cluster_packer #(
     end
   end
 
-  assign index_write_row = (header_valid && header_bank == write_bank) ? header_row : index_head_address;
+  assign index_write_row = (header_valid && header_bank == index_write_bank) ? header_row : index_head_address;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -792,21 +816,21 @@ module cluster_packer #(
     end
   end
 
-  assign vertex_ram0_we = vertex_write && write_bank == 1'b0;
-  assign vertex_ram1_we = vertex_write && write_bank == 1'b1;
+  assign vertex_ram0_we = vertex_write && vertex_write_bank == 1'b0;
+  assign vertex_ram1_we = vertex_write && vertex_write_bank == 1'b1;
   assign vertex_ram0_ce = vertex_ram0_we || (stream_read_enable && stream_read_bank == 1'b0);
   assign vertex_ram1_ce = vertex_ram1_we || (stream_read_enable && stream_read_bank == 1'b1);
-  assign vertex_ram0_addr = (write_bank == 1'b0) ? vertex_write_row : stream_read_row;
-  assign vertex_ram1_addr = (write_bank == 1'b1) ? vertex_write_row : stream_read_row;
+  assign vertex_ram0_addr = (vertex_write_bank == 1'b0) ? vertex_write_row : stream_read_row;
+  assign vertex_ram1_addr = (vertex_write_bank == 1'b1) ? vertex_write_row : stream_read_row;
   assign vertex_ram0_wdata = vertex_write_data;
   assign vertex_ram1_wdata = vertex_write_data;
 
-  assign index_ram0_we = index_write && write_bank == 1'b0;
-  assign index_ram1_we = index_write && write_bank == 1'b1;
+  assign index_ram0_we = index_write && index_write_bank == 1'b0;
+  assign index_ram1_we = index_write && index_write_bank == 1'b1;
   assign index_ram0_ce = index_ram0_we || (stream_read_enable && stream_read_bank == 1'b0);
   assign index_ram1_ce = index_ram1_we || (stream_read_enable && stream_read_bank == 1'b1);
-  assign index_ram0_addr = (write_bank == 1'b0) ? index_write_row : stream_read_row;
-  assign index_ram1_addr = (write_bank == 1'b1) ? index_write_row : stream_read_row;
+  assign index_ram0_addr = (index_write_bank == 1'b0) ? index_write_row : stream_read_row;
+  assign index_ram1_addr = (index_write_bank == 1'b1) ? index_write_row : stream_read_row;
   assign index_ram0_wdata = index_write_data;
   assign index_ram1_wdata = index_write_data;
 
@@ -826,12 +850,14 @@ module cluster_packer #(
   logic       stall_alloc;
   logic       stall_bank;
 
-  // Hold a lane group out of compaction while its cluster's bank is still
-  // being drained, so that no group waits for the swap inside the latency
+  // Hold a lane group out of compaction while the streamer still reads its
+  // cluster's bank, so that no group waits for the swap inside the latency
   // path. The test looks at the bank before this cycle's flip, which lets the
   // flip's own group and the next one in, because a flip made as the
-  // streamer finishes is followed by the swap one cycle later.
-  assign bank_draining = flip_pending && !swap;
+  // streamer finishes is followed by its last read one cycle later. The old
+  // bank's own rows do not hold a group, since each RAM moves to the new
+  // bank once they are written, as a row of one bank would without a flip.
+  assign bank_draining = flip_pending && !stream_done;
 
   always_comb begin
     for (int moving = 0; moving < 2; moving++) begin
@@ -871,7 +897,7 @@ module cluster_packer #(
       stall_vertex_case[moving] = 4'(vertex_used) + 4'(next_vertex_rows) > 4'(RING_ROWS - 1);
       stall_index_case[moving] = 4'(index_used) + 4'(next_index_rows) > 4'(RING_ROWS - 1);
       stall_header_case[moving] = next_close && !(ahead || (header_early && !(taken && current.close)))
-                                  && header_next && header_next_bank != pack_bank;
+                                  && header_next && header_next_bank != index_pack_bank;
       stall_alloc_case[moving] = next_close && bank != pack_bank
                                  && (next_item.finish || next_end > 7'(BANK_ROWS - CLUSTER_ROWS));
       stall_bank_case[moving] = next_valid && !next_item.finish && bank_draining;

@@ -325,19 +325,22 @@ module stream_sink
       first = last + 1;
     end
 
-    // Batches of small units
+    // Batches of small units. A header leaves when the next cluster's
+    // first unit arrives, so the span from the second cluster's header to
+    // that of the last cluster closed by a unit covers the units of the
+    // clusters after the second, up to that one.
     first = 0;
     for (int index = 0; index < header_cycle.size(); index++) begin
       if (!header_batch_end[index]) begin
         continue;
       end
       batch = batch_of[index];
-      if (level_small[batch] && saturated[batch] && index - first >= 2) begin
+      if (level_small[batch] && saturated[batch] && index - first >= 3) begin
         units = 0;
-        for (int cluster = first + 1; cluster < index; cluster++) begin
+        for (int cluster = first + 2; cluster < index; cluster++) begin
           units += header_units[cluster];
         end
-        value = real'(header_cycle[index] - header_cycle[first + 1]) / real'(units);
+        value = real'(header_cycle[index - 1] - header_cycle[first + 1]) / real'(units);
         report($sformatf("small batch %0d: clusters %0d to %0d, %0d units, %0.3f cycles per triangle",
                          batch, first, index, units, value));
         if (value > small_worst) begin

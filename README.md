@@ -352,9 +352,9 @@ Known weaknesses, found by the checks and by reading:
 - The detailed router's first pass leaves about 35,000 violations, two
   thirds of them end-of-line keep-outs on M2 at the cell pins, so pin access
   in the densest rows, not the cell count, sets its time.
-- At the flow's default activity the static drop is 4.95% on VDD and 5.24%
-  on VSS, over the 3% limit, in the lanes' datapath; at the workload's
-  activity `signoff` gives 0.85% and 0.74% (runs/2026-12-21-power-grid.rst).
+- At the flow's default activity the static drop is 3.94% on VDD and 3.95%
+  on VSS at SS in back-end run 11, over the 3% limit. At the workload's
+  activity `signoff` gives 0.80% and 1.13% in run 9.
 - The SRAMs are empty in the GDS (their views are abstracts), so the DRC
   deck cannot see their insides.
 - The timing models give an output one clock-to-output arc for setup and
