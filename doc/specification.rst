@@ -447,18 +447,24 @@ Cluster banks
 Each bank is one vertex RAM and one index RAM of 64 rows. The packer writes
 whole clusters into one bank while the streamer drains every finished cluster
 of the other bank. They swap at a cluster boundary, once the streamer has
-emptied its bank and the packer has written the last row of its last cluster.
-A short cluster between two long ones then costs no stall.
+emptied its bank. The vertex RAMs change owner as soon as the packer has
+written the last vertex row of its last cluster, and the index RAMs as soon
+as it has written that cluster's last index row and header, so that the next
+cluster's rows of one RAM never wait for the other RAM. The streamer takes the
+old bank once both have changed owner. A short cluster between two long ones
+then costs no stall.
 
 A cluster needs at most 16 vertex rows. The packer moves the next cluster to
 the other bank when fewer than 16 vertex rows, or too few index rows for a
 whole cluster, would be left after the cluster that closes, when an
 end-of-batch record closes a cluster, and when the streamer has at most one
-row left to read. The cluster's first lane group and at most one more enter
-compaction, and the pipeline then stops before the cluster's first row write
-until the streamer has emptied its bank and the banks swap. An open cluster
-therefore never reaches the end of a bank, and no lane group waits for a swap
-inside the latency path.
+row left to read. While the streamer still reads its bank, the cluster's
+first lane group and at most one more enter compaction, and the pipeline then
+stops before the cluster's first row write until the streamer has emptied its
+bank. The rows of the old bank that are still queued do not stop it, because
+the new cluster's rows queue behind them as they would in the same bank. An
+open cluster therefore never reaches the end of a bank, and no lane group
+waits for a swap inside the latency path.
 
 Memories
 ========

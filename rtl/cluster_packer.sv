@@ -390,8 +390,8 @@ module cluster_packer #(
   // Choose this cycle's writes: the oldest complete row, else the part-filled
   // row if it holds vertices not yet written; the header goes first. Rows
   // waiting for the swap belong to the other bank, so the swap only adds to
-  // the nominal choice, which the compaction and the stall estimate use to
-  // stay off the swap's path.
+  // the nominal choice, which the compaction uses to stay off the swap's
+  // path.
   logic vertex_head_ready;
   logic part_ready;
   logic header_ready;
@@ -885,9 +885,9 @@ module cluster_packer #(
               && (!header_valid || header_ready);
       base = (moving == 1) ? base_here : cluster_base;
       bank = (moving == 1) ? bank_here : alloc_bank;
-      vertex_used = {1'b0, vertex_tail - vertex_head} - {2'b00, vertex_head_ready}
+      vertex_used = {1'b0, vertex_tail - vertex_head} - {2'b00, vertex_pop}
                     + (taken ? (current.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0);
-      index_used = {1'b0, index_tail - index_head} - {2'b00, index_head_ready}
+      index_used = {1'b0, index_tail - index_head} - {2'b00, index_pop}
                    + (taken ? {2'b00, index_flush} + {2'b00, index_complete} : 3'd0);
       next_vertex_rows = next_valid ? (next_item.close ? 3'd2 : 3'(GROUP_ROWS)) : 3'd0;
       next_index_rows = next_valid ? (next_item.close ? 3'd2 : 3'd1) : 3'd0;

@@ -393,7 +393,7 @@ module back_tb;
 
   always @(posedge clk) begin
     if (!core_reset) begin
-      if (stream_read_enable && stream_read_bank == u_cluster_packer.write_bank) begin
+      if (stream_read_enable && (stream_read_bank == u_cluster_packer.vertex_write_bank || stream_read_bank == u_cluster_packer.index_write_bank)) begin
         $display("ERROR streamer reads the packer's bank in cycle %0d", cycle);
         errors++;
       end
