@@ -233,6 +233,27 @@ module packer_miter (
     .index_ram1_addr (index_ram1_addr), .index_ram1_wdata (index_ram1_wdata)
   );
 
+  // Follow the streamer's count of rows left to read. Its core reset clears
+  // it, and only a handoff raises it, so a bank that the streamer has emptied
+  // stays empty until the packer hands it the next one.
+  logic [6:0] rows_left_before = 7'd0;
+  logic       handoff_before = 1'b0;
+  logic       reset_before = 1'b1;
+
+  always_ff @(posedge clk) begin
+    rows_left_before <= stream_rows_left;
+    handoff_before <= stream_handoff;
+    reset_before <= core_reset;
+  end
+
+  always_comb begin
+    if (reset_before) begin
+      assume (stream_rows_left == 7'd0);
+    end else if (!handoff_before) begin
+      assume (stream_rows_left <= rows_left_before);
+    end
+  end
+
   // Distinguishing condition: an advancing cycle clears the next index row
   // without completing a row, and that row is the oldest waiting one after
   // the edge
@@ -315,6 +336,40 @@ module packer_miter (
                       || u_packer.vertex_bank[u_packer.vertex_tail] == u_packer.part_bank);
   end
 
+  // Check the RAM pairs that have moved to the new bank: the streamer has
+  // emptied its bank, and no row of the old bank is left for that pair. A
+  // part-filled row of the old bank is the youngest row of its ring.
+  logic vertex_moved_banked;
+  logic index_moved_banked;
+  logic vertex_rows_old;
+  logic index_rows_old;
+
+  always_comb begin
+    vertex_moved_banked = !u_packer.part_dirty || u_packer.part_bank == u_packer.alloc_bank;
+    index_moved_banked = (!u_packer.index_dirty || u_packer.index_part_bank == u_packer.alloc_bank)
+                         && (!u_packer.header_valid || u_packer.header_bank == u_packer.alloc_bank);
+    vertex_rows_old = 1'b1;
+    index_rows_old = 1'b1;
+    for (int age = 0; age < 4; age++) begin
+      if (2'(age) < u_packer.vertex_tail - u_packer.vertex_head
+          && u_packer.vertex_bank[u_packer.vertex_head + 2'(age)] != u_packer.alloc_bank) begin
+        vertex_moved_banked = 1'b0;
+      end
+      if (2'(age) < u_packer.index_tail - u_packer.index_head
+          && u_packer.index_bank[u_packer.index_head + 2'(age)] != u_packer.alloc_bank) begin
+        index_moved_banked = 1'b0;
+      end
+      if (2'(age) < u_packer.vertex_tail - u_packer.vertex_head
+          && u_packer.vertex_bank[u_packer.vertex_head + 2'(age)] != u_packer.pack_bank) begin
+        vertex_rows_old = 1'b0;
+      end
+      if (2'(age) < u_packer.index_tail - u_packer.index_head
+          && u_packer.index_bank[u_packer.index_head + 2'(age)] != u_packer.pack_bank) begin
+        index_rows_old = 1'b0;
+      end
+    end
+  end
+
   // Strengthen the induction
   always_comb begin
     if (start == 2'b00 && reset_held) begin
@@ -326,6 +381,22 @@ module packer_miter (
       opens_after_end : assert (ends_followed == '1);
       items_well_formed : assert (items_formed == '1);
       rows_in_banks : assert (index_rows_banked == '1 && vertex_rows_banked == '1 && rows_banked);
+      if (u_packer.vertex_moved || u_packer.index_moved) begin
+        moved_after_stream : assert (u_packer.flip_pending && rows_left_before == 7'd0 && !handoff_before
+                                     && !reset_before);
+      end
+      if (u_packer.vertex_moved) begin
+        vertex_moved_rows : assert (vertex_moved_banked);
+      end
+      if (u_packer.index_moved) begin
+        index_moved_rows : assert (index_moved_banked);
+      end
+      if (u_packer.flip_pending && u_packer.part_dirty && u_packer.part_bank == u_packer.pack_bank) begin
+        vertex_part_youngest : assert (vertex_rows_old);
+      end
+      if (u_packer.flip_pending && u_packer.index_dirty && u_packer.index_part_bank == u_packer.pack_bank) begin
+        index_part_youngest : assert (index_rows_old);
+      end
       if (u_packer.count_valid && u_packer.count_end) begin
         end_between_units : assert (!unit_open);
       end
