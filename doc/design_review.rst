@@ -18,7 +18,13 @@ extracted wires, mode shift's own constraints and ``cfg_clk`` were not part of
 that review. Rows T5 to T7 come from a review, made in the same way, of
 the ECO step that moves the clock buffers above the port registers of
 ``clk`` to a faster flavor (e1df8c4), read against run 9's databases and
-sign-off report without a new timing session.
+sign-off report without a new timing session. Rows U1 and U2 come from a
+review, made in the same way, of release 1.2's bank swap in the cluster
+packer (ee493cf and 63fe31e), in which the two RAM pairs change owner on
+their own. It ran the bench, the latency, sustained and back-half unit
+checks, and a copy of the back-half unit bench with checks of its own at
+every handoff, over about 1,950 random and 87 directed cases at three to five
+lanes, with and without back-pressure and core resets.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +252,24 @@ sign-off report without a new timing session.
        the offsets at both corners on the extracted wires (570dd3f). The
        flow does not stop on a late register, and sign-off judges it.
      - closed by 570dd3f, seen in run 10's final stage (45.0 ps at FF).
+   * - U1
+     - The sink holds the output off, and a flip is made while the streamer
+       still has one row to read. The flip's own lane group and the next one
+       enter compaction, and when no item follows them nothing requests a
+       stall, so their rows wait for the swap with the enable high (3 and 4
+       cycles from compaction to the row write in two random cases). The
+       design before release 1.2 does the same.
+     - low
+     - Not changed. The wait comes only while the sink holds the output off,
+       and the 12-cycle latency is specified without stalls. The sentence
+       that no lane group waits for a swap inside the latency path holds for
+       an always-ready sink.
+     - open; latency check (always-ready sink, 12 cycles worst over 9 cases)
+   * - U2
+     - No run reaches the header stall while a bank flip is pending, and
+       mutant 107 (``header_early`` never cleared by a close) survives the
+       bench since the bank stalls that the bench used to reach are gone.
+     - medium
+     - A check that reaches a header waiting for the index RAM pair to
+       change owner.
+     - see the README's known weaknesses

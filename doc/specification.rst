@@ -463,8 +463,9 @@ first lane group and at most one more enter compaction, and the pipeline then
 stops before the cluster's first row write until the streamer has emptied its
 bank. The rows of the old bank that are still queued do not stop it, because
 the new cluster's rows queue behind them as they would in the same bank. An
-open cluster therefore never reaches the end of a bank, and no lane group
-waits for a swap inside the latency path.
+open cluster therefore never reaches the end of a bank. With an always-ready
+sink no lane group waits for a swap inside the latency path. While the sink
+holds the output off, the two groups let in can wait for it.
 
 Memories
 ========
