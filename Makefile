@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 CHECK_STAGE := 3_3_place
 
-.PHONY: check-latency check-reset-x check-formal function-checks check-pdn check-global-place
+.PHONY: check-latency check-sustained check-back check-reset-x check-formal function-checks check-pdn check-global-place
 .PHONY: all model bench synth floorplan global-place place check-floorplan early signoff-fn picture ci pin-map FORCE
 all: place check-floorplan picture
 
@@ -33,6 +33,13 @@ signoff-fn:
 check-latency:
 	bash tests/latency/run.sh
 
+check-sustained:
+	bash tests/sustained/run.sh
+
+# Back-half unit bench at 4, 3 and 5 lanes
+check-back:
+	bash tests/unit/back_run.sh
+
 check-reset-x:
 	bash tests/reset_x/run.sh
 
@@ -44,6 +51,8 @@ check-formal:
 function-checks:
 	$(MAKE) --no-print-directory signoff-fn
 	$(MAKE) --no-print-directory check-latency
+	$(MAKE) --no-print-directory check-sustained
+	$(MAKE) --no-print-directory check-back
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-formal
 

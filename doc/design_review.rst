@@ -270,6 +270,9 @@ lanes, with and without back-pressure and core resets.
        mutant 107 (``header_early`` never cleared by a close) survives the
        bench since the bank stalls that the bench used to reach are gone.
      - medium
-     - A check that reaches a header waiting for the index RAM pair to
-       change owner.
-     - see the README's known weaknesses
+     - The back-half unit bench gets a case (``header_wait``) of level-0
+       units back to back under limits of 3 vertices and 1 triangle, which
+       holds a header for the index RAM pair that has not yet changed
+       owner while the next cluster closes. Whether the block's front end
+       can send that sequence is not known.
+     - open; ``make check-back`` fails with the mutant at 4 and 3 lanes

@@ -91,6 +91,8 @@ signoff:
 	start check-scan; \
 	start check-scan-broken; \
 	start check-latency; \
+	start check-sustained; \
+	start check-back; \
 	start check-reset-x; \
 	start check-formal; \
 	step signoff-run; \

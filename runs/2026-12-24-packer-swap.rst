@@ -93,3 +93,21 @@ RAM pairs that have moved (no old-bank row left in that pair, and the
 streamer's count 0) and for the part-filled row of the old bank (the
 youngest row of its ring), the condition and the miter prove again, and the
 weakened copy without the bank stall fails its condition task.
+
+Mutant 107 needs a closing lane group to reach compaction in an advancing
+cycle while the header register holds a header for the bank that the index
+RAM pair has not reached. With limits of 3 vertices and 1 triangle and
+level-0 units back to back, the back-half unit bench reaches that. Its new
+case ``header_wait`` passes on the RTL and fails on a copy with the mutant::
+
+    PASS lanes 4 header_wait: latency: 36 groups, largest 1 cycles banks: 15 handed to the streamer, largest 4 rows stall cycles 15, collisions 0
+    FAIL lanes 4 header_wait (exit 0): ERROR beat 28 at cycle 74: cluster 8 differs from the model, got user 3 last 0
+
+It fails at 4 and 3 lanes and passes at 5, where two-row groups add a stall.
+Monitors in copies of the whole-block harness, over about 3,000 runs of 2,000
+triangles (levels 0 to 3, several limits, random, bursty and periodic
+sinks, about 4 million cluster closes), never saw the condition, because
+triangle setup starts a record at most every 4 cycles and the gather rarely
+sends two one-group units back to back after a flip. Whether the block can
+reach it is not known, so mutant 107 stays a survivor of the bench with
+``make check-back`` (now in the function checks) as its test.

@@ -4,7 +4,10 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/back
+# RTL_DIR and BACK_BUILD point the bench at a modified copy of the RTL
+# without touching the project's build folder
+rtl_dir=${RTL_DIR:-rtl}
+build=${BACK_BUILD:-build/back}
 lanes_list=${LANES_LIST:-"4 3 5"}
 only=${1:-}
 failed=0
@@ -42,11 +45,11 @@ for lanes in $lanes_list; do
   fi
 
   # Build the bench
-  echo "building back_tb with $lanes lanes"
+  echo "building back_tb with $lanes lanes from $rtl_dir"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
       -j 3 --top-module back_tb -GLANES="$lanes" -Mdir "$out/obj" -o back_tb \
-      rtl/crack_fixer.sv rtl/triangle_assembler.sv rtl/cluster_packer.sv rtl/cluster_streamer.sv \
-      rtl/clock_gate.sv rtl/sram_64x256.sv tb/models/fakeram7_64x256.sv "$icg_model" \
+      "$rtl_dir"/crack_fixer.sv "$rtl_dir"/triangle_assembler.sv "$rtl_dir"/cluster_packer.sv "$rtl_dir"/cluster_streamer.sv \
+      "$rtl_dir"/clock_gate.sv "$rtl_dir"/sram_64x256.sv tb/models/fakeram7_64x256.sv "$icg_model" \
       tests/unit/back_tb.sv > "$out/build.log" 2>&1; then
     grep -m 5 '%Error' "$out/build.log"
     echo "FAIL build for $lanes lanes, see $out/build.log"

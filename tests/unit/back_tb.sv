@@ -300,6 +300,7 @@ module back_tb;
 
   // Check every beat against the model
   int beats_seen = 0;
+  int clusters_seen = 0;
   int header_cycles [$];
   int header_units [$];
 
@@ -313,7 +314,8 @@ module back_tb;
         $display("ERROR beat %0d beyond the %0d expected at cycle %0d", beats_seen, beat_count, cycle);
         errors++;
       end else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} != beats[beats_seen][514:0]) begin
-        $display("ERROR beat %0d at cycle %0d: got user %0d last %0d", beats_seen, cycle, m_axis_tuser, m_axis_tlast);
+        $display("ERROR beat %0d at cycle %0d: cluster %0d differs from the model, got user %0d last %0d", beats_seen, cycle,
+                 clusters_seen, m_axis_tuser, m_axis_tlast);
         $display("  got      %0128h", m_axis_tdata);
         $display("  expected %0128h user %0d last %0d", beats[beats_seen][511:0], beats[beats_seen][514:513],
                  beats[beats_seen][512]);
@@ -322,6 +324,9 @@ module back_tb;
       if (m_axis_tuser[0]) begin
         header_cycles.push_back(cycle);
         header_units.push_back(int'(m_axis_tdata[256 + 16 +: 5]));
+      end
+      if (beats_seen < beat_count && beats[beats_seen][512]) begin
+        clusters_seen++;
       end
       beats_seen++;
     end

@@ -243,6 +243,20 @@ def build_cases(lanes):
     case.stream([(level, random_edges(case.rng, level), 0) for level in (3, 2, 1, 0, 2, 3)])
     case.end()
     cases.append(case)
+
+    # One-unit clusters back to back behind a bank flip. The streamer is idle,
+    # so the second unit flips the bank, and the header that the third unit
+    # closes waits while the index RAM pair still writes the old bank. The
+    # header that the fourth unit closes cannot then be loaded a cycle early
+    # and must be loaded as that unit is taken.
+    case = Case("header_wait", 19, lanes, 0x0103)
+    case.stream([(2, set(), 0) for _ in range(6)])
+    case.end()
+    for run in range(3):
+        for unit in range(4):
+            case.unit(0, set(), gap=30 if unit == 0 else 0, spread=False)
+        case.end()
+    cases.append(case)
     return cases
 
 

@@ -335,15 +335,22 @@ Open (each failing `signoff` item stands in `signoff/pending`):
 
 Known weaknesses, found by the checks and by reading:
 
-- Two mutants survive the bench (the check passes with them). Mutant 6
+- Four mutants survive the bench (the check passes with them). Mutant 6
   (bit 5 of the limit clamp compare stuck at 1) changes no output, which all
   128 input values show. Mutant 95 (block gather reading rows early)
   changes only the cycle of single refused input beats and the internal
   latency, which the latency check catches and no specified figure holds
-  (runs/2026-12-21-mutants.rst). Mutant 23 also survives the bench, but the
-  formal check proves that it changes no index row write for inputs that
-  keep the packer's protocol; that the gather and assembler keep it is not
-  proved.
+  (runs/2026-12-21-mutants.rst). For mutant 23 the formal check proves that
+  it changes no index row write for inputs that keep the packer's protocol
+  and a streamer whose row count rises only at a handoff; that the gather and
+  assembler keep the protocol is not proved. Mutant 107 (``header_early``
+  never cleared by a close) changes a cluster's header only when a closing
+  lane group reaches compaction while the header register still waits for
+  the index RAM pair to change owner. The back-half unit bench's
+  `header_wait` case reaches that and fails with the mutant at 4 and 3 lanes
+  (not at 5), but runs of the whole block with about 4 million cluster
+  closes never reached it, so whether the block's front end can is not
+  known (runs/2026-12-24-packer-swap.rst).
 - The status age checks cannot reach the 52 ns bound in simulation, because
   the synchronizers' late resolution is not modelled, and TRIANGLE_COUNT's
   age is bounded only loosely from the ports.
@@ -372,8 +379,8 @@ Known weaknesses, found by the checks and by reading:
   swaps inside the incremental global route was avoided by separate
   sessions and no jemalloc, not traced to its cause.
 - The floorplan does not split tie nets; the ECO does, after routing.
-- The unit benches in tests/unit are development benches that `make` does
-  not run.
+- The front-half unit bench in tests/unit is a development bench that
+  `make` does not run.
 
 ## Using the repository
 
@@ -381,12 +388,14 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the model checks, synthesis, the flow through global placement and `signoff --early` on the global-placed database, with the function checks (`signoff` on lock, design, bench, coverage and mutants, then the latency and four-state checks and the mutant 23 proof) beside the whole chain, the power grid's checks beside scan swap and global placement, and the checks of global placement and the floorplan beside the early sign-off |
-| `make signoff` | every stage from synthesis through the ECO to GDS, then the whole `signoff` run beside the hand-off views, the floorplan check and the scan shift simulation on the final database and netlist, the scan simulation on a broken chain (which must fail), the latency and four-state checks and the mutant 23 proof |
+| `make ci` | the model checks, synthesis, the flow through global placement and `signoff --early` on the global-placed database, with the function checks (`signoff` on lock, design, bench, coverage and mutants, then the latency, sustained, back-half unit and four-state checks and the mutant 23 proof) beside the whole chain, the power grid's checks beside scan swap and global placement, and the checks of global placement and the floorplan beside the early sign-off |
+| `make signoff` | every stage from synthesis through the ECO to GDS, then the whole `signoff` run beside the hand-off views, the floorplan check and the scan shift simulation on the final database and netlist, the scan simulation on a broken chain (which must fail), the latency, sustained, back-half unit and four-state checks and the mutant 23 proof |
 | `make model` | the reference model's self-test, and the check that the committed vectors are current |
 | `make bench` | builds the testbench with Verilator and runs its 12 runs |
 | `make signoff-fn` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make check-latency`, `make check-reset-x` | the 12-cycle latency of every lane group, and the four-state reset simulation (Icarus) |
+| `make check-sustained` | one batch of 100,000 triangles of levels 1 and 2 for each of three draws, with both streams always ready: every cluster equal to the model's, and `s_axis_tready` high from the first descriptor to the last block |
+| `make check-back` | the back-half unit bench (crack fixer, assembler, packer and streamer) at 4, 3 and 5 lanes against the model's vectors, with its ring, bank and latency checks |
 | `make check-formal` | the proof (SymbiYosys) that mutant 23 changes no index row write, and its runs on a copy with a weakened stall, which must fail |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages into `build/flow/` |
 | `make check-pdn`, `make check-global-place` | the supply checks of the power grid, and the constraint, supply and macro checks of global placement, each on its saved database (`make floorplan`, `make global-place` and `make place` run them too) |
