@@ -102,13 +102,13 @@ proc repair_and_reroute {} {
   # Move the clock leaf buffers that stand far from their registers
   move_far_leaves 10
 
-  # Legalize the new and resized cells around the others
-  # Unchanged cells are locked for this, so that only the new and resized cells move and few
-  # nets lose their wires.
+  # Legalize the new, resized and moved cells around the others
+  # Unchanged cells are locked for this, so that only those cells move and few nets lose their
+  # wires. A flavor swap keeps a cell unchanged, and a moved leaf buffer is not.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex [cell_layout $inst] 0]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_layout $inst]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
