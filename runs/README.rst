@@ -34,6 +34,7 @@ Back end, run 6   6_final    +5.8      0         +4.2       0         0    17,27
 Back end, run 9   6_final    +12.7     0         +3.3       0         0    17,054     da9510b
 Back end, run 10  6_final    -1.0      -0.001    +3.8       0         0    17,055     570dd3f
 Back end, run 11  6_final    +20.4     0         +3.8       0         0    16,860     1fffc95
+Back end, run 12  6_final    +22.9     0         +3.4       0         0    16,583     b67a5a6
 ================  =========  ========  ========  =========  ========  ===  =========  ==============
 
 Run 2 was made from a working tree with RTL edits, part of which cab26ba
@@ -83,3 +84,10 @@ Back-end run 11 rebuilds release 1.1's RTL from an empty build folder with
 the SRAM clock copies off the tree's trunk nets and the ECO's reroute retry,
 at 1fffc95 (runs/2026-12-23-backend-11.rst). Its figures at 6_final are the
 final stage's own.
+
+Back-end run 12 is release 1.2's run: the RTL with the cluster packer's new
+bank swap and the bounded handshake paths, from an empty build folder in a
+clean clone at 8 threads, with stages before the ECO at 63fe31e and the ECO
+at b67a5a6 (runs/2026-12-24-backend-12.rst). Its figures at 6_final are
+those of the whole ``signoff`` run on its GDS. The packer change is recorded
+in Packer bank swap, 2026-12-24.

@@ -12,81 +12,51 @@ one flat ASAP7 block with nine SRAM macros, timed at 909 ps (1.1 GHz) at SS,
 
 ![Final layout, cells colored by unit](runs/final.png)
 
-**The block is not signed off.** Release 1.1 is back-end run 9
-(runs/2026-12-22-backend-9.rst): the RTL with three new clock gates and a
-clock tree that keeps its low-duty gates above their own subtrees, taken
-from synthesis to GDS by `make signoff` at 8 threads. Its standard cells
-draw 45.69 mW on the sustained workload at TT, against 55.06 mW in release
-1.0 and the 47.0 mW aimed at. `signoff` on its GDS passes every check but
-two: setup +12.7 ps at SS, hold +3.3 ps at FF, no slew, capacitance or
-router miss, DRC and LVS clean, and gatesim bit-exact on the final netlist.
-clocks fails on port skew: 191 of the 822 port registers of `clk` lie more
-than 45.45 ps from the mean clock arrival at SS (worst +57.6 ps, the input
-stream's registers), a miss of this release that stands in
-`signoff/pending`. rtl stays open as a fault of the check, as in 1.0. The
-figures below come from run 9's whole `signoff` run with `--record`, made at
-da9510b, unless marked 1.0.
+**The block is not signed off.** Release 1.2 is back-end run 12
+(runs/2026-12-24-backend-12.rst), taken from synthesis to GDS at 8 threads
+and signed off by one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of
+b67a5a6 in that run's clone. Its `signoff` run ends in SIGNOFF OPEN with only
+rtl open, a fault of the check listed in `signoff/pending`: setup +22.9 ps at
+SS, hold +3.4 ps at FF, port registers within 36.2 ps of the mean clock
+arrival, no slew, capacitance or router miss, DRC and LVS clean, gatesim
+bit-exact on the final netlist, and 45.26 mW of standard-cell power on the
+workload. Every own check passed in the same `make signoff`. The figures
+below come from that run unless marked otherwise. The stage scripts of this
+commit are b67a5a6's.
 
-Back-end run 10 (runs/2026-12-23-backend-10.rst), made after the release at
-570dd3f, took run 9's routed database through an ECO that moves the clock
-buffers above the late port registers to a faster flavor. It passes port
-skew at every corner (45.0 ps at FF against 45.45 ps) but misses setup at SS
-by 1.0 ps on one input path, so its `signoff` run ends in SIGNOFF FAIL. The
-cause of that miss is fixed in bf404de, which has not run yet.
+## Release 1.2
 
-Back-end run 11 (runs/2026-12-23-backend-11.rst) rebuilt release 1.1's RTL
-from an empty build folder with the scripts of 1fffc95. Its tree stage
-keeps the SRAM clock copies off the trunk nets, and its ECO reads the
-extracted wires ahead of the constraints. Its `signoff` run, on the pending
-list of 30f41a4, ends in SIGNOFF OPEN with only rtl open: port skew passes
-at every corner (39.8 ps at SS, 39.3 ps at FF), setup is +20.4 ps at SS,
-hold +3.8 ps at FF, and `cell_power_mw` 45.55 mW. A `make signoff` of
-152159b on run 11's build folder, with every stage current, gave the same
-verdict with every own check passing (33 min). Run 11 is not a release.
-The views, the integration guide and runs/signoff.csv remain run 9's.
+Release 1.2 is the commit tagged `v1.2`. It mends two faults of release
+1.1, in the same outline, pins, clock and rates. Release 1.1 is the commit
+tagged `v1.1`.
 
-## After release 1.1
-
-Back-end run 10 changes only the ECO stage. Its swap search finds the
-registers that the stream, scan and reset ports reach through logic, and
-moves the buffers on their clock paths to a faster flavor, nearest the
-register first, until each lies within 40 ps of the mean clock latency at
-both corners (flow/port_clocks.tcl). The final stage reports the offsets
-again. Run 9's worst port register (`u_record_decoder/beat_data[73]`) was
-late because one tree net, `clknet_3_2_0_clk_regs`, carries 111 um of wire
-to eight loads with the west branch at its far end: 90.7 ps at SS and 74.8
-ps at FF into `clkbuf_5_10_0_clk_regs`, against about 25 and 17 ps for the
-other stages. Rows T5 to T7 of doc/design_review.rst review the step.
-
-| Figure | Run 9 (release 1.1) | Run 10 | Run 11 |
-|---|---|---|---|
-| Port registers from the mean, SS and FF | 57.6 and 56.5 ps (miss) | 24.2 and 45.0 ps | 39.8 and 39.3 ps |
-| Setup at SS | +12.7 ps | -1.0 ps, `s_axis_tuser[1]` to `u_record_decoder/s_axis_tready` (miss) | +20.4 ps |
-| Hold at FF and TT | +3.3 and +7.8 ps | +3.8 and +13.1 ps | +3.8 and +8.7 ps |
-| Clock skew (signoff) | 102.4 ps | 94.8 ps | 95.4 ps |
-| `cell_power_mw` | 45.69 mW | 45.74 mW | 45.55 mW |
-| Hold buffers | 11,584 | 11,590 | 8,968 |
-| Verdict | OPEN (port skew and rtl listed) | FAIL (setup) | OPEN (rtl listed) |
-
-Run 11 moves the fix into the tree stage. The tree builder balances the
-tree before the SRAM clock pins are hung on it, and run 9's stage then put
-four SRAM clock copies on `clknet_3_2_0_clk_regs`, doubling its loads. Now
-the copies that share a trunk net hang on a copy of that net's driver
-(`separate_sram_branches` in flow/macro_clocks.tcl), so the trunk keeps the
-tree builder's loads. On the routed wires the port registers then lay
-within 44.1 ps (SS) and 39.2 ps (FF) of the mean before the ECO, which
-needed a single flavor swap. The same run showed that the ECO's router can
-stop on a pin without access (DRT-1231) on a net that the repair did not
-touch. The ECO then runs the repair again with that net rerouted.
-
-The setup miss comes from the flow, not from the swaps alone. The
-constraints take the register nearest the mean clock arrival as the ports'
-reference pin, on the wires that the session holds when it reads them. The
-ECO read them ahead of the extracted wires, took another register than
-sign-off and saw +11.3 ps on the path. Since bf404de its search and repair
-sessions read the wires first, which shows -0.5 ps on the swapped database.
-The fix of the wire itself belongs in the clock-tree stage, which needs a
-full run from the tree on (about 6 h 30 min).
+- Small triangles of mixed levels go through at one every 4 cycles. In
+  release 1.1 almost every cluster moved to the other bank with an
+  always-ready sink, and the bank swap waited for both cluster RAM pairs
+  while the next cluster's third lane group was held, so triangle setup lost
+  a cycle now and then, and `s_axis_tready` fell after 16,192 to 58,871
+  triangles of a long batch. Each RAM pair now changes owner on its own once
+  its old rows are written and the streamer has emptied its bank, and the
+  ring estimates count the row that the swap writes. `make check-sustained`
+  runs three batches of 100,000 triangles of levels 1 and 2 with no stall
+  request and `s_axis_tready` high throughout, and the locked bench gives
+  `small_triangle_cycles` 4.000 and `alternating_pair_cycles` 14.000
+  (runs/2026-12-24-packer-swap.rst). Review rows U1 and U2 of
+  doc/design_review.rst cover the change.
+- The status age and limit bounds of the interface description hold on the
+  layout. The constraints bound the path from each request and acknowledge
+  flip-flop of both crossings to the first stage of its synchronizer to
+  182 ps, half of Tf - 4 Tc, and the final stage reports the four paths. In
+  run 12 they have 55.0 to 66.2 ps of slack at SS and 117.2 to 121.6 ps at
+  FF.
+- The interface description and the specification close the gaps that a
+  driver or testbench writer had to guess at, and correct the statements
+  that the block did not keep.
+- The flow's ECO legalizes a clock leaf buffer that it moves, and reruns its
+  repair and route when the router stops on a pin without access (DRT-1231),
+  which happened once in run 11 and once in run 12. The tree stage keeps the
+  SRAM clock copies off the register tree's trunk nets, which took the port
+  registers from 57.6 ps (release 1.1, a miss) to 36.2 ps.
 
 ## Release 1.1
 
@@ -130,8 +100,7 @@ Missed or worse in 1.1, each listed:
 
 - Port skew (above). The timing views carry each register's own clock
   arrival, and every port group of the views check meets its budget at SS
-  and FF. Back-end run 10 passes it, and misses setup instead (above), so
-  `signoff/pending` now lists that run's setup miss.
+  and FF. Release 1.2 passes it.
 - Clock skew over the registers and SRAMs is 135.7 ps at SS (clock report)
   and 102.4 ps in `signoff`, against 76.5 ps in 1.0 and 60 ps aimed at, and
   the tree stage's hold repair added 8,816 buffers: 11,584 hold buffers in
@@ -207,48 +176,45 @@ integrator would. The block is released with rtl open, as above.
 ## Targets and results
 
 Timing figures rest on the typical-only SRAM views, so they are estimates.
-"signoff, run 9" is the whole `signoff` run with `--record` on the GDS of
-back-end run 9, release 1.1's run (runs/2026-12-22-backend-9.rst); "run 6"
-is release 1.0's (runs/2026-12-21-backend-6.rst).
+"signoff, run 12" is the whole `signoff` run with `--record` on the GDS of
+back-end run 12, release 1.2's run (runs/2026-12-24-backend-12.rst); "run 9"
+is release 1.1's (runs/2026-12-22-backend-9.rst).
 
-| Target | Specification | Result, release 1.1 | Release 1.0 | Source |
+| Target | Specification | Result, release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +12.7 ps; +111.7 ps at TT, +147.1 ps at FF | +5.8 ps | signoff, run 9 |
-| Hold at FF and TT | 8 ps uncertainty | worst slack +3.3 ps at FF, +7.8 ps at TT, +11.3 ps at SS | +4.2 ps at FF | signoff, run 9 |
-| Slew and capacitance | Liberty's limits | no pin over; worst slew 303.3 ps of 320 at SS, worst load 14.83 fF of 23.04 | no pin over | signoff, run 9 |
-| Clock tree | clock-pin slew 60 ps at TT, port registers within 45.45 ps of the mean | 36.6 ps at TT; port registers up to 57.6 ps from the mean at SS, 191 of 822 over (missed, pending) | 58.8 ps; 25.9 ps | signoff, run 9 |
-| Clock skew and hold buffers | 60 ps at SS, well under 3,000 hold buffers (own aims) | 102.4 ps in signoff, 135.7 ps over registers and SRAMs in the clock report (missed); 11,584 hold buffers (missed) | 76.5 ps; 2,925 | signoff and clock report, run 9 |
-| Standard-cell power | at most 47.0 mW on the sustained workload at TT (goal of release 1.1) | 45.69 mW | 55.07 mW | signoff, run 9 |
-| Power | estimate on the sustained workload | 98.81 mW at TT, of which SRAMs 53.13 mW (Liberty 28.13 and the specification's 25) | 108.22 mW | signoff, run 9 |
-| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 108,477 after synthesis, 120,364 placed | 110,351; 119,984 | signoff, run 9 |
-| SLVT share | at most 25% of cells | 16.1% (19,292 of 120,046 cells) on the final database | 19.5% | floorplan check, run 9, 6_final |
-| Outline | die 58,380 to 58,620 um2, 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (58,498 um2, 1.601:1), 46.88% | same die, 47.07% | floorplan check, run 9 |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | no cell, row or M1 to M4 wire inside | same | floorplan check, run 9, 6_final |
-| Pins, macros | pins by edge and at release 1.0's positions, macros turned as planned, stacked SRAMs apart | 894 pins on their edges and on the pin map, 9 macros as planned, 0.048 um between stacked SRAMs | same | floorplan check, run 9 |
-| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 800,487 um, no violation, no open, no short | 857,273 um | signoff, run 9 |
-| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules) on the 124 of 620 windows that the check draws; LVS clean | same; 261 of 620 windows over three draws | signoff, run 9 |
-| Static IR drop | 3% per rail | 0.80% on VDD, 1.13% on VSS, at the workload's power, fed over the M9 pins | 0.85%, 0.74% | signoff, run 9 |
-| Level-3 block rate | at most 12 cycles a block | 12.000 | 12.000 | signoff bench, run 9 |
-| Small-triangle rate | at most 4 cycles a triangle | 3.929 | 3.929 | signoff bench, run 9 |
-| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 15.000 | 15.000 | signoff bench, run 9 |
-| Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | 12 | latency check, run 9 |
-| Bit-exact clusters | every beat equal to the model's | every bench run, sustained workload included, on the RTL and on the synthesized and final netlists (gatesim, 24 of 24) | same | signoff, run 9 |
-| Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation; every count read in traffic checked | same | specification, Status age; bench |
-| Four-state reset | no control output unknown after a reset | 0 unknown in 1,654 edges | same | four-state check, run 9 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20; mutant 23 proved harmless | same | signoff mutants and formal check, run 9 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusion | same | signoff, run 9 |
-| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all outputs equal) | same | signoff, run 9 |
-| Scan | 16 chains, full scan | 14,927 scan flip-flops in 16 chains; the shift simulation passed 256 bits through every chain of the final netlist, and failed on a broken one (260 errors) | same | scan check, run 9, 6_final |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 9's final database; every port group meets its budget at SS and FF, none more than 0.5 ps more optimistic than the flat netlist | same | views check, run 9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (lock not applicable in the clone), record 19 of 19; rtl (a fault of the check) and clocks (port skew, a miss of 1.1) open and pending; the project's own checks pass except that `make signoff` stopped at the sign-off step before the pending row was added | SIGNOFF OPEN (rtl) | `signoff run` at 6814eb0 on run 9's GDS |
+| Setup at SS, 0.63 V, 100 C | 909 ps (1.1 GHz), 27 ps uncertainty, 5% OCV | worst slack +22.9 ps; +95.4 ps at TT, +117.2 ps at FF | +12.7 ps | signoff, run 12 |
+| Hold at FF and TT | 8 ps uncertainty | worst slack +3.4 ps at FF, +9.3 ps at TT, +14.0 ps at SS | +3.3 ps at FF | signoff, run 12 |
+| Slew and capacitance | Liberty's limits | no pin over; worst slew 277.6 ps of 320 at FF, worst load 14.12 fF of 23.04 | no pin over | signoff, run 12 |
+| Clock tree | clock-pin slew 60 ps at TT, port registers within 45.45 ps of the mean | 40.3 ps at TT; port registers within 36.2 ps at SS, 30.3 ps at TT, 26.9 ps at FF | 36.6 ps; 57.6 ps (missed) | signoff, run 12 |
+| Clock skew and hold buffers | 60 ps at SS, well under 3,000 hold buffers (own aims) | 87.0 ps in signoff (missed); 6,960 hold buffers (missed) | 102.4 ps; 11,584 | signoff and power breakdown, run 12 |
+| Handshake paths | status age and limit bounds with one late resolution per crossing | the four paths to their first synchronizer stage within 182 ps: slack +55.0 to +66.2 ps at SS, +117.2 to +121.6 ps at FF | bounded to 909 ps only | final stage and signoff, run 12 |
+| Standard-cell power | at most 47.0 mW on the sustained workload at TT (goal of release 1.1) | 45.26 mW | 45.69 mW | signoff, run 12 |
+| Power | estimate on the sustained workload | 98.38 mW at TT, of which SRAMs 53.12 mW | 98.81 mW | signoff, run 12 |
+| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000) | 109,675 after synthesis, 116,739 placed | 108,477; 120,364 | signoff, run 12 |
+| Outline | die 58,380 to 58,620 um2, 1.6:1 at 47% starting utilization | die 306.018 x 191.160 um (58,498 um2, 1.601:1), 50.96% utilization at the end | same die | signoff, run 12 |
+| Keep-out, pins, macros | 24 x 24 um keep-out; pins by edge and at release 1.0's positions; macros as planned | floorplan check passed on the final database | same | floorplan check, run 12, 6_final |
+| Routing | signals M1 to M7, power on M8 and M9; clean | M2 to M7, 773,000 um, no violation, no open, no short | 800,487 um | signoff, run 12 |
+| DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules) on the windows that the check draws; LVS clean | same | signoff, run 12 |
+| Static IR drop | 3% per rail | 0.76% on VDD, 1.04% on VSS, at the workload's power, fed over the M9 pins | 0.80%, 1.13% | signoff, run 12 |
+| Level-3 block rate | at most 12 cycles a block | 12.000 | 12.000 | signoff bench, run 12 |
+| Small-triangle rate | at most 4 cycles a triangle | 4.000 in the bench; 4.0000 input cycles a triangle over three batches of 100,000 with `s_axis_tready` always high | 4.009 with the present bench (missed); `s_axis_tready` fell after 16,192 to 58,871 triangles | signoff bench and sustained check, run 12 |
+| Long and short clusters alternating | at most 16 cycles a pair (own goal) | 14.000 | 15.000 | signoff bench, run 12 |
+| Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | 12 | latency check, run 12 |
+| Bit-exact clusters | every beat equal to the model's | every bench run on the RTL and on the synthesized and final netlists (gatesim), and every cluster of the sustained check | same | signoff and sustained check, run 12 |
+| Status age | 13 `cfg_clk` cycles at most | at most 12 cycles and one `clk` cycle (48.9 ns) by derivation, with the handshake paths as bounded; every count read in traffic checked | same derivation, paths not bounded | specification, Status age; bench |
+| Four-state reset | no control output unknown after a reset | passed | same | four-state check, run 12 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20; mutant 23 proved harmless, mutant 107 caught by the back-half unit bench | 28 of 30, 19 of 20 | signoff mutants, formal check and back-half unit bench, run 12 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches, no exclusion | 99.2%, 98.3% | signoff, run 12 |
+| Netlist | equal to the synthesized one and to the RTL | equiv, gatesim, size and structure pass; rtl open (745 registers differ, all outputs equal) | same | signoff, run 12 |
+| Scan | 16 chains, full scan | 14,929 scan flip-flops in 16 chains; the shift simulation passed through every chain of the final netlist, and failed on a broken one (260 errors) | 14,927 | scan check, run 12, 6_final |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode | written and read back by `make views` on run 12's final database (doc/integration.rst) | run 9's | views check, run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but rtl (a fault of the check, pending); the project's own checks pass (`signoff: 12 passed, 0 failed`) | SIGNOFF OPEN (rtl and port skew) | `make signoff` of b67a5a6 on run 12 |
 
 ## Status
 
-Figures come from back-end run 9 (runs/2026-12-22-backend-9.rst), release
-1.1's run, and the whole `signoff` run on its GDS, unless marked as release
-1.0's run 6, as back-end run 10 (570dd3f, runs/2026-12-23-backend-10.rst) or
-as back-end run 11 (1fffc95, runs/2026-12-23-backend-11.rst). The stage
-scripts of this commit are run 11's.
+Figures come from back-end run 12 (runs/2026-12-24-backend-12.rst), release
+1.2's run, and the `make signoff` of b67a5a6 on it, unless marked as another
+run. The stage scripts of this commit are b67a5a6's.
 Earlier runs are in runs/README.rst. The CI figures come from the clean-clone rehearsals of
 3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
 
@@ -272,29 +238,32 @@ Closed:
   machine), whose report equals run 6's in every figure. The last
   `make signoff` of release 1.0 (8a02658, 30 min with every stage current,
   peak 12.9 GB) ended in SIGNOFF OPEN with only rtl open. Release 1.1's
-  `make signoff` needed about 8 h from an empty folder (run 9). Run 11's
-  took 5 h 34 min at a peak of 38.7 GB on the machine of that run, 43 minutes
-  of which went to an ECO attempt that stopped on DRT-1231.
+  `make signoff` needed about 8 h from an empty folder (run 9). Release
+  1.2's run 12 took about 4 h 40 min from an empty folder to its sign-off
+  verdict at a peak of 38.3 GB, including one failed ECO attempt of 7
+  minutes and one DRT-1231 retry inside the ECO.
 - Timing on the extracted wires: setup, hold, slew and capacitance met at
   every corner in both modes. A slew margin of 30% and a port hold margin at
   the global route, and one flavor swap in the ECO, closed the misses of
   run 4 (setup -10.5 ps, hold -3.6 ps, 11 slew pins) without rerouting.
 - Clock tree: one tree, the 26 low-duty gates above their own subtrees and
   the other gates at its leaves, the SRAMs three stages above their leaf and
-  the far leaf buffers moved; clock-pin slew 36.6 ps at TT (run 9).
+  the far leaf buffers moved; clock-pin slew 40.3 ps at TT (run 12).
 - Routing: a gap of one M4 pitch between stacked SRAMs cleared the last
   violations; run 6 routed clean in 1 h 28 min at 8 threads, on a machine
   that runs the router's passes in about half the time of run 3's (3 h 23
   min).
 - Power grid: the flow's estimate and `signoff`'s figure are reconciled in
-  runs/2026-12-21-power-grid.rst; `signoff` gives 0.80% and 1.13% (run 9).
-- Standard-cell power 45.69 mW on the workload, the goal of release 1.1
-  (runs/2026-12-23-power-breakdown-1.1.rst).
+  runs/2026-12-21-power-grid.rst; `signoff` gives 0.76% and 1.04% (run 12).
+- Standard-cell power 45.26 mW on the workload (run 12), within the goal of
+  release 1.1 (runs/2026-12-23-power-breakdown-1.1.rst for the method).
 - Mutants: mutant 23 is proved to change no index row write under the
-  packer's input protocol (tests/formal, `make check-formal`), and its
-  proof fails on a packer with a weakened stall.
+  packer's input protocol and the streamer's row count (tests/formal,
+  `make check-formal`), and its proof fails on a packer with a weakened
+  stall. Mutant 107 fails the back-half unit bench (`make check-back`).
 - Hand-off views and their check as an integrator would read them, from
-  run 9; the integration guide's timing figures are run 9's. Since release
+  run 12; the integration guide's figures are run 12's where run 12
+  measured them. Since release
   1.0.1 the models match the flat netlist port by port, and mode shift is
   timed from the views.
 - CI: `make ci` passed on a clean clone of 3bc2ff9 in 14 minutes 52
@@ -314,24 +283,16 @@ Open (each failing `signoff` item stands in `signoff/pending`):
   listed as a fault of the check, with rtl on the placed database, equiv and
   gatesim standing in. Listing the 26 registers that synthesis removes as
   retimed left the same 745 on the stitched and final databases. Retried
-  with signoff 1.6d on run 11's stitched and final databases, it fails with
-  the same 745.
-- Port skew of release 1.1: 191 of 822 port registers of `clk` more than
-  45.45 ps from the mean clock arrival at SS, worst +57.6 ps on the input
-  stream's registers (runs/2026-12-22-backend-9.rst, Sign-off). Run 11
-  passes it at every corner (39.8 ps at SS, 39.3 ps at FF), but is not a
-  release yet: its views, the integration guide's figures, runs/signoff.csv
-  and a tag are still to come from one `make signoff` of the release commit.
-- Clock skew: 95.4 ps in `signoff` and 136.5 ps over the registers and
-  SRAMs in the clock report at SS (run 11), against the 60 ps aimed at (an
-  own aim); 8,968 hold buffers (11,584 in run 9) against well under 3,000
-  aimed at.
-- The router's peak memory is 39.0 GB in detailed routing and 38.7 GB in the
-  ECO's reroute of 322 nets (run 9), and 38.7 GB and 38.3 GB in run 11,
-  against the 32 GB aimed at.
+  with signoff 1.6d on run 12's final database, it fails with the same 745.
+- Clock skew: 87.0 ps in `signoff` at SS (run 12), against the 60 ps aimed
+  at (an own aim); 6,960 hold buffers against well under 3,000 aimed at.
+- The router's peak memory is 38.3 GB in detailed routing and 38.0 GB in the
+  ECO's reroute (run 12), against the 32 GB aimed at.
 - The plan's size was 50,000 cells; the design has about 110,000. The
   specification is corrected, and `LANES` = 4 is the only count that meets
   both rates (runs/2026-12-20-sizing.rst).
+- Review row T6 (SRAM input hold at TT) and U1 (held-off lane groups
+  waiting for a swap) are open.
 
 Known weaknesses, found by the checks and by reading:
 
@@ -354,14 +315,14 @@ Known weaknesses, found by the checks and by reading:
 - The status age checks cannot reach the 52 ns bound in simulation, because
   the synchronizers' late resolution is not modelled, and TRIANGLE_COUNT's
   age is bounded only loosely from the ports.
-- The setup slack at SS is only +12.7 ps in release 1.1 (+20.4 ps in run
-  11, +5.8 ps in 1.0), a known risk of the requirements.
+- The setup slack at SS is only +22.9 ps in release 1.2 (+12.7 ps in 1.1,
+  +5.8 ps in 1.0), a known risk of the requirements.
 - The detailed router's first pass leaves about 35,000 violations, two
   thirds of them end-of-line keep-outs on M2 at the cell pins, so pin access
   in the densest rows, not the cell count, sets its time.
-- At the flow's default activity the static drop is 3.94% on VDD and 3.95%
-  on VSS at SS in back-end run 11, over the 3% limit. At the workload's
-  activity `signoff` gives 0.80% and 1.13% in run 9.
+- At the flow's default activity the static drop is 3.79% on VDD and 3.59%
+  on VSS at SS in back-end run 12, over the 3% limit. At the workload's
+  activity `signoff` gives 0.76% and 1.04%.
 - The SRAMs are empty in the GDS (their views are abstracts), so the DRC
   deck cannot see their insides.
 - The timing models give an output one clock-to-output arc for setup and
@@ -372,10 +333,11 @@ Known weaknesses, found by the checks and by reading:
 - The drc check has run the deck on 261 of the die's 620 windows over three
   draws; the others have not been checked.
 - The ECO's detailed route takes up every worker region of the block in
-  each pass: 322 nets took 56 minutes in run 9. In run 11 it stopped once on
-  a pin without access (DRT-1231) on a scan-enable net that the repair had
-  not touched; the ECO now repeats the repair with that net rerouted, which
-  routed clean, but why the pin lost its access was not found. Its crash after flavor
+  each pass: 346 nets took about 40 minutes in run 12. In runs 11 and 12 it
+  stopped once on a pin without access (DRT-1231) on a scan-enable net that
+  the repair had not touched; the ECO repeats the repair with that net
+  rerouted, which routed clean both times, but why the pin lost its access
+  was not found. Its crash after flavor
   swaps inside the incremental global route was avoided by separate
   sessions and no jemalloc, not traced to its cause.
 - The floorplan does not split tie nets; the ECO does, after routing.
@@ -412,14 +374,13 @@ The test command is `make ci`, which `.ci/run` calls.
 `build/` holds every result and is never committed. A stage is rebuilt when
 the hash of its inputs changes, not their dates. All runs use 8 threads
 unless `NUM_CORES` is given, and repeat exactly at a fixed thread count.
-The stages of back-end run 9 (release 1.1) took, at 8 threads: synthesis
-6 minutes, floorplan to PDN 1, scan swap and the timing-driven global
-placement 41, detailed placement with its checks 15, scan stitching 7, the
-clock tree 14, global routing 1 h 40 min, detailed routing 2 h 4 min at a
-peak of 39.0 GB, the ECO 1 h 31 min (its reroute peaks at 38.7 GB), the
-final stage and the GDS 2, and the views, own checks and whole `signoff`
-run 55 (`-j 8`). One `make signoff` from a clean checkout therefore takes
-about 8 h. Do not run it beside another routing run: each router needs up
+The stages of back-end run 12 (release 1.2) took, at 8 threads: synthesis
+to detailed placement about 55 minutes, scan stitching and the clock tree
+16, global routing 35, detailed routing 1 h 7 min at a peak of 38.3 GB, the
+ECO about 1 h 10 min with one retry (its reroute peaks at 38.0 GB), the
+final stage and the GDS 8, and the views, own checks and whole `signoff`
+run 35 (`-j 8`). One `make signoff` from a clean checkout therefore takes
+about 4 h 30 min on this machine. Do not run it beside another routing run: each router needs up
 to 40 GB.
 
 The project needs these tools, all installed on the machine and checked by
