@@ -9,20 +9,16 @@ configured through a four-phase register port on its north edge. What the
 ports do is in the interface description. This guide covers what you need to
 place, power, clock and time the block at the chip level.
 
-The views are those of release 1.1. They come from the final database of
-back-end run 9 (runs/2026-12-22-backend-9.rst), which is not signed off, and
-were written by ``make views`` in that run's ``make signoff``. The sign-off
-run on its GDS fails two checks: clocks, because 191 of the 822 port
-registers of ``clk`` lie more than 45.45 ps from the mean clock arrival (up
-to 57.6 ps at SS, a miss of release 1.1 listed in the pending list), and
-rtl, which finds 745 registers whose next state differs from the RTL while it
-proves all outputs equal, and which stands in the pending list as a fault of
-the check. A figure marked "run 9" was measured on that database, mostly by
-``make views`` and its check, and one marked "sign-off, run 9" comes from the
-sign-off run on its GDS. A figure marked "run 6" is release 1.0's and was not
-measured again; the pins are held to release 1.0's positions by the
-floorplan check, which passed on run 9's final database. Every timing figure
-rests on the typical-only SRAM views, so it is an estimate.
+The views are those of release 1.2. They come from the final database of
+back-end run 12 (runs/2026-12-24-backend-12.rst), which is not signed off,
+and were written by ``make views`` of that database. The sign-off run on its
+GDS passes every check that applies but rtl, which finds 745 registers whose
+next state differs from the RTL while it proves all outputs equal, and which
+stands in the pending list as a fault of the check. A figure marked "run 12"
+was measured on that database, mostly by ``make views`` and its check, and
+one marked "sign-off, run 12" comes from the sign-off run on its GDS. A
+figure marked "run 6" is release 1.0's and was not measured again. Every
+timing figure rests on the typical-only SRAM views, so it is an estimate.
 
 Views
 =====
@@ -58,15 +54,15 @@ M5. Coordinates are from the lower left corner of the block in R0.
 ============================  =====  =====  ====  ====================  ===========  ======
 Interface                     Edge   Layer  Pins  Span (um)             Pitch (um)   Source
 ============================  =====  =====  ====  ====================  ===========  ======
-input stream (``s_axis_*``)   west   M6     261   y 119.184 to 179.088  0.128        run 6
-output stream (``m_axis_*``)  east   M6     517   y 42.128 to 113.808   0.128        run 6
-register port (``cfg_*``)     north  M5     79    x 165.804 to 305.196  0.096        run 6
-clocks, resets and scan       north  M5     37    x 1.980 to 274.092    0.816 least  run 6
+input stream (``s_axis_*``)   west   M6     261   y 119.184 to 179.088  0.128        run 12
+output stream (``m_axis_*``)  east   M6     517   y 42.128 to 113.808   0.128        run 12
+register port (``cfg_*``)     north  M5     79    x 165.804 to 305.196  0.096        run 12
+clocks, resets and scan       north  M5     37    x 1.980 to 274.092    0.816 least  run 12
 ============================  =====  =====  ====  ====================  ===========  ======
 
 Along the north edge, ``clk`` is at x = 266.796 um, ``cfg_clk`` at
 189.996 um, ``rst_n`` at 199.020 um, ``cfg_rst_n`` at 187.884 um and
-``scan_en`` at 170.700 um (pin centers, run 9). Every M5 pin center lies on
+``scan_en`` at 170.700 um (pin centers, run 12). Every M5 pin center lies on
 x = 0.012 + n x 0.048 um and every M6 pin center on y = 0.016 + n x 0.064 um,
 the platform's track grids, so in R0 the pins are on your tracks when the
 block's origin is on a multiple of 0.048 um in x and 0.064 um in y.
@@ -110,10 +106,10 @@ each strap.
 =====  ==========  ===  ======  ======  =======  ============================  ======
 Layer  Direction   Net  Straps  Width   Pitch    First strap, extent           Source
 =====  ==========  ===  ======  ======  =======  ============================  ======
-M9     vertical    VSS  28      1.6 um  10.8 um  x = 2.28, y 1.071 to 190.089  run 9
-M9     vertical    VDD  28      1.6 um  10.8 um  x = 4.28, y 1.071 to 190.089  run 9
-M8     horizontal  VSS  18      1.6 um  10.8 um  y = 2.28, x 1.080 to 304.938  run 9
-M8     horizontal  VDD  18      1.6 um  10.8 um  y = 4.28, x 1.080 to 304.938  run 9
+M9     vertical    VSS  28      1.6 um  10.8 um  x = 2.28, y 1.071 to 190.089  run 12
+M9     vertical    VDD  28      1.6 um  10.8 um  x = 4.28, y 1.071 to 190.089  run 12
+M8     horizontal  VSS  18      1.6 um  10.8 um  y = 2.28, x 1.080 to 304.938  run 12
+M8     horizontal  VDD  18      1.6 um  10.8 um  y = 4.28, x 1.080 to 304.938  run 12
 =====  ==========  ===  ======  ======  =======  ============================  ======
 
 The straps stop 1.08 um inside the outline, and the abstract blocks M8 and M9
@@ -123,15 +119,15 @@ through V9 from straps on the Pad layer that cross the block, with vias at
 each crossing of the same net along the whole strap. Run your M8 and M9 around
 the block, not over it.
 
-The static drop inside the block was 0.80% on VDD and 1.13% on VSS
-(sign-off, run 9), with the supply fed over every M9 pin shape. Because the
-drops of block and chip add, your grid has 2.20% on VDD and 1.87% on VSS left
+The static drop inside the block was 0.76% on VDD and 1.04% on VSS
+(sign-off, run 12), with the supply fed over every M9 pin shape. Because the
+drops of block and chip add, your grid has 2.24% on VDD and 1.96% on VSS left
 of the 3% per rail, from the bump to the block's M9 pins. The block's figure
 holds only if you feed every M9 strap along its length, so count it as a
 lower bound. The flow's own estimate at its default switching activity was
-4.22% on VDD and 4.34% on VSS (run 6), so the figure depends on the activity
-assumed. The block draws 98.8 mW at TT on the sustained workload (sign-off,
-run 9), 45.7 mW of it in standard cells.
+3.79% on VDD and 3.59% on VSS at SS (run 12), so the figure depends on the
+activity assumed. The block draws 98.4 mW at TT on the sustained workload
+(sign-off, run 12), 45.3 mW of it in standard cells.
 
 Clocks
 ======
@@ -153,19 +149,19 @@ derate. Measured from an ideal edge at the pin, the arrivals are:
 Clock        Corner  Registers          Mean      Reference, early     Source
                                                   and late
 ===========  ======  =================  ========  ===================  ======
-``clk``      SS      274.9 to 415.3 ps  362.8 ps  320.4 and 373.0 ps   run 9
-``clk``      FF      180.8 to 287.1 ps  230.1 ps  207.9 and 239.7 ps   run 9
-``cfg_clk``  SS      77.6 to 90.9 ps    95.0 ps   77.6 and 92.0 ps     run 9
-``cfg_clk``  FF      46.8 to 55.6 ps    55.9 ps   47.2 and 54.9 ps     run 9
+``clk``      SS      274.4 to 410.3 ps  371.6 ps  328.4 and 383.7 ps   run 12
+``clk``      FF      182.7 to 267.8 ps  236.3 ps  213.8 and 246.7 ps   run 12
+``cfg_clk``  SS      77.4 to 91.3 ps    94.1 ps   76.8 and 91.3 ps     run 12
+``cfg_clk``  FF      46.6 to 55.0 ps    55.4 ps   46.7 and 54.4 ps     run 12
 ===========  ======  =================  ========  ===================  ======
 
 The range is the model's ``min_clock_tree_path`` and ``max_clock_tree_path``,
 and the reference's arrivals are in each model's library comment. The mean
 is sign-off's; for ``cfg_clk`` it lies above the model's range, which was not
-traced. In release 1.1 the input stream's registers on the west edge are
-clocked up to 57.6 ps after the mean of ``clk`` at SS, more than the 45.45
-ps that the budgets assume; the models carry each register's own arrival,
-so time the block from the models and not from the budgets alone. The clock
+traced. In release 1.2 every port register of ``clk`` is clocked within
+36.2 ps of the mean at SS (sign-off, run 12), inside the 45.45 ps that the
+budgets assume. The models carry each register's own arrival, so time the
+block from the models and not from the budgets alone. The clock
 pins load your tree with 11.9 fF (``clk``) and 3.9 fF (``cfg_clk``) at SS
 (run 6, not measured again). Time the block with propagated clocks. With an ideal clock,
 OpenSTA places the model's registers at the edge through the whole clock
@@ -177,41 +173,41 @@ Port budgets
 
 The budgets are those of the interface description, and ``mtp_func.sdc``
 gives them port by port. At the pin, an input of the input stream may arrive
-up to 410 + 373.0 = 783.0 ps after the ``clk`` edge at SS, and must stay until
-207.9 ps after it at FF (run 9).
+up to 410 + 383.7 = 793.7 ps after the ``clk`` edge at SS, and must stay until
+213.8 ps after it at FF (run 12).
 
 The models carry the block's own derates. Apply your chip's 5% cell-delay
 derate (0.95 early, 1.05 late) to the ``mtp`` instances as to any cell, and
 put no cell-check derate on them. An input's setup and hold checks then give
 the flat netlist's slack, and so does an output's hold. An output has one
 clock-to-output arc for setup and hold, so its setup comes out more
-pessimistic than flat, by up to 85 ps at SS. Without your derate on the
-instances, the outputs' hold would be optimistic by 5% of their clock to
-output, up to 23 ps at SS and 14 ps at FF.
+pessimistic than flat, by up to 96.1 ps at SS (run 12). Without your derate
+on the instances, the outputs' hold would be optimistic by 5% of their clock
+to output, up to 23 ps at SS and 14 ps at FF.
 
 The table gives the worst slack of each port group, once from the models in
 a top like yours, with the budgets moved to the pin by the reference's
 arrivals, and once from the netlist with ``mtp.spef`` and ``mtp_func.sdc``.
 Setup is at SS and hold at FF, and the other two checks agree as closely
-(``make views`` of run 9; the method is in runs/2026-12-21-views-1.0.1.rst).
+(``make views`` of run 12; the method is in runs/2026-12-21-views-1.0.1.rst).
 
 =====================  ======  ===============  ==============  ==============  =============  ======
 Group                  Budget  Setup SS, model  Setup SS, flat  Hold FF, model  Hold FF, flat  Source
 =====================  ======  ===============  ==============  ==============  =============  ======
-input stream in        410 ps  +28.7 ps         +28.2 ps        +17.2 ps        +16.8 ps       run 9
-``s_axis_tready``      410 ps  +207.9 ps        +290.3 ps       +89.9 ps        +90.2 ps       run 9
-output stream out      365 ps  +92.9 ps         +177.6 ps       +51.5 ps        +51.8 ps       run 9
-``m_axis_tready``      365 ps  +25.9 ps         +25.4 ps        +34.2 ps        +33.9 ps       run 9
-register port in       2 ns    +1575.5 ps       +1575.4 ps      +14.1 ps        +14.2 ps       run 9
-register port out      2 ns    +1811.8 ps       +1830.6 ps      +47.1 ps        +47.0 ps       run 9
-scan in, ``clk``       364 ps  +182.0 ps        +181.6 ps       +14.0 ps        +13.7 ps       run 9
-scan out, ``clk``      364 ps  +225.8 ps        +316.8 ps       +34.9 ps        +35.2 ps       run 9
-scan in, ``cfg_clk``   1.6 ns  +2228.5 ps       +2228.4 ps      +21.1 ps        +21.1 ps       run 9
-scan out, ``cfg_clk``  1.6 ns  +2246.5 ps       +2268.7 ps      +38.1 ps        +38.1 ps       run 9
+input stream in        410 ps  +76.0 ps         +76.0 ps        +17.8 ps        +17.6 ps       run 12
+``s_axis_tready``      410 ps  +241.6 ps        +332.7 ps       +56.2 ps        +56.4 ps       run 12
+output stream out      365 ps  +128.9 ps        +219.0 ps       +48.2 ps        +48.4 ps       run 12
+``m_axis_tready``      365 ps  +22.9 ps         +22.9 ps        +31.2 ps        +31.0 ps       run 12
+register port in       2 ns    +1588.4 ps       +1588.3 ps      +14.3 ps        +14.2 ps       run 12
+register port out      2 ns    +1817.7 ps       +1836.0 ps      +46.3 ps        +46.4 ps       run 12
+scan in, ``clk``       364 ps  +223.0 ps        +223.0 ps       +13.6 ps        +13.4 ps       run 12
+scan out, ``clk``      364 ps  +223.9 ps        +320.1 ps       +33.7 ps        +33.9 ps       run 12
+scan in, ``cfg_clk``   1.6 ns  +2226.6 ps       +2226.5 ps      +23.7 ps        +23.6 ps       run 12
+scan out, ``cfg_clk``  1.6 ns  +2250.8 ps       +2273.0 ps      +36.4 ps        +36.5 ps       run 12
 =====================  ======  ===============  ==============  ==============  =============  ======
 
 Every group meets its budget, and no group's model is more than 0.5 ps more
-optimistic than the flat netlist at either corner (run 9).
+optimistic than the flat netlist at either corner (run 12).
 
 Resets
 ======
@@ -240,15 +236,15 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the clocks.
 ===================================  =======  ==========  ======
 Chains                               Clock    Flip-flops  Source
 ===================================  =======  ==========  ======
-0, 3, 7, 11                          clk      985 each    run 9
-1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14  clk      986 each    run 9
-15                                   cfg_clk  141         run 9
+0, 7                                 clk      985 each    run 12
+1 to 6, 8 to 14                      clk      986 each    run 12
+15                                   cfg_clk  141         run 12
 ===================================  =======  ==========  ======
 
-That is 14,927 flip-flops in all, and a full load takes 986 shift cycles. In
+That is 14,929 flip-flops in all, and a full load takes 986 shift cycles. In
 mode shift, ``scan_en`` is high and both clocks run at 10 ns (100 MHz). The
 shift simulation passed 256 bits through every chain of the final netlist
-(run 9).
+(run 12).
 
 Time shift mode at the chip level with the same SS and FF models. Their scan
 arcs (setup and hold on ``scan_in``, clock to output on ``scan_out``) do not
@@ -260,9 +256,8 @@ budgets.
 
 ``scan_en`` has no arcs in the models, because they are written with it
 held low. Bring it to the pin within 4 ns of the edge that launches it.
-Inside the block it reaches its 14,927 flip-flops and 1,011 clock gates
-within 945.8 ps of the pin at SS and 580.8 ps at FF (run 9), so the block's
-shift setup is +4764.1 ps at SS (sign-off, run 9).
+Inside the block it reaches its 15,900 scan flip-flops and clock gates
+within 1218.0 ps of the pin at SS and 742.3 ps at FF (run 12).
 
 To time shift flat, read ``mtp.v``, ``mtp.spef`` and ``mtp_shift.sdc``.
 The constraints hold the SE pins of the scan flip-flops at 1, not
@@ -270,15 +265,15 @@ The constraints hold the SE pins of the scan flip-flops at 1, not
 ICGx4_ASAP7_75t_L view once its SE pin is held at 1, which would leave
 every register behind a clock gate unclocked. Keep it that way in your own
 shift constraints. Read like this, the views time every endpoint and give
-sign-off's figures within 0.4 ps:
+sign-off's figures within 0.5 ps:
 
 =====  ======  ==========  =============  ======
 Check  Corner  Views       Sign-off       Source
 =====  ======  ==========  =============  ======
-setup  SS      +4763.7 ps  +4764.1 ps     run 9
-hold   SS      +11.3 ps    +11.3 ps       run 9
-setup  FF      +5256.4 ps  +5256.5 ps     run 9
-hold   FF      +3.3 ps     +3.3 ps        run 9
+setup  SS      +55.5 ps    +55.0 ps       run 12
+hold   SS      +14.0 ps    +14.0 ps       run 12
+setup  FF      +117.2 ps   +117.2 ps      run 12
+hold   FF      +3.4 ps     +3.4 ps        run 12
 =====  ======  ==========  =============  ======
 
 Monitor keep-out
@@ -286,9 +281,9 @@ Monitor keep-out
 
 The keep-out for the cluster's droop and process monitor is a 24 x 24 um
 square from (141.009, 52.080) to (165.009, 76.080) um, centered at
-(153.009, 64.080) um in R0 (run 6). The block has no cell, tap, fill or decap
-in it and no shape on M1 to M4, and the abstract leaves M1 to M4 and the
-implant layers open there. Everything else of the outline is blocked on M1 to
+(153.009, 64.080) um in R0 (run 12). The block has no cell, tap, fill or
+decap in it and no shape on M1 to M4, and the abstract leaves M1 to M4 and
+the implant layers open there. Everything else of the outline is blocked on M1 to
 M7.
 
 The monitor may use its own cells and M1 to M4 inside the square. Keep its
@@ -323,9 +318,9 @@ Keep these limits in mind:
   5 fF loads. A much slower driver or a far larger load moves the flat
   slack in ways that single-valued checks cannot follow.
 - The models hold only the paths that reach a port. The block's own paths
-  meet sign-off with +12.7 ps of setup at SS and +3.3 ps of hold at FF, with
-  no failing endpoint (sign-off, run 9), and the flat check of the views in
-  mode func gives the same figures (run 9).
+  meet sign-off with +22.9 ps of setup at SS and +3.4 ps of hold at FF, with
+  no failing endpoint (sign-off, run 12), and the flat check of the views in
+  mode func gives the same figures (run 12).
 - The models have no power or noise data.
 
 Rebuilding the views
@@ -335,21 +330,21 @@ Rebuilding the views
 seven OpenROAD sessions for the views and six for their check, all into
 ``build/flow/views`` and with their logs under ``build/flow/orfs/logs``:
 
-======================  =========================================================  ===========
-Session                 Work                                                       Time
-======================  =========================================================  ===========
-layout                  abstract, both netlists, copies of the GDS and SPEF        under 1 min
-func, shift             the mode's constraints, read with the SPEF at both corners 1 min
-slow, fast              the nominal model and the flat port slacks of the corner   1 min
-calibrate_slow, _fast   the nominal model in a top, moved to the flat slacks       under 1 min
-check func              netlist, SPEF and ``mtp_func.sdc``, against recorded slack 1 min
-check shift             netlist, SPEF and ``mtp_shift.sdc``                        1 min
-check model             abstract and models read back with the platform's files    under 1 min
-check model_slow, fast  each model in a top, against budgets and the flat netlist  under 1 min
-check nominal           the SS check on the nominal model, which must fail         under 1 min
-======================  =========================================================  ===========
+======================  ===========================================================  ===========
+Session                 Work                                                         Time
+======================  ===========================================================  ===========
+layout                  abstract, both netlists, copies of the GDS and SPEF          under 1 min
+func, shift             the mode's constraints, read with the SPEF at both corners   1 min
+slow, fast              the nominal model and the flat port slacks of the corner     1 min
+calibrate_slow, _fast   the nominal model in a top, moved to the flat slacks         under 1 min
+check func              netlist, SPEF and ``mtp_func.sdc``, against recorded slack   1 min
+check shift             netlist, SPEF and ``mtp_shift.sdc``                          1 min
+check model             abstract and models read back with the platform's files      under 1 min
+check model_slow, fast  each model in a top, against budgets and the flat netlist    under 1 min
+check nominal           the SS check on the nominal model, which must fail           under 1 min
+======================  ===========================================================  ===========
 
-The whole target took 11 min 43 s at 8 threads (run 6). The check stops on
+The whole target took 14 min at 8 threads (run 12). The check stops on
 a missing or empty view, on a keep-out that is not open on M1 to M4, on a
 missing supply pin, on a model that disagrees with the abstract or times
 ``scan_en``, on a port group whose model is more than 5 ps more optimistic
