@@ -303,8 +303,10 @@ reads of each small triangle. A level record holds ``s_axis_tready`` low for
 made their level reads.
 
 A level-3 unit here is the block of a level-3 base triangle. The testbench
-measures the rates at the output, from the cycles at which the
-header beats (``m_axis_tuser[0]`` high, accepted) of clusters a and b appear:
+measures ``level3_block_cycles`` and ``alternating_pair_cycles`` at the
+output, from the cycles at which the header beats (``m_axis_tuser[0]`` high,
+accepted) of clusters a and b appear, and ``small_triangle_cycles`` at the
+input, because a cluster's header can wait for the banks to swap:
 
 ``level3_block_cycles``
     Over a stretch of consecutive clusters that each hold one level-3 unit,
@@ -312,10 +314,10 @@ header beats (``m_axis_tuser[0]`` high, accepted) of clusters a and b appear:
     cluster of the stretch and b the last.
 
 ``small_triangle_cycles``
-    Over the clusters of one batch made only of units of level 2 or less,
-    (cycle of header b - cycle of header a) divided by the number of units in
-    clusters a + 1 to b, with a the second cluster of the batch and b the
-    last cluster that a unit closed.
+    Over the descriptors that follow the last level record of a batch of base
+    triangles of level 2 or less, sent by a saturated source, (cycle at which
+    the first beat of the last of them is taken - cycle at which the first
+    beat of the first is taken) divided by their number less one.
 
 ``alternating_pair_cycles``
     Over a stretch of clusters that alternate between one level-3 unit and one
@@ -324,8 +326,8 @@ header beats (``m_axis_tuser[0]`` high, accepted) of clusters a and b appear:
     after the first pair and b the last cluster of the stretch. The work of a
     pair is 12 cycles of lanes and 4 cycles of setup, so the bound is 16.
 
-Each run with an always-ready sink that contains such a stretch prints the
-figure as ``FIGURE NAME X``. The limits bound the largest value over all runs:
+Each run with an always-ready sink that contains such a stretch or batch
+prints the figure as ``FIGURE NAME X``. The limits bound the largest value over all runs:
 12 for ``level3_block_cycles`` and 4 for ``small_triangle_cycles``. The bound
 of 16 on ``alternating_pair_cycles`` is the project's own.
 

@@ -91,3 +91,7 @@ clean clone at 8 threads, with stages before the ECO at 63fe31e and the ECO
 at b67a5a6 (runs/2026-12-24-backend-12.rst). Its figures at 6_final are
 those of the whole ``signoff`` run on its GDS. The packer change is recorded
 in Packer bank swap, 2026-12-24.
+
+The testbench takes ``small_triangle_cycles`` at the input since the change
+recorded in Small-triangle figure at the input, 2026-12-24. It changes no
+stage of the flow.

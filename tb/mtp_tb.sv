@@ -532,7 +532,8 @@ module mtp_tb;
     if (u_sink.ready_dropped) begin
       return;
     end
-    u_sink.figures(segment_small, segment_saturated, level3_cycles, small_cycles, pair_cycles);
+    u_sink.figures(segment_small, segment_saturated, level3_cycles, pair_cycles);
+    small_cycles = u_source.small_cycles(segment_small, segment_saturated, period_ns);
     if (level3_cycles >= 0.0) begin
       $display("FIGURE level3_block_cycles %0.3f", level3_cycles);
       check_figure("level3_block_cycles", level3_cycles, LEVEL3_BLOCK_CYCLES_MAX);

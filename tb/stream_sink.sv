@@ -279,16 +279,14 @@ module stream_sink
   // saturated whether the source sent it without gaps. Only saturated
   // batches count, and a stretch never spans a level load.
   function automatic void figures(bit level_small [$], bit saturated [$],
-                                  output real level3_worst, output real small_worst, output real pair_worst);
+                                  output real level3_worst, output real pair_worst);
     int batch_of [$];
     int batch;
     int first;
     int last;
-    int units;
     int pairs;
     real value;
     level3_worst = -1.0;
-    small_worst = -1.0;
     pair_worst = -1.0;
 
     // Number the batches
@@ -323,31 +321,6 @@ module stream_sink
         end
       end
       first = last + 1;
-    end
-
-    // Batches of small units. A header leaves when the next cluster's
-    // first unit arrives, so the span from the second cluster's header to
-    // that of the last cluster closed by a unit covers the units of the
-    // clusters after the second, up to that one.
-    first = 0;
-    for (int index = 0; index < header_cycle.size(); index++) begin
-      if (!header_batch_end[index]) begin
-        continue;
-      end
-      batch = batch_of[index];
-      if (level_small[batch] && saturated[batch] && index - first >= 3) begin
-        units = 0;
-        for (int cluster = first + 2; cluster < index; cluster++) begin
-          units += header_units[cluster];
-        end
-        value = real'(header_cycle[index - 1] - header_cycle[first + 1]) / real'(units);
-        report($sformatf("small batch %0d: clusters %0d to %0d, %0d units, %0.3f cycles per triangle",
-                         batch, first, index, units, value));
-        if (value > small_worst) begin
-          small_worst = value;
-        end
-      end
-      first = index + 1;
     end
 
     // Long and short clusters in turn

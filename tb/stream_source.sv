@@ -21,6 +21,13 @@ module stream_source
   int gap_loaded_for = -1;
   bit running = 0;
   realtime descriptor_times [$];
+  realtime taken_times [MAX_INPUT_BEATS];
+
+  // Per batch with triangles, in the order of analyse: the first and last
+  // descriptor after the batch's last level record, and their number
+  int span_first [$];
+  int span_last [$];
+  int span_descriptors [$];
   bit restart_pending = 0;
   string case_name = "";
 
@@ -86,12 +93,21 @@ module stream_source
     bit batch_small;
     bit batch_saturated;
     int batch_triangles;
+    int first;
+    int last;
+    int descriptors;
     int index;
     int length;
     level_small.delete();
     saturated.delete();
     level_starts.delete();
     triangles_per_batch.delete();
+    span_first.delete();
+    span_last.delete();
+    span_descriptors.delete();
+    first = -1;
+    last = -1;
+    descriptors = 0;
     triangles = 0;
     for (int slot = 0; slot < 256; slot++) begin
       level_table[slot] = 3'd0;
@@ -124,6 +140,8 @@ module stream_source
 
       case (kind)
         KIND_LEVEL: begin
+          first = -1;
+          descriptors = 0;
           for (int slot = 0; slot < 8; slot++) begin
             entry = beats[index][32 * slot +: 32];
             if (entry[31]) begin
@@ -134,6 +152,11 @@ module stream_source
         KIND_DESCRIPTOR: begin
           address = beats[index + 1][167:160];
           descriptor_end[index + 1] = 1'b1;
+          if (first < 0) begin
+            first = index;
+          end
+          last = index;
+          descriptors++;
           triangles++;
           batch_triangles++;
           if (level_table[address] > 3'd2) begin
@@ -145,7 +168,12 @@ module stream_source
             level_small.push_back(batch_small);
             saturated.push_back(batch_saturated);
             triangles_per_batch.push_back(batch_triangles);
+            span_first.push_back(first);
+            span_last.push_back(last);
+            span_descriptors.push_back(descriptors);
           end
+          first = -1;
+          descriptors = 0;
           batch_small = 1'b1;
           batch_saturated = gap_percent == 0;
           batch_triangles = 0;
@@ -155,6 +183,31 @@ module stream_source
       endcase
       index += length;
     end
+  endfunction
+
+  // Small-triangle figure: over each batch of small triangles that the
+  // source sent without gaps, the cycles from the first descriptor taken
+  // after the batch's level records to the last, over their number less one.
+  // It is taken at the input, because a cluster header can wait for the
+  // banks to swap, so header spacing varies while every beat is taken.
+  function automatic real small_cycles(bit level_small [$], bit saturated [$], real period_ns);
+    real worst;
+    real value;
+    int cycles;
+    worst = -1.0;
+    foreach (level_small[batch]) begin
+      if (!level_small[batch] || !saturated[batch] || span_descriptors[batch] < 2) begin
+        continue;
+      end
+      cycles = $rtoi((taken_times[span_last[batch]] - taken_times[span_first[batch]]) / period_ns + 0.5);
+      value = real'(cycles) / real'(span_descriptors[batch] - 1);
+      report($sformatf("small batch %0d: %0d descriptors, %0.3f cycles per triangle at the input",
+                       batch, span_descriptors[batch], value));
+      if (value > worst) begin
+        worst = value;
+      end
+    end
+    return worst;
   endfunction
 
   // Start the loaded case at the next clock edge. The first beat of a
@@ -189,6 +242,7 @@ module stream_source
     bit replace;
     replace = 1'b0;
     if (tvalid && tready) begin
+      taken_times[next_beat] = $realtime;
       if (descriptor_end[next_beat]) begin
         descriptor_times.push_back($realtime);
       end

@@ -538,7 +538,7 @@ module back_tb;
     $display("stall cycles %0d (vertex queue %0d, index queue %0d, header %0d, allocation %0d, bank %0d), collisions %0d",
              stall_cycles, stall_causes[0], stall_causes[1], stall_causes[2], stall_causes[3], stall_causes[4], collisions);
 
-    // Measure the rates as the specification's figures do
+    // Measure the rates from header spacing
     if (rate != "none" && header_cycles.size() >= 3) begin
       first = 1;
       last = header_cycles.size() - 1;
@@ -555,9 +555,9 @@ module back_tb;
         end
       end else begin
         figure = real'(header_cycles[last] - header_cycles[first]) / real'(units);
-        $display("rate small_triangle_cycles %0.3f", figure);
+        $display("rate small_header_cycles %0.3f", figure);
         if (LANES == 4 && figure > 4.0) begin
-          $display("ERROR small-triangle rate %0.3f above 4", figure);
+          $display("ERROR small-unit header spacing %0.3f above 4", figure);
           errors = errors + 1;
         end
       end

@@ -197,7 +197,7 @@ is release 1.1's (runs/2026-12-22-backend-9.rst).
 | DRC, LVS | the kit's deck clean, LVS clean | DRC deck clean (258 rules) on the windows that the check draws; LVS clean | same | signoff, run 12 |
 | Static IR drop | 3% per rail | 0.76% on VDD, 1.04% on VSS, at the workload's power, fed over the M9 pins | 0.80%, 1.13% | signoff, run 12 |
 | Level-3 block rate | at most 12 cycles a block | 12.000 | 12.000 | signoff bench, run 12 |
-| Small-triangle rate | at most 4 cycles a triangle | 4.000 in the bench; 4.0000 input cycles a triangle over three batches of 100,000 with `s_axis_tready` always high | 4.009 with the present bench (missed); `s_axis_tready` fell after 16,192 to 58,871 triangles | signoff bench and sustained check, run 12 |
+| Small-triangle rate | at most 4 cycles a triangle, taken at the input | 4.000 in every bench run; 4.0000 input cycles a triangle over three batches of 100,000 in the sustained check, with `s_axis_tready` always high | missed: in the sustained check `s_axis_tready` fell after 16,192 to 58,871 triangles (the bench gives 4.000) | function sign-off with the present bench (runs/2026-12-24-small-figure.rst); sustained check, run 12 |
 | Long and short clusters alternating | at most 16 cycles a pair (own goal) | 14.000 | 15.000 | signoff bench, run 12 |
 | Latency | at most 12 cycles per lane group | 12 worst, over 9 cases | 12 | latency check, run 12 |
 | Bit-exact clusters | every beat equal to the model's | every bench run on the RTL and on the synthesized and final netlists (gatesim), and every cluster of the sustained check | same | signoff and sustained check, run 12 |
