@@ -28,8 +28,9 @@ header-spacing check of small units, now printed as ``small_header_cycles``.
 Results
 -------
 
-Both releases were run with the new testbench files (``tests/run_bench.sh``,
-12 runs each). Release 1.1 is the RTL of ``v1.1`` with only the three
+Every run below was made on the tree that 0a4b6f8 commits, except the
+sustained figures. Both releases were run with the new testbench files
+(``tests/run_bench.sh``, 12 runs each). Release 1.1 is the RTL of ``v1.1`` with only the three
 testbench files replaced::
 
     PASS small (42 ms) small_triangle_cycles 4.000
