@@ -216,7 +216,9 @@ Figures come from back-end run 12 (runs/2026-12-24-backend-12.rst), release
 1.2's run, and the `make signoff` of b67a5a6 on it, unless marked as another
 run. The stage scripts of this commit are b67a5a6's.
 Earlier runs are in runs/README.rst. The CI figures come from the clean-clone rehearsals of
-3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst).
+3bc2ff9, e11aedd and ec473d4 (runs/2026-12-21-ci.rst). The latest
+rehearsal, `.ci/run` without HOME on a clean clone of ac96d2c, passed 9 of 9
+steps in 39 minutes.
 
 Closed:
 
